@@ -359,14 +359,27 @@ module ring (
         end
     endgenerate
 
-    // BANK MUX AND VECTOR BUS REGISTER
-    wire [63:0] bank_mux =
-        ({64{output_select[0]}} & bank_dout[0]) |
-        ({64{output_select[1]}} & bank_dout[1]) |
-        ({64{output_select[2]}} & bank_dout[2]) |
-        ({64{output_select[3]}} & bank_dout[3]) |
-        ({64{output_select[4]}} & bank_dout[4]) |
-        ({64{tlib_valid}} & tlib_data);
+    // READ DATA CHAIN
+    // The banks' read data are ORed bank to bank from the north, one link in each
+    // bank's channel, so that only one 64-bit bus reaches the corridor. Synthesis
+    // keeps ring_chain whole, which holds this order through placement.
+    wire [63:0] chain [0:5];
+
+    assign chain[0] = {64{1'b0}};
+
+    generate
+        for (b = 0; b < 5; b = b + 1) begin : g_chain
+            ring_chain u_link (
+                .select    (output_select[b]),
+                .bank_data (bank_dout[b]),
+                .chain_in  (chain[b]),
+                .chain_out (chain[b + 1])
+            );
+        end
+    endgenerate
+
+    // VECTOR BUS REGISTER
+    wire [63:0] bank_mux = chain[5] | ({64{tlib_valid}} & tlib_data);
 
     always @(posedge clk_read) begin
         if (output_valid | tlib_valid) begin
