@@ -29,6 +29,8 @@ U_TO_D = 14
 D_TO_F = 10
 
 # VECTOR SLICES
+# Slices start at a fixed word, above the largest factor of any lane count from 4 to 6.
+VECTOR_BASE = 144
 TEST = 0
 ENTERING = 1
 LEAVING = 2
@@ -62,7 +64,8 @@ def memory_map(lane, lanes):
     for s in range(2):
         for v in range(VECTORS):
             for q, r in enumerate(rows):
-                address[("V", s, v, r)] = factor_words + s * VECTORS * 8 + v * 8 + q
+                address[("V", s, v, r)] = VECTOR_BASE + s * VECTORS * 8 + v * 8 + q
+    assert factor_words <= VECTOR_BASE
     return address, factor_words
 
 
@@ -140,7 +143,6 @@ class Lane:
         self.regfile = {}
         self.diag_buffer = []
         self.vector_buffer = []
-        self.busy_products = 0
         self.stall = {"broadcast": 0, "operand": 0, "port": 0, "other": 0}
         self.pixel_last_write = {}
         self.pixel_first_issue = {}
@@ -207,6 +209,9 @@ class Schedule:
         self.broadcast = {}
         self.result_ready = {}
         self.arrival = {}
+        self.rotation_starts = []
+        self.pixel_gate = U
+        self.rot_spacing = 1
         self.pending = {U: [], D: [], F: []}
         self.rot_products = 0
         self.rot_window = []
@@ -269,6 +274,9 @@ class Schedule:
             start = arrival
             if e.kind == D:
                 start = max(arrival, self.arrival.get((U, e.pixel, e.col + 1), arrival) + U_TO_D)
+            while any(abs(start - other) < self.rot_spacing for other in self.rotation_starts):
+                start += 1
+            self.rotation_starts.append(start)
             ready = start + self.rot_ud
             self.rot_products += 9
         self.arrival[key] = arrival
@@ -371,8 +379,6 @@ class Schedule:
                 used_b = cycle in lane.reserve_b
             else:
                 lane.stall[reason] += 1
-        elif cycle < lane.multiplier_free:
-            lane.busy_products += 1
 
         # Operand fetch
         used_a, used_b = self.fetch_step(li, cycle, used_a, used_b)
@@ -402,7 +408,7 @@ class Schedule:
             if held is None or held[0] != e.key() or held[1] > cycle:
                 return "broadcast"
         else:
-            previous = self.broadcast.get((e.kind, e.pixel - 1, ROWS - 1)) if e.pixel > 0 else -1
+            previous = self.broadcast.get((self.pixel_gate if e.kind == U else e.kind, e.pixel - 1, ROWS - 1)) if e.pixel > 0 else -1
             if previous is None or previous >= cycle:
                 return "broadcast"
         if e.kind in (U, D):
@@ -412,7 +418,7 @@ class Schedule:
                 return "operand"
             if e.kind == U and e.pivot and not e.pseudo and e.fetch_diag is None:
                 return "operand"
-            for w, c in lane_writes_abs(lane, e, cycle):
+            for w, c in lane.writes(e, cycle):
                 if c in lane.reserve_a:
                     return "port"
             return None
@@ -425,7 +431,7 @@ class Schedule:
                 return "port"
             if not self.readable(li, e, ("V", e.set(), v, e.row), c):
                 return "operand"
-        for w, c in lane_writes_abs(lane, e, cycle):
+        for w, c in lane.writes(e, cycle):
             if c in lane.reserve_a:
                 return "port"
         return None
@@ -435,7 +441,6 @@ class Schedule:
         e.issue = cycle
         lane.next_issue += 1
         lane.multiplier_free = cycle + PRODUCTS[e.kind]
-        lane.busy_products += 1
         lane.pixel_first_issue.setdefault(e.pixel, cycle)
         lane.pixel_remaining[e.pixel] -= 1
         if e.kind in (U, D):
@@ -448,10 +453,10 @@ class Schedule:
                 word = ("V", e.set(), v, e.row)
                 lane.reserve_b[cycle + F_READ + i] = word
                 self.record_read(li, e, word, cycle + F_READ + i, "B")
-        for w, c in lane_writes_abs(lane, e, cycle):
+        for w, c in lane.writes(e, cycle):
             lane.reserve_a[c] = w
             self.record_write(li, w, c, e.tag(), "A")
-        last = max([c for _, c in lane_writes_abs(lane, e, cycle)] + [cycle + PRODUCTS[e.kind] + 3])
+        last = max([c for _, c in lane.writes(e, cycle)] + [cycle + PRODUCTS[e.kind] + 3])
         lane.pixel_last_write[e.pixel] = max(lane.pixel_last_write.get(e.pixel, 0), last)
         if e.pivot:
             self.rot_request(e, cycle)
@@ -500,10 +505,6 @@ class Schedule:
         return cycle
 
 
-def lane_writes_abs(lane, e, cycle):
-    return lane.writes(e, cycle)
-
-
 def pixel_starts(schedule):
     starts = []
     for p in range(schedule.pixels):
@@ -512,8 +513,10 @@ def pixel_starts(schedule):
     return starts
 
 
-def run_case(lanes, pixels, order, rot_ud, rot_f, ready_delay, depth, interlock=True):
+def run_case(lanes, pixels, order, rot_ud, rot_f, ready_delay, depth, interlock=True, spacing=1, gate=U):
     schedule = Schedule(lanes, pixels, order, rot_ud, rot_f, ready_delay, depth, interlock)
+    schedule.rot_spacing = spacing
+    schedule.pixel_gate = gate
     total = schedule.run(pixels * 4000)
     starts = pixel_starts(schedule)
     first = 2
@@ -532,11 +535,13 @@ def main():
     parser.add_argument("--pixels", type=int, default=8)
     parser.add_argument("--order", choices=("pixel", "merged"), default="pixel")
     parser.add_argument("--rot-ud", type=int, default=11)
-    parser.add_argument("--rot-f", type=int, default=6)
+    parser.add_argument("--rot-f", type=int, default=4)
     parser.add_argument("--ready-delay", type=int, default=2)
     parser.add_argument("--vector-depth", type=int, default=2)
     parser.add_argument("--map", action="store_true")
     parser.add_argument("--no-interlock", action="store_true")
+    parser.add_argument("--rot-spacing", type=int, default=10)
+    parser.add_argument("--pixel-gate", choices=("U", "D", "F"), default="F")
     args = parser.parse_args()
 
     failed = False
@@ -544,7 +549,8 @@ def main():
     print("|---|---|---|---|---|---|---|---|")
     for lanes in args.lanes:
         schedule, total, period = run_case(lanes, args.pixels, args.order, args.rot_ud, args.rot_f,
-                                           args.ready_delay, args.vector_depth, not args.no_interlock)
+                                           args.ready_delay, args.vector_depth, not args.no_interlock,
+                                           args.rot_spacing, KIND.index(args.pixel_gate))
         heaviest = max(range(lanes), key=lambda l: lane_elements(l, lanes))
         lane = schedule.lanes[heaviest]
         elements = lane_elements(heaviest, lanes)
