@@ -1,0 +1,178 @@
+# PROJECT'S OWN CHECKS
+# Each check writes build/checks/NAME/result, one line 'CHECK NAME PASS|FAIL
+# figure', and a report beside it. A missing or unreadable input is a FAIL.
+# The inputs can be set on the make line, for example the placed netlist
+# while no routed one exists.
+CHECK_DIR ?= build/checks
+CHECK_NETLIST ?= build/flow/final/ace_top.v
+CHECK_DEF ?= build/flow/final/ace_top.def
+CHECK_SYNTH ?= build/flow/synth/ace_top.v
+CHECK_STITCH ?= build/flow/final/scan_chains.txt
+EXTRACTED = $(CHECK_DIR)/extract/ace_top.spef
+CHECK_SPEF ?= $(EXTRACTED)
+CHECK_THREADS ?= 4
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+OWN := scripts/own
+CHECK_PYTHON := python3 -B
+CHECK_NAMES := scan xprop mbist clock gating power utilization
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+    RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TYPICAL_LIBS := $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach macro,$(CHECK_MACROS),$(KIT_SRAMS)/lib/$(macro)_typ_1p20V_25C.lib)
+CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(CHECK_MACROS),$(KIT_SRAMS)/lef/$(macro).lef)
+
+# Runs a step, keeps its output in FILE.log and its exit code in FILE.status,
+# and never stops the recipe. Arguments: file stem, command.
+check_step = if ( $(2) ) > $(1).log 2>&1; then echo 0; else echo $$?; fi > $(1).status
+
+# SIMULATOR
+# Four states from an unknown start, with the kit's cell models and flop
+# outputs delayed in a copy (sim_models.py).
+NETLIST_SIM = poppy sim -nospecify +define+FUNCTIONAL -I$(OWN) -f $(CHECK_DIR)/models/models.f
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+TIMER = openroad -no_init -threads $(CHECK_THREADS) -exit
+
+.PHONY: check-models
+check-models:
+	mkdir -p $(CHECK_DIR)/models
+	$(CHECK_PYTHON) $(OWN)/sim_models.py $(CHECK_DIR)/models
+
+# SCAN SHIFT
+.PHONY: check-scan
+check-scan: check-models
+	rm -rf $(CHECK_DIR)/scan
+	mkdir -p $(CHECK_DIR)/scan
+	lengths=$$($(CHECK_PYTHON) $(OWN)/check_scan.py plusargs --stitch $(CHECK_STITCH)) || lengths=; \
+	$(call check_step,$(CHECK_DIR)/scan/sim,$(NETLIST_SIM) $(CHECK_NETLIST) $(OWN)/scan_shift_bench.v --top scan_shift_bench $$lengths)
+	$(CHECK_PYTHON) $(OWN)/check_scan.py verdict --folder $(CHECK_DIR)/scan --netlist $(CHECK_NETLIST) \
+	    --stitch $(CHECK_STITCH) --liberty $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# UNKNOWN CONTROL OUTPUTS
+.PHONY: check-xprop
+check-xprop: check-models
+	rm -rf $(CHECK_DIR)/xprop
+	mkdir -p $(CHECK_DIR)/xprop
+	$(call check_step,$(CHECK_DIR)/xprop/sim,$(NETLIST_SIM) $(CHECK_NETLIST) $(OWN)/xprop_bench.v --top xprop_bench)
+	$(CHECK_PYTHON) $(OWN)/check_xprop.py --folder $(CHECK_DIR)/xprop --netlist $(CHECK_NETLIST)
+
+# MEMORY BIST THROUGH THE TAP
+# One run with the kit's models, and two with a stuck-at cell planted in one
+# SRAM's model: a lane (fail bit 7) and the target library (fail bit 10).
+MBIST_RUNS ?= clean:-1:none lane2:7:g_lane[2] library:10:u_tlib
+
+.PHONY: check-mbist
+check-mbist: check-models
+	rm -rf $(CHECK_DIR)/mbist
+	mkdir -p $(CHECK_DIR)/mbist
+	$(foreach run,$(MBIST_RUNS),$(call check_step,$(CHECK_DIR)/mbist/$(word 1,$(subst :, ,$(run))),\
+	    $(NETLIST_SIM) $(CHECK_NETLIST) $(OWN)/mbist_bench.v --top mbist_bench \
+	    +expect_fail=$(word 2,$(subst :, ,$(run))) '+sram_fault=$(word 3,$(subst :, ,$(run)))');)
+	$(CHECK_PYTHON) $(OWN)/check_mbist.py --folder $(CHECK_DIR)/mbist --netlist $(CHECK_NETLIST) \
+	    $(foreach run,$(MBIST_RUNS),--run $(word 1,$(subst :, ,$(run))):$(word 2,$(subst :, ,$(run))))
+
+# PARASITICS
+# Extracted from the routed DEF for the clock and power checks, again only
+# when the DEF is newer. A check given other parasitics extracts nothing.
+.PHONY: check-extract
+check-extract:
+	mkdir -p $(CHECK_DIR)/extract
+	if [ "$(CHECK_SPEF)" = "$(EXTRACTED)" ] && [ -f $(CHECK_DEF) ] && [ ! $(EXTRACTED) -nt $(CHECK_DEF) ]; then \
+	    rm -f $(EXTRACTED); \
+	    $(call check_step,$(CHECK_DIR)/extract/extract,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(EXTRACTED) $(TIMER) $(OWN)/extract.tcl); \
+	fi
+
+# CLOCK TREE
+.PHONY: check-clock
+check-clock: check-extract
+	rm -rf $(CHECK_DIR)/clock
+	mkdir -p $(CHECK_DIR)/clock
+	$(call check_step,$(CHECK_DIR)/clock/timing,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CHECK_DIR)/clock $(TIMER) $(OWN)/clock_latency.tcl)
+	$(CHECK_PYTHON) $(OWN)/check_clock.py --folder $(CHECK_DIR)/clock --def $(CHECK_DEF) --spef $(CHECK_SPEF)
+
+# CLOCK GATING
+.PHONY: check-gating
+check-gating:
+	rm -rf $(CHECK_DIR)/gating
+	$(CHECK_PYTHON) $(OWN)/check_gating.py --folder $(CHECK_DIR)/gating --netlist $(CHECK_NETLIST) \
+	    $(addprefix --liberty ,$(TYPICAL_LIBS))
+
+# POWER
+# Each power run of the bench is simulated twice on the netlist: once to learn
+# its activity window, once to dump the nets over that window. The pins are
+# then declared in the dump as aliases of their nets.
+POWER_RUNS := workload half_rate idle
+POWER_DIR = $(CHECK_DIR)/power
+POWER_SIM = $(NETLIST_SIM) $(CHECK_NETLIST) $(BENCH_FILES) $(OWN)/activity_window.v --top ace_tb
+
+.PHONY: check-power
+check-power: check-models check-extract
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)/run
+	$(foreach run,$(POWER_RUNS),\
+	    $(call check_step,$(POWER_DIR)/run/$(run).window,$(POWER_SIM) +test=$(run) +period_ns=$(BENCH_PERIOD)); \
+	    window=$$($(CHECK_PYTHON) $(OWN)/check_power.py window --log $(POWER_DIR)/run/$(run).window.log) || window=; \
+	    $(call check_step,$(POWER_DIR)/run/$(run).activity,$(POWER_SIM) +test=$(run) +period_ns=$(BENCH_PERIOD) \
+	        +activity_file=$(POWER_DIR)/run/$(run).nets.vcd $$window \
+	        && $(CHECK_PYTHON) $(OWN)/vcd_pins.py --netlist $(CHECK_NETLIST) --scope ace_tb.dut \
+	            $(POWER_DIR)/run/$(run).nets.vcd $(POWER_DIR)/run/$(run).vcd); \
+	    rm -f $(POWER_DIR)/run/$(run).nets.vcd; \
+	    $(call check_step,$(POWER_DIR)/run/$(run).power,CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	        CHECK_ACTIVITY=$(POWER_DIR)/run/$(run).vcd CHECK_SCOPE=ace_tb/dut CHECK_RUN=$(run) \
+	        CHECK_OUT=$(POWER_DIR)/run $(TIMER) $(OWN)/power.tcl); \
+	    rm -f $(POWER_DIR)/run/$(run).vcd;)
+	$(CHECK_PYTHON) $(OWN)/check_power.py verdict --folder $(POWER_DIR) --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
+	    --netlist $(CHECK_NETLIST)
+
+# UTILIZATION
+.PHONY: check-utilization
+check-utilization:
+	rm -rf $(CHECK_DIR)/utilization
+	$(CHECK_PYTHON) $(OWN)/check_utilization.py --folder $(CHECK_DIR)/utilization --synth $(CHECK_SYNTH) \
+	    --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS))
+
+# ALL CHECKS
+.PHONY: checks
+checks:
+	mkdir -p $(CHECK_DIR)
+	$(foreach name,$(CHECK_NAMES),$(CHECK_MAKE) check-$(name) > $(CHECK_DIR)/$(name).make.log 2>&1 || true;)
+	$(CHECK_PYTHON) $(OWN)/summary.py $(CHECK_DIR) $(CHECK_NAMES)
+
+# CHECKS ON DAMAGED INPUTS
+# Each check must fail on a damaged copy of its input: a cut scan chain,
+# control flops without reset, a faulty SRAM taken for a good one, a slow
+# wire to one SRAM clock pin, plain AND gates in place of clock gates, an idle run with the
+# workload's activity, and a floorplan with half its rows.
+FAULT_DIR = $(CHECK_DIR)/faults
+
+.PHONY: check-faults
+check-faults: check-extract
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	$(CHECK_PYTHON) $(OWN)/damage.py cut-chain $(CHECK_NETLIST) $(FAULT_DIR)/cut_chain.v
+	! $(CHECK_MAKE) check-scan CHECK_DIR=$(FAULT_DIR)/scan CHECK_NETLIST=$(FAULT_DIR)/cut_chain.v > $(FAULT_DIR)/scan.log 2>&1
+	grep -E '^FAULT chain [0-9]: [0-9]+ bits differ' $(FAULT_DIR)/scan/scan/report.txt
+	$(CHECK_PYTHON) $(OWN)/damage.py drop-reset $(CHECK_NETLIST) $(FAULT_DIR)/no_reset.v --prefix u_regs.
+	! $(CHECK_MAKE) check-xprop CHECK_DIR=$(FAULT_DIR)/xprop CHECK_NETLIST=$(FAULT_DIR)/no_reset.v > $(FAULT_DIR)/xprop.log 2>&1
+	grep -E '^FAULT hreadyout is unknown' $(FAULT_DIR)/xprop/xprop/report.txt
+	! $(CHECK_MAKE) check-mbist CHECK_DIR=$(FAULT_DIR)/mbist MBIST_RUNS='clean:-1:g_bank[3] lane2:7:g_lane[2]' > $(FAULT_DIR)/mbist.log 2>&1
+	grep -E '^FAULT run clean: failing SRAMs' $(FAULT_DIR)/mbist/mbist/report.txt
+	$(CHECK_PYTHON) $(OWN)/damage.py slow-pin $(CHECK_SPEF) $(FAULT_DIR)/slow_clock.spef --instance u_tlib --pin A_CLK
+	! $(CHECK_MAKE) check-clock CHECK_DIR=$(FAULT_DIR)/clock CHECK_SPEF=$(FAULT_DIR)/slow_clock.spef > $(FAULT_DIR)/clock.log 2>&1
+	grep -E '^FAULT clk (insertion delay|skew)' $(FAULT_DIR)/clock/clock/report.txt
+	$(CHECK_PYTHON) $(OWN)/damage.py plain-gates $(CHECK_NETLIST) $(FAULT_DIR)/plain_gates.v
+	! $(CHECK_MAKE) check-gating CHECK_DIR=$(FAULT_DIR)/gating CHECK_NETLIST=$(FAULT_DIR)/plain_gates.v > $(FAULT_DIR)/gating.log 2>&1
+	grep -E '^FAULT .* of flops behind a clock gate' $(FAULT_DIR)/gating/gating/report.txt
+	$(CHECK_PYTHON) $(OWN)/check_power.py swap --folder $(POWER_DIR) --copy $(FAULT_DIR)/power --from workload --to idle
+	! $(CHECK_PYTHON) $(OWN)/check_power.py verdict --folder $(FAULT_DIR)/power --def $(CHECK_DEF) --spef $(CHECK_SPEF) \
+	    --netlist $(CHECK_NETLIST) > $(FAULT_DIR)/power.log 2>&1
+	grep -E '^FAULT idle standard-cell power' $(FAULT_DIR)/power/report.txt
+	$(CHECK_PYTHON) $(OWN)/damage.py lose-rows $(CHECK_DEF) $(FAULT_DIR)/half_rows.def
+	! $(CHECK_MAKE) check-utilization CHECK_DIR=$(FAULT_DIR)/utilization CHECK_DEF=$(FAULT_DIR)/half_rows.def > $(FAULT_DIR)/utilization.log 2>&1
+	grep -E '^FAULT utilization' $(FAULT_DIR)/utilization/utilization/report.txt
+	@echo "every check failed on its damaged input"
