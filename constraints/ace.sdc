@@ -1,0 +1,96 @@
+# CORE CLOCK
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# FABRIC CLOCK
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+
+# TAP CLOCK
+create_clock -name tck -period $tck_period [get_ports tck]
+
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DRIVERS AND LOADS
+set clock_ports [get_ports {clk hclk tck}]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PIXEL INPUT
+set outside [at_mean_arrival clk]
+set pixel_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser}]
+set_input_delay {*}$outside -max $pixel_budget $pixel_inputs
+set_input_delay {*}$outside -min 0.0 $pixel_inputs
+set_output_delay {*}$outside -max $pixel_budget [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
+
+# SCORE OUTPUT
+set score_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_input_delay {*}$outside -max $score_budget [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max $score_budget $score_outputs
+set_output_delay {*}$outside -min 0.0 $score_outputs
+
+# SCAN ON CLK
+set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max $test_budget $core_test_inputs
+set_input_delay {*}$outside -min 0.0 $core_test_inputs
+set_output_delay {*}$outside -max $test_budget $core_scan_outputs
+set_output_delay {*}$outside -min 0.0 $core_scan_outputs
+
+# CORE RESET
+# Outside test mode rst_n reaches only the reset synchronizer, which it clears
+# at once and which releases the core two clocks later. In test mode it reaches
+# every core flop directly and is timed as an input.
+if {$reset_synchronized} {
+    # The reset pin is asynchronous to clk, so its path is bounded like a crossing
+    set_max_delay $crossing_bound -from [get_ports rst_n] -ignore_clock_latency
+    # Its release is caught by the synchronizer, so it has no hold check
+    set_false_path -hold -from [get_ports rst_n]
+} else {
+    set_input_delay {*}$outside -max $test_budget [get_ports rst_n]
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+}
+
+# AHB-LITE
+set outside [at_mean_arrival hclk]
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
+set_input_delay {*}$outside -max $ahb_budget $ahb_inputs
+set_input_delay {*}$outside -min 0.0 $ahb_inputs
+set_output_delay {*}$outside -max $ahb_budget $ahb_outputs
+set_output_delay {*}$outside -min 0.0 $ahb_outputs
+
+# SCAN ON HCLK
+set fabric_test_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -max $test_budget -add_delay $fabric_test_inputs
+set_input_delay {*}$outside -min 0.0 -add_delay $fabric_test_inputs
+set_input_delay {*}$outside -max $test_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max $test_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
+
+# TAP
+set outside [at_mean_arrival tck]
+set tap_inputs [get_ports {trst_n tms tdi}]
+set_input_delay {*}$outside -max $test_budget $tap_inputs
+set_input_delay {*}$outside -min 0.0 $tap_inputs
+set_output_delay {*}$outside -max $test_budget [get_ports tdo]
+set_output_delay {*}$outside -min 0.0 [get_ports tdo]
+
+# CROSSINGS
+# The three clocks are asynchronous. Every crossing passes a synchronizer or is
+# held data behind a synchronized handshake.
+foreach {launch capture} {clk hclk hclk clk clk tck tck clk} {
+    # A crossing is bounded to one core period, not timed as a synchronous path
+    set_max_delay $crossing_bound -from [get_clocks $launch] -to [get_clocks $capture] -ignore_clock_latency
+    # The receiving synchronizer or handshake makes hold meaningless here
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
