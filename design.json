@@ -1,0 +1,119 @@
+{
+  "top": "ace_top",
+  "files": [
+    "rtl/ace_clock_gate.v",
+    "rtl/ace_reset_sync.v",
+    "rtl/mbist_collar.v",
+    "rtl/ace_sram_1p_256x32.v",
+    "rtl/ace_sram_1p_256x64.v",
+    "rtl/ace_sram_1p_64x64.v",
+    "rtl/ace_sram_2p_256x32.v",
+    "rtl/ace_sync.v",
+    "rtl/fifo.v",
+    "rtl/lane_multiplier.v",
+    "rtl/lane_walker.v",
+    "rtl/lane.v",
+    "rtl/mbist.v",
+    "rtl/regs.v",
+    "rtl/ring_chain.v",
+    "rtl/ring.v",
+    "rtl/rot_mult.v",
+    "rtl/rot_seed.v",
+    "rtl/rot.v",
+    "rtl/score.v",
+    "rtl/seq.v",
+    "rtl/tap.v",
+    "rtl/tlib.v",
+    "rtl/ace_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ace_tb",
+    "files": [
+      "tb/ahb_master.sv",
+      "tb/ahb_monitor.sv",
+      "tb/axis_monitor.sv",
+      "tb/pixel_source.sv",
+      "tb/record_sink.sv",
+      "tb/tap_driver.sv",
+      "tb/ace_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=half_rate",
+      "+test=idle",
+      "+test=bursts",
+      "+test=lines",
+      "+test=swap",
+      "+test=zeros",
+      "+test=step",
+      "+test=mbist",
+      "+test=resets +reset=core",
+      "+test=resets +reset=fabric",
+      "+test=resets +reset=tap"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ace_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/ace.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,55 @@
+export ACE_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = ace_top
+export DESIGN_NICKNAME = ace
+export PLATFORM = ihp-sg13g2
+
+# SOURCES
+# The netlist comes from synthesis, which the project's Makefile runs ahead of
+# the flow and names in ACE_NETLIST.
+export VERILOG_FILES = $(ACE_NETLIST)
+export SDC_FILE = $(ACE_FLOW_DIR)ace.sdc
+
+# SRAM MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+    RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LOAD_ADDITIONAL_FILES = 0
+
+# CORNERS
+# Setup is repaired at the slow corner and hold at both.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+# The outline follows the synthesized netlist at 53%, macros included, at 3:2,
+# with 30 um round the core for the ring.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 30
+export MAKE_TRACKS = $(ACE_FLOW_DIR)tracks.tcl
+export FOOTPRINT_TCL = $(ACE_FLOW_DIR)pins.tcl
+export POST_FLOORPLAN_TCL = $(ACE_FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ACE_FLOW_DIR)macros.tcl
+# The keep-outs are the row cuts of rows.tcl. The macro placer would add soft
+# blockages of its own halo, which would fill the register channels.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(ACE_FLOW_DIR)rows.tcl
+export PDN_TCL = $(ACE_FLOW_DIR)grid.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW_DIR)scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)channels.tcl
+export POST_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)place_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(ACE_FLOW_DIR)routing.tcl

@@ -1,0 +1,33 @@
+# A damaged copy of the placed design, on which check_floorplan.tcl must fail
+read_db $::env(PLACED_ODB)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# A lane SRAM turned upright
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R90
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
+
+# An AHB pin moved to the north edge
+set pin [lindex [[$block findBTerm hsel] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set die [$block getDieArea]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {[$die xMin] + 500 * $micron}] [expr {[$die yMax] - 400}] [expr {[$die xMin] + 500 * $micron + 200}] [$die yMax]
+
+# A scan chain cut open
+foreach inst [$block getInsts] {
+    set data [$inst findITerm SCD]
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+        $data disconnect
+        break
+    }
+}
+
+write_db $::env(FAULT_ODB)

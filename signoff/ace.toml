@@ -1,0 +1,81 @@
+include = "signoff/ace.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/ace_top.v"
+def = "build/flow/final/ace_top.def"
+gds = "build/flow/final/ace_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan, stitches the chains after the first global placement and gates each scan output with scan_en"
+
+# POWER
+# The chip feeds each rail through five taps on the die's horizontal centerline,
+# at x = (2i-1) W/10, VDD 8 um west and VSS 8 um east, here for an outline of
+# 2345.92 by 1584.025 um. The floorplan check holds these points to the straps.
+[power]
+sources.VDD = [["TopMetal1", 226.592, 792.013], ["TopMetal1", 695.776, 792.013], ["TopMetal1", 1164.960, 792.013], ["TopMetal1", 1634.144, 792.013], ["TopMetal1", 2103.328, 792.013]]
+sources.VSS = [["TopMetal1", 242.592, 792.013], ["TopMetal1", 711.776, 792.013], ["TopMetal1", 1180.960, 792.013], ["TopMetal1", 1650.144, 792.013], ["TopMetal1", 2119.328, 792.013]]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_regs.active_lib_q", "u_regs.cfg_valid", "u_regs.clamp_sticky", "u_regs.config_ack", "u_regs.config_req", "u_regs.core_down_seen", "u_regs.core_up", "u_regs.hclk_down_seen", "u_regs.hclk_up", "u_regs.proto_sticky", "u_regs.target_ack", "u_regs.target_req", "u_tap.control"]
+reason = "levels and toggles that cross between clk, hclk and tck through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the core reset pin is asserted asynchronously and released through the reset synchronizers; test modes bypass them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot"]
+reason = "the configuration snapshot is held while its request toggle crosses to clk, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.target_hold"]
+to = ["u_regs.tlib_waddr", "u_regs.tlib_wdata"]
+reason = "a target-library word is held in hclk until its request toggle is synchronized into clk, which loads the address and data registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+to = ["u_tap.fail_held"]
+reason = "the fail bits are stable while done is 1, and the TAP captures them on the synchronized rising edge of done"
