@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"damage: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def write(path, text):
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+# NETLIST
+def statements(text, cell_pattern):
+    for match in re.finditer(rf"^\s*({cell_pattern})\s+(\\\S+|\w+)\s*\(.*?\);", text, flags=re.M | re.S):
+        yield match
+
+
+def cut_chain(text):
+    flops = [match for match in statements(text, r"sg13g2_sdfrbp\w*") if ".SCD(" in match.group(0)]
+    if not flops:
+        fail("no scan flop found")
+    victim = flops[len(flops) // 2]
+    body = re.sub(r"\.SCD\((.*?)\)(?=\s*[,)])", ".SCD(1'b0)", victim.group(0), count=1, flags=re.S)
+    print(f"damage: scan input of {victim.group(2)} tied to 0")
+    return text[:victim.start()] + body + text[victim.end():]
+
+
+def drop_reset(text, prefix):
+    count = 0
+
+    def tie(match):
+        nonlocal count
+        if not match.group(2).lstrip("\\").startswith(prefix):
+            return match.group(0)
+        count += 1
+        return re.sub(r"\.RESET_B\((.*?)\)(?=\s*[,)])", ".RESET_B(1'b1)", match.group(0), count=1, flags=re.S)
+
+    text = re.sub(r"^\s*(sg13g2_s?dfrbp\w*)\s+(\\\S+|\w+)\s*\(.*?\);", tie, text, flags=re.M | re.S)
+    if count == 0:
+        fail(f"no flop under {prefix}")
+    print(f"damage: reset of {count} flops under {prefix} tied inactive")
+    return text
+
+
+def plain_gates(text):
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        pins = dict(re.findall(r"\.(\w+)\((.*?)\)(?=\s*[,)])", match.group(0), flags=re.S))
+        if not {"GATE", "CLK", "GCLK"} <= set(pins):
+            fail(f"clock gate {match.group(2)} has pins {sorted(pins)}")
+        count += 1
+        return f" sg13g2_and2_1 {match.group(2)} (.A({pins['GATE']}),\n    .B({pins['CLK']}),\n    .X({pins['GCLK']}));"
+
+    text = re.sub(r"^\s*(sg13g2_slgcp_1)\s+(\\\S+\s|\w+)\s*\(.*?\);", swap, text, flags=re.M | re.S)
+    if count == 0:
+        fail("no clock gate found")
+    print(f"damage: {count} clock gates replaced by AND gates")
+    return text
+
+
+# PARASITICS
+def slow_pin(text, instance, pin, factor):
+    match = re.search(r"^\*D_NET\s", text, flags=re.M)
+    names = dict(re.findall(r"^(\*\d+)\s+(\S+)\s*$", text[:match.start()] if match else "", flags=re.M))
+    blocks = re.split(r"(?=^\*D_NET\s)", text, flags=re.M)
+    count = 0
+    for index, block in enumerate(blocks):
+        if not block.startswith("*D_NET"):
+            continue
+        found = False
+        for name, terminal in re.findall(r"^\*I\s+(\S+):(\S+)\s", block, flags=re.M):
+            if terminal == pin and instance in names.get(name, name).replace("\\", ""):
+                found = True
+        if not found:
+            continue
+        lines = block.split("\n")
+        section = None
+        for position, line in enumerate(lines):
+            words = line.split()
+            if words[:1] in (["*CAP"], ["*RES"], ["*CONN"], ["*END"]):
+                section = words[0]
+            elif section == "*RES" and len(words) >= 4:
+                words[-1] = f"{float(words[-1]) * factor:g}"
+                lines[position] = " ".join(words)
+                count += 1
+        blocks[index] = "\n".join(lines)
+    if count == 0:
+        fail(f"no net reaching {instance} pin {pin} found")
+    print(f"damage: {count} resistances of the net to {instance}/{pin} multiplied by {factor}")
+    return "".join(blocks)
+
+
+# FLOORPLAN
+def lose_rows(text):
+    rows = [match for match in re.finditer(r"^ROW\s.*$", text, flags=re.M)]
+    if not rows:
+        fail("no rows found")
+    heights = sorted({int(match.group(0).split()[4]) for match in rows})
+    limit = heights[len(heights) // 2]
+    kept = [line for line in text.split("\n") if not (line.startswith("ROW ") and int(line.split()[4]) >= limit)]
+    print(f"damage: rows from y = {limit} up dropped")
+    return "\n".join(kept)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["cut-chain", "drop-reset", "plain-gates", "slow-pin", "lose-rows"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--prefix", default="u_regs.")
+    parser.add_argument("--instance", default="u_tlib")
+    parser.add_argument("--pin", default="A_CLK")
+    parser.add_argument("--factor", type=float, default=10000.0)
+    arguments = parser.parse_args()
+
+    text = read(arguments.source)
+    if arguments.kind == "cut-chain":
+        text = cut_chain(text)
+    elif arguments.kind == "drop-reset":
+        text = drop_reset(text, arguments.prefix)
+    elif arguments.kind == "plain-gates":
+        text = plain_gates(text)
+    elif arguments.kind == "slow-pin":
+        text = slow_pin(text, arguments.instance, arguments.pin, arguments.factor)
+    else:
+        text = lose_rows(text)
+    write(arguments.target, text)
+
+
+if __name__ == "__main__":
+    main()
