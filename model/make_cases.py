@@ -286,19 +286,21 @@ def case_zeros():
 
 
 def case_step():
-    scene = Scene(107)
-    spectra = background_run(scene, 15, "water", [(6, "paint", 0.3)], brightness=0.6)
-    spectra += background_run(scene, 15, "vegetation", [(8, "metal", 0.3)])
     registers = register_words(8, 1, 2048, theta_word(0.3))
-    return registers, standard_library(), [line_beats(spectra)], []
+    scene = Scene(107)
+    rising = background_run(scene, 15, "water", [(6, "paint", 0.3)], brightness=0.6)
+    rising += background_run(scene, 15, "vegetation", [(8, "metal", 0.3)])
 
-
-def case_rebuild():
+    # Bright to dark, so a downdate clamps when the last bright spectrum leaves
     scene = Scene(108)
-    spectra = background_run(scene, 12, "vegetation", [(6, "paint", 0.3)])
-    spectra += background_run(scene, 18, "water", [(8, "metal", 0.3)], brightness=0.6)
-    registers = register_words(8, 1, 32, theta_word(0.3))
-    return registers, standard_library(), [line_beats(spectra)], []
+    falling = background_run(scene, 12, "vegetation", [(6, "paint", 0.3)], brightness=4.0)
+    falling += background_run(scene, 18, "water", [(8, "metal", 0.3), (9, "paint", 0.3), (13, "metal", 0.3)],
+                              brightness=0.6)
+    ending = background_run(scene, 12, "vegetation", [(3, "metal", 0.3)], brightness=4.0)
+    ending += background_run(scene, 10, "water", [(4, "paint", 0.3), (9, "metal", 0.3)], brightness=0.6)
+    following = background_run(scene, 4, "soil", [(2, "paint", 0.4)])
+    streams = [line_beats(rising), line_beats(falling) + line_beats(ending) + line_beats(following)]
+    return registers, standard_library(), streams, []
 
 
 def two_stream_case(seed):
@@ -326,7 +328,6 @@ CASES = {
     "swap": case_swap,
     "zeros": case_zeros,
     "step": case_step,
-    "rebuild": case_rebuild,
     "resets": case_resets,
     "mbist": case_mbist,
 }
@@ -358,6 +359,30 @@ def check_bursts(segments):
         assert 1 <= left <= 2, "bursts: %d one-pixel lines left when the FIFO stops" % left
 
 
+# Stream 0 never clamps. In stream 1 the first line rebuilds inside the line and the second at its last pixel.
+def check_step(registers, library, streams):
+    for index, beats in enumerate(streams):
+        clamped = []
+        rebuilt = []
+        lengths = {}
+
+        def note(line_number, t, line, result):
+            lengths[line_number] = t + 1
+            if result["clamp"]:
+                clamped.append((line_number, t))
+            if result["rebuilt"]:
+                rebuilt.append((line_number, t))
+
+        model.run_stream(registers, library, beats, on_pixel=note, reset_record=False)
+        if index == 0:
+            assert not clamped, "step: stream 0 clamps at %s" % clamped
+            continue
+        assert {line_number for line_number, _ in rebuilt} == {0, 1}, "step: stream 1 rebuilds at %s" % rebuilt
+        assert min(t for line_number, t in rebuilt if line_number == 0) < lengths[0] - 1, \
+            "step: no pixel follows the rebuild in line 0"
+        assert (1, lengths[1] - 1) in rebuilt, "step: line 1 does not rebuild at its last pixel"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -379,6 +404,8 @@ def main():
         segments = model.run_case(registers, library, streams, events, on_pixel=note)
         if name == "bursts":
             check_bursts(segments)
+        if name == "step":
+            check_step(registers, library, streams)
         if arguments.check:
             stored = model.read_case(os.path.join(arguments.output, name))
             same = stored[2] == streams and stored[3] == segments
