@@ -1,0 +1,204 @@
+=============
+Design review
+=============
+
+The block plan was reviewed before any design work, from the requirements and
+the plan alone. Each fault was shown on a concrete case. Rows 1 to 11 come
+from the first review, rows 12 to 14 from a second review of the corrected
+plan. The faults below are fixed in the specification (Mantid-ACE
+specification) and covered by the test or run in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 14 7 28 28 20
+
+   * - #
+     - fault
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - The west corridor could not carry the ring's vertical wiring, and the
+       clock trunk was blocked.
+     - critical
+     - The gap between the ring column and the lane column was about 45 um,
+       or about 190 tracks on Metal2 and Metal4, against 220 to 430 nets.
+       Macros block Metal1 to Metal4 and Metal5 runs east and west. The clock
+       pin at the middle of the south edge sat under the lane column, so no
+       straight trunk reached the centre.
+     - The corridor is 100 um wide. Read data is chained from bank to bank
+       through the register channels, and the bank select and the vector bus
+       register sit at mid-height in the corridor. The lanes moved to the east
+       column and the control logic to the middle column, so the clock trunk
+       runs through logic to the centre.
+     - global route of the placed design in CI, with its overflow and congestion report
+   * - 2
+     - The cycle budget was taken from the mean lane, and three lanes did not
+       fit.
+     - major
+     - With rows dealt by ``i mod 4``, lane 3 holds 136 elements against a
+       mean of 124, so it needs 1,768 products and about 1,968 cycles a
+       pixel. With three lanes the busiest lane needs 2,288 cycles, and its
+       factor and one set of vectors take 264 words of a 256-word memory.
+     - Rows are dealt in folded order, so each lane holds 124 elements and
+       132 factor words at four lanes. The lane memory map uses 244 of 256
+       words. The lane count is limited to 4 to 6.
+     - schedule model at 4, 5 and 6 lanes, heaviest lane, with the port check, and bench run ``workload``
+   * - 3
+     - The throughput figure could hide a miss in steady state.
+     - major
+     - On a 128-pixel line with N = 64 and G = 8 only 55 pixels do both the
+       update and the downdate. A design needing 2,400 cycles in steady state
+       would average about 1,870.
+     - The cycles per pixel are measured over full-window pixels in steady
+       state only.
+     - bench run ``workload`` (``FIGURE cycles_per_pixel`` from pixel ``G+N+4`` of the line on)
+   * - 4
+     - A plain Newton step biases the rotations low.
+     - major
+     - From a seed error ``e`` the step returns ``(1 - 1.5 e^2)/sqrt(x)``
+       for either sign of ``e``. With a 64-entry table the factor shrinks by
+       about 7e-5 a pixel while each downdate removes the whole spectrum.
+       After 1,000 pixels the factor holds about -0.07 of a window of the old
+       background, and a change from vegetation to water makes ``R``
+       indefinite for the rest of the line.
+     - The Newton step carries a second-order term, which leaves an error of
+       about ``2.5 e^3`` with a mean near zero. A constant in the step was
+       rejected because it leaves a bias in each column whose ``x`` stays in
+       one table interval. The seed table is sized with the reference model
+       on a long line with a background step, against a fresh Cholesky
+       factor.
+     - rsqrt study of the reference model on a 2,000-pixel line with a background step, and bench run ``step``
+   * - 5
+     - The cell estimate was about 6,000 cells low.
+     - major
+     - Without a full-adder cell a 24x24 multiplier takes about 2,500 cells.
+       The estimate left out about 1,600 hold buffers on memory inputs, the
+       clock tree and the pipeline of the rotation unit, which gives about
+       36,000 cells. Three lanes do not recover the difference.
+     - The rotation unit has two multipliers, and the score products use its
+       free slots. Bit masks are tied to ones and the BIST backgrounds are
+       registered before their fan-out. The estimate is counted as placed
+       cells (about 32,000).
+     - cell count of the synthesis and of the placed design
+   * - 6
+     - The library swap and the configuration did not line up with the
+       vector loads.
+     - major
+     - The targets of the next pixel load while the current pixel runs. A
+       swap at the first pixel of a line solved that pixel against the old
+       targets but reported it under the new half. A swap keyed to the input
+       misreported up to 85 pixels of the old line buffered in the ring.
+     - The library select and the configuration are latched when the vector
+       loads of the first pixel of a line begin and travel with the line to
+       its records. A target write during a pending swap gets ERROR.
+     - bench run ``swap`` (swap written while the next line is buffered in the ring, target writes during the pending swap)
+   * - 7
+     - Zero norms and a zero regularization gave false detections.
+     - major
+     - A zero target gives ``z = 0``, so ``0 >= theta 0`` holds and the slot
+       reports all pixels. A test pixel equal to the scene mean gives
+       ``y = 0``. With ``d = 0`` the factor starts at zero and ``rsqrt(0)``
+       puts the end of the seed table into ``c`` and ``s``.
+     - No detection when either norm is zero. Each slot has an enable. DIAG
+       is clamped to a minimum and reads back clamped. The ``x`` floor
+       applies to the update as well.
+     - bench run ``zeros`` (zero target, zero pixel, DIAG written as 0)
+   * - 8
+     - The FIFO space check missed records in flight.
+     - major
+     - With 251 of 256 entries used and the output stalled, the five records
+       of pixel ``p`` are formed after pixel ``p+1`` has already seen five
+       free entries and started, so the records of ``p+1`` overflow.
+     - Five entries are reserved when a pixel starts, and the unused ones
+       are released when its records are written.
+     - bench run ``bursts`` (output stalled until the FIFO is near full)
+   * - 9
+     - A core reset alone changed the configuration silently, and a waiting
+       request could hang.
+     - major
+     - ``rst_n`` alone reset the core copies of the configuration and the
+       library select. Pixels were then scored with defaults while AHB reads
+       showed the programmed values. A write in the first two ``hclk`` cycles
+       after ``rst_n`` fell got no ERROR and waited on a handshake that never
+       completed.
+     - After ``rst_n`` the core fetches the whole configuration before
+       ``s_axis_tready`` rises. A waiting request ends with ERROR when the
+       synchronized core reset flag rises.
+     - bench runs ``resets`` with ``+reset=core`` (target write in flight, ERROR during reset) and ``+reset=fabric``
+   * - 10
+     - BIST reads were timed from the wrong clock pin.
+     - major
+     - The memory models give read data arcs only from the functional clock
+       pins, while the BIST enable selects the BIST clock pin inside the
+       macro. With a separate BIST clock net, case analysis changes nothing
+       and up to 0.6 ns of skew between the pins goes unseen. Changing the
+       BIST enable while the gated clock is low and the BIST clock high gives
+       a false edge.
+     - Each wrapper drives the functional and BIST clock pins of a port from
+       one net. Unit clock gates are held open in MBIST, and the BIST enable
+       changes only while no memory is enabled.
+     - bench run ``mbist`` through the TAP, sign-off timing in the ``bist`` mode, and MBIST on the final netlist
+   * - 11
+     - The FIFO sat inside the rotation cluster with the output pins behind
+       it.
+     - major
+     - The FIFO (416.64 um wide) at mid-height of a 530 um column left
+       113 um beside it. The 11,000-cell cluster split around it and drifted
+       off the level of lane 1, and the ``m_axis`` pins faced the macro edge.
+     - The FIFO is placed at the north edge of the middle column with its
+       pins facing south. The ``m_axis`` pins are on the east edge in the
+       logic band of lane 1, beside the output registers.
+     - floorplan check in CI and the placement picture
+   * - 12
+     - Clamping a failed downdate corrupted the factor for the rest of the
+       line.
+     - major
+     - Two bands, ``d = 1``, floor 1, and a bright spectrum leaving a dark
+       window. With ``L21`` one LSB off the downdate gives ``x = 0``, which
+       is clamped to the floor, so ``c = s = 1000`` and the factor stays wrong
+       to the end of the line.
+     - On a downdate clamp the results of the pixel are discarded, the factor
+       is reset to DIAG times the identity and rebuilt by updates with the
+       spectra of the window, and the pixel is then solved and scored on the
+       rebuilt factor.
+     - bench run ``step``, second stream (bright vegetation then water with ``N`` = 8, a downdate clamps and rebuilds once inside a line and once at the last pixel of a line), and the rsqrt study, whose line clamps once near pixel 1,072
+   * - 13
+     - A core reset in mid-line misaligned pixels and merged two lines at the
+       output.
+     - major
+     - ``rst_n`` in the middle of a pixel left the input counting beats from
+       the wrong place, and the records of the broken line ran into those of
+       the next one with no line end between them.
+     - After ``rst_n`` the input is discarded until a beat with
+       ``s_axis_tuser``, which is always beat 0. The first record after the
+       reset is a reset record with ``m_axis_tlast``.
+     - bench run ``resets`` with ``+reset=core`` (beats without ``s_axis_tuser`` after the release, reset record first)
+   * - 14
+     - The first AHB or TAP access after its reset was lost.
+     - major
+     - A reset synchronizer on ``hclk`` or ``tck`` holds the logic in reset
+       for two cycles after the pin is released. AHB-Lite and the TAP cannot
+       refuse a transfer, so an access in the first cycle after release is
+       dropped.
+     - ``hresetn`` drives the register block directly, since AHB-Lite
+       releases it synchronously, and ``trst_n`` resets the TAP directly.
+       Only ``rst_n`` goes through a reset synchronizer.
+     - bench runs ``resets`` with ``+reset=fabric`` (CTRL written in the first ``hclk`` cycle after release) and ``+reset=tap`` (IDCODE read right after release)
+
+Two rows are not yet closed by their runs. Synthesis gives 63,917 cells, so
+the corrected estimate of row 5 was still far too low, and the cell count
+stays open. The first global route overflowed by about 2,500 tracks, much of
+it in the corridor of row 1, because the ring's read data met there. With the
+read data chained from bank to bank, each bank's read register, collar and
+chain link kept in the channel under its bank, and the channels widened to 80
+um, the overflow fell to 99 tracks against a reserve of 30% on each layer,
+none in the corridor, but it is not yet zero.
+
+All other budgets of the plan were recomputed and held on their figures: the
+53% outline, the pin counts of each edge, the memory read path (5.43 ns with
+derate against 7.27 ns), the port budgets, static IR drop, idle and
+half-rate power, and gating coverage. Clock insertion was estimated at about
+2.9 ns with derate for the farthest sink against the 3.0 ns limit, which is
+a risk until it is measured on a placed design.

@@ -1,0 +1,572 @@
+=====================
+Mantid-ACE interface
+=====================
+
+Mantid-ACE takes pixels on a 64-bit AXI4-Stream input, scores each of them
+against four target signatures, and sends a 32-bit record for each detection
+and each line end on an AXI4-Stream output. It is configured over
+AHB-Lite, and its memory BIST is run through an IEEE 1149.1 TAP. Each port
+group belongs to one of three asynchronous clocks. The algorithm and the
+internal structure are given in the specification (Mantid-ACE specification).
+This document gives what is seen at the ports and registers.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 6 8 56
+
+   * - port
+     - width
+     - dir
+     - clock
+     - use
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 133 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``s_axis_tdata``
+     - 64
+     - in
+     - ``clk``
+     - four bands of a pixel, signed 16-bit each
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - beat valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - ``clk``
+     - beat accepted, registered
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - ``clk``
+     - last beat of a line (beat 7 of its last pixel)
+   * - ``s_axis_tuser``
+     - 1
+     - in
+     - ``clk``
+     - first beat of a line (beat 0 of its first pixel)
+   * - ``m_axis_tdata``
+     - 32
+     - out
+     - ``clk``
+     - record
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - ``clk``
+     - record valid
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - ``clk``
+     - record taken
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - ``clk``
+     - line-end record, equal to ``m_axis_tdata[31]``
+   * - ``hclk``
+     - 1
+     - in
+     -
+     - fabric clock, 50 MHz
+   * - ``hresetn``
+     - 1
+     - in
+     - async
+     - fabric reset, active low, released synchronously to ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     -
+     - in
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     -
+     - out
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``tck``
+     - 1
+     - in
+     -
+     - TAP clock, 20 MHz
+   * - ``trst_n``
+     - 1
+     - in
+     - async
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - 1
+     - in
+     - ``tck``
+     - TAP inputs, sampled on the rising edge
+   * - ``tdo``
+     - 1
+     - out
+     - ``tck``
+     - TAP output, changes on the falling edge
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - scan test, reset pins act directly
+   * - ``scan_en``
+     - 1
+     - in
+     - ``clk``
+     - scan shift enable, clock gate test enable
+   * - ``scan_in``
+     - 8
+     - in
+     - ``clk``
+     - chain inputs, seven chains on ``clk`` and one on ``hclk``
+   * - ``scan_out``
+     - 8
+     - out
+     - ``clk``
+     - chain outputs, low unless ``scan_en`` is high
+
+All inputs are timed from the mean arrival of their clock at the flops. The
+budgets are 3.0 ns on the pixel input, 3.8 ns on the score output, 9 ns on
+AHB-Lite and 20 ns on the TAP and scan ports, for inputs and outputs alike.
+In scan shift all ports belong to the tester with 20 ns.
+
+Pixel input
+===========
+
+A pixel is 32 bands in eight beats. Beat ``b`` carries bands ``4b`` to
+``4b+3``, and band ``4b+k`` is in bits ``16k+15`` to ``16k`` as a signed
+16-bit number. The scene mean is removed upstream.
+
+A beat is taken in a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are
+both high. ``s_axis_tready`` is registered. It is low while any of these
+holds:
+
+- the core is in reset, or has not yet fetched its configuration after a
+  reset,
+- ``CTRL.ENABLE`` is 0,
+- the MBIST enable is set,
+- no slot of the window ring is free, or the ring holds four line starts or
+  ends that the sequencer has not yet taken.
+
+Taking a beat while ``s_axis_tvalid`` is low does nothing, and the source may
+raise or drop ``s_axis_tvalid`` in any cycle.
+
+Lines
+-----
+
+A line starts at a pixel whose beat 0 has ``s_axis_tuser`` high and ends at a
+pixel whose beat 7 has ``s_axis_tlast`` high. Pixels are numbered from 0 in
+their line. A line of one pixel has ``s_axis_tuser`` on beat 0 and
+``s_axis_tlast`` on beat 7 of that pixel. The pixel index and the pixel count
+in the records are 16 bits wide, so they wrap on a line of more than 65,535
+pixels.
+
+The following cases break these rules. Each sets ``STATUS.PROTO``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - outcome
+   * - ``s_axis_tuser`` on beat 0 while a line is open
+     - The open line ends with an aborted line-end record, and the new line
+       starts with this pixel.
+   * - ``s_axis_tuser`` on a beat other than 0
+     - The partial pixel is discarded. This beat becomes beat 0 of a new line
+       as above.
+   * - ``s_axis_tlast`` on a beat other than 7
+     - The flag is ignored, and the pixel and line go on.
+   * - a pixel with no open line
+     - The pixel is discarded.
+
+After a core reset, and after MBIST, beats are discarded without setting
+``STATUS.PROTO`` until a beat with ``s_axis_tuser`` high arrives. That beat
+is beat 0 of a new line.
+
+Window and scoring
+------------------
+
+Pixel ``t`` of a line is scored against a background window of up to ``N``
+spectra of the same line, which ends ``G`` pixels before it. The window holds
+the spectra ``t-G-N`` to ``t-G-1`` that exist, so the first ``G+1`` pixels of
+a line are scored against the regularization alone. A record of a pixel whose
+window holds fewer than ``N`` spectra has its partial flag set. ``N``, ``G``,
+the regularization, the threshold, the target enables and the library half
+are those latched at the start of the line, as described under
+`Configuration`_. The arithmetic is fixed in the specification, section
+Algorithm, and the reference model gives the records of any input bit for
+bit.
+
+Score output
+============
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - ``[31:30]``
+     - record
+   * - ``01``
+     - Detection. ``[29]`` partial window, ``[28]`` library half, ``[27:26]``
+       target slot, ``[25:16]`` zero, ``[15:0]`` pixel index in its line.
+   * - ``10``
+     - Line end. ``[29]`` a rotation of this line was clamped, ``[28]``
+       library half, ``[27:16]`` zero, ``[15:0]`` number of pixels in the
+       line.
+   * - ``11``
+     - Aborted line end. ``[29:16]`` zero, ``[15:0]`` number of pixels of the
+       line scored before the abort. A count of 0 with ``[29:16]`` zero after
+       a core reset or after MBIST is the reset record.
+
+Code ``00`` is never sent. ``m_axis_tlast`` equals ``m_axis_tdata[31]``, so
+it is high on line-end, aborted and reset records. A pixel gives up to four
+detection records in slot order, followed by the line-end record if it is the
+last pixel of its line. Records leave in pixel order.
+
+A slot reports a detection when it is enabled (``CTRL.TEN``) and
+
+.. math::
+
+   (z_k^T y)^2 \ge \theta \, (z_k^T z_k)(y^T y)
+
+holds with both norms above zero, where ``y`` and ``z_k`` are the forward
+solves of the test pixel and target ``k`` against the factor of the window.
+
+Handshake
+---------
+
+A record is sent in a cycle where ``m_axis_tvalid`` and ``m_axis_tready`` are
+both high. ``m_axis_tvalid`` stays high, and ``m_axis_tdata`` and
+``m_axis_tlast`` stay unchanged, until the record is taken. Records wait in a
+256-entry FIFO, so the output may be stalled for any number of cycles without
+loss. A stalled output holds back new pixels through the window ring once
+the FIFO cannot take five more records, and then ``s_axis_tready`` falls when
+the ring is full.
+
+AHB-Lite registers
+==================
+
+The slave answers word accesses (``hsize`` = 2) with ``hsel`` high and
+``htrans`` NONSEQ or SEQ. Other sizes get a two-cycle ERROR response and
+change nothing. IDLE and BUSY transfers get a zero-wait OKAY. Unmapped
+addresses read 0 and ignore writes with OKAY. Register reads and writes have
+no wait states and are served whatever the state of the core. Only target
+writes can wait, as described below. ``hrdata`` is 0 outside the data phase
+of a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - ``32'hACE0_0100``
+   * - 0x004
+     - CTRL
+     - RW
+     - ``[0]`` ENABLE, ``[1]`` LIB, ``[7:4]`` TEN
+   * - 0x008
+     - STATUS
+     - RO, W1C on ``[1:0]``
+     - ``[0]`` CLAMP, ``[1]`` PROTO, ``[2]`` PENDING, ``[3]`` CORE_READY,
+       ``[4]`` ACTIVE_LIB
+   * - 0x00C
+     - WINDOW
+     - RW
+     - ``[6:0]`` N, ``[11:8]`` G
+   * - 0x010
+     - DIAG
+     - RW
+     - ``[22:0]`` initial diagonal
+   * - 0x014
+     - THRESH
+     - RW
+     - ``[15:0]`` theta
+   * - 0x200 to 0x3FC
+     - TLIB
+     - WO
+     - target library window, reads return 0
+
+Bits not listed read 0 and ignore writes. After reset CTRL reads 0xF0,
+STATUS 0x08 once the core is ready, WINDOW 0x840, DIAG 32 and THRESH 0x8000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - field
+     - reset
+     - meaning
+   * - CTRL.ENABLE
+     - 0
+     - The core takes pixels when 1. It acts at once on the input.
+   * - CTRL.LIB
+     - 0
+     - Library half for the next line. 0 makes targets 0 to 3 active and 1
+       makes targets 4 to 7 active.
+   * - CTRL.TEN
+     - 4'hF
+     - Enable of each target slot.
+   * - STATUS.CLAMP
+     - 0
+     - Sticky. A rotation floored ``x`` since the last clear.
+   * - STATUS.PROTO
+     - 0
+     - Sticky. The input broke a line rule since the last clear.
+   * - STATUS.PENDING
+     - 0
+     - CTRL.LIB differs from ACTIVE_LIB, so a change of half waits for a
+       line start.
+   * - STATUS.CORE_READY
+     - 0
+     - The core is out of reset, holds the configuration and is not in
+       MBIST.
+   * - STATUS.ACTIVE_LIB
+     - 0
+     - Library half that the core uses for its current line.
+   * - WINDOW.N
+     - 64
+     - Window length, 1 to 64. A write of 0 reads back as 1 and a write above
+       64 as 64.
+   * - WINDOW.G
+     - 8
+     - Guard, 0 to 8. A write above 8 reads back as 8.
+   * - DIAG
+     - 32
+     - Initial diagonal ``sqrt(d)`` in factor LSBs (``2^-5``), so 32 gives
+       ``d`` = 1.0. A write below 32 reads back as 32.
+   * - THRESH
+     - 16'h8000
+     - Theta, unsigned with 16 fraction bits, so 16'h8000 is 0.5.
+
+Configuration
+-------------
+
+The registers live on ``hclk``. Their values cross to the core as held data
+behind a toggle request and acknowledge. A snapshot register is reloaded from
+the registers whenever a register changes and no transfer is in flight, and
+the core takes the snapshot on the synchronized request and then acknowledges.
+A register write during a transfer is accepted with OKAY and no wait, and
+starts another transfer after the acknowledge, so the core ends up with the
+last written values.
+
+ENABLE acts on the input as soon as it reaches the core. N, G, DIAG, THRESH,
+TEN and LIB take effect at the next line start. They are latched when the
+sequencer starts loading the vectors of the first pixel of a line and are
+carried with that line to its records.
+
+Writing CTRL.LIB to a value other than ACTIVE_LIB sets STATUS.PENDING at
+once. PENDING clears when the core latches the new half at a line start and
+ACTIVE_LIB follows, or when CTRL.LIB is written back to ACTIVE_LIB before
+that. The core switches ACTIVE_LIB only once it no longer reads the old half.
+
+Writing 1 to STATUS.CLAMP or STATUS.PROTO clears that bit. The clear crosses
+to the core with the next snapshot transfer, and the bit reads 0 from the end
+of the write on, because the register masks it until the status of the core
+confirms the clear. An event that the core sees after it has applied the
+clear sets the bit again.
+
+Target library
+--------------
+
+The library holds eight targets of 32 bands. Targets 0 to 3 form half 0 and
+targets 4 to 7 form half 1. One half is active and the other is the shadow
+half, which is the half that CTRL.LIB does not select. Writes to the TLIB
+window go to the shadow half.
+
+The word at ``0x200 + slot*0x40 + 4*w`` (slot 0 to 3, ``w`` 0 to 15) holds
+band ``2w`` in bits 15 to 0 and band ``2w+1`` in bits 31 to 16 of that slot of
+the shadow half, as signed 16-bit numbers. Address bit 8 is not decoded, so
+0x300 to 0x3FC repeat 0x200 to 0x2FC. Words are written in pairs, even word
+first. An even word is held in the register block, and an odd word completes
+a 64-bit write of bands ``4b`` to ``4b+3`` (``b = w div 2``) to the library
+memory, together with the even word written last. The data phase of the odd
+word waits, with ``hreadyout`` low, until the core acknowledges the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - target write
+     - response
+   * - while STATUS.PENDING is 1
+     - ERROR, nothing changes
+   * - while the core is in reset
+     - ERROR, nothing changes
+   * - odd word waiting when ``rst_n`` is asserted
+     - ERROR when the synchronized core reset flag rises, the write is lost
+   * - in the first cycles after ``hresetn``
+     - waits with ``hreadyout`` low until the register block sees the core
+       (about 6 ``hclk`` cycles), then as above
+   * - otherwise
+     - OKAY
+
+A target write gets ERROR from the cycle ``rst_n`` falls until the register
+block sees the core up again, a few ``hclk`` cycles after the core reset is
+released. STATUS.CORE_READY is 1 from then on.
+
+Test access
+===========
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It has no
+boundary register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 4'b0001
+     - 32 bits, ``32'h1ACE0001``. Selected after a TAP reset.
+   * - MBIST_CTRL
+     - 4'b0100
+     - 4 bits, ``[0]`` enable, ``[1]`` start, ``[2]`` clear, ``[3]``
+       reserved.
+   * - MBIST_STATUS
+     - 4'b0101
+     - 16 bits read only, ``[0]`` done, ``[1]`` any fail, ``[12:2]`` fail of
+       each memory (ring banks 0 to 4, lanes 0 to 3, FIFO, target library).
+   * - BYPASS
+     - 4'b1111
+     - 1 bit. All other codes select it as well.
+
+Memory BIST
+-----------
+
+While the MBIST enable is set, the core is held in reset, takes no pixel and
+sends no record, and all memories are driven by the BIST controller at core
+speed. The memories switch to their BIST inputs 8 cycles after the hold
+begins and back 8 cycles before it ends, always while no memory is enabled.
+
+A run starts when MBIST_CTRL.start is 1 and has been 0 since the previous run
+began, so an enable and a start in one update of the data register work, and a
+start left at 1 starts nothing more. A start written with the enable waits
+until the memories are in BIST mode. A rising clear clears done and fail, and
+each run start clears the sticky fail bits of the memories. A run is March C-
+over all 11 memories at once with a solid and a checkerboard background, 5,632
+access cycles. A lane memory is written and read on port A and then read on
+port B. Done and fail cross back to ``tck``, and MBIST_STATUS holds the fail
+bits taken when done rose. Reset clears enable, start and clear.
+
+The March test overwrites all memories, the target library included, so the
+library must be written again after MBIST. Leaving MBIST resets the core, so
+ACTIVE_LIB is 0 and PENDING equals CTRL.LIB. To reload half 1 while CTRL.LIB
+is 1, CTRL.LIB is first written to 0, which clears PENDING and makes half 1
+the shadow half, then the targets are written and CTRL.LIB is set to 1
+again.
+
+Clearing the enable re-initializes the core as a core reset does. It sends a
+reset record and discards input until a beat with ``s_axis_tuser``.
+
+Resets
+======
+
+Each reset is asserted asynchronously. ``rst_n`` is released through a
+synchronizer on ``clk``, ``hresetn`` is released synchronously by the fabric
+and acts directly, and ``trst_n`` acts directly on the TAP. In test mode all
+reset pins act directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset
+     - while asserted
+     - after release
+   * - ``rst_n``
+     - The core clock domain is reset and the FIFO is emptied, so records not
+       yet sent are lost. ``s_axis_tready`` and ``m_axis_tvalid`` are 0.
+       The registers keep their values. A target write gets ERROR.
+     - The core fetches the whole configuration before ``s_axis_tready``
+       rises. The first record is a reset record. Input is discarded until a
+       beat with ``s_axis_tuser``. ACTIVE_LIB is 0, so PENDING equals
+       CTRL.LIB, and the library memory keeps its contents.
+   * - ``hresetn``
+     - The registers and the handshake return to their reset values, and the
+       AHB outputs give OKAY with ``hreadyout`` high. The core goes on with the
+       configuration it holds.
+     - The first access is taken in the first cycle. The default
+       configuration crosses to the core, ENABLE acts when it arrives, and
+       the other fields at the next line start.
+   * - ``trst_n``
+     - The TAP is in Test-Logic-Reset with IDCODE selected, and the MBIST
+       enable is clear. A running MBIST is aborted.
+     - The first ``tck`` edge with ``tms`` low leaves Test-Logic-Reset. If
+       MBIST was running, the core re-initializes as after ``rst_n``.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - place
+     - outcome
+   * - ring bank, beat write and vector read in one cycle
+     - The read goes first. The write waits in a two-entry input buffer.
+   * - lane memory, port A and port B on one address in one cycle
+     - Never issued by the schedule. A read waits while a write to the same
+       word is in flight, and an assertion in the lane fails if the ports
+       meet.
+   * - FIFO memory, record write and output read in one cycle
+     - The write goes first. The read waits a cycle, and the two-entry output
+       prefetch hides the wait.
+   * - library memory, vector read and target write in one cycle
+     - The read goes first. The target write waits and is acknowledged when
+       it is done.
+   * - TLIB write during a pending swap
+     - ERROR, nothing changes.
+   * - TLIB write while the core is in reset
+     - ERROR, nothing changes.
+   * - register write during a configuration transfer
+     - OKAY without wait. A new transfer follows the acknowledge.
+   * - configuration change against a line start
+     - The order is free. A change that reaches the core before the
+       sequencer starts loading the first pixel of a line applies to that
+       line, otherwise to the next one. A change meant for a given line is
+       written before the first beat of that line is sent.
+   * - CTRL.LIB written while PENDING is 1
+     - Written back to ACTIVE_LIB, PENDING clears and no swap happens.
+       Otherwise it stays pending.
+   * - STATUS write of 1 against a new CLAMP or PROTO event
+     - The bit reads 0 from the write on. An event that reaches the register
+       block after the core has applied the clear sets it again, an earlier
+       one is cleared with it.
+   * - MBIST start while a run is going
+     - Ignored while the run goes on. If start was 0 at any time after the
+       run began, a start at 1 begins another run when this one ends.
+   * - MBIST clear while a run is going
+     - Ignored.
+   * - MBIST enabled while pixels flow
+     - Pixels in flight and buffered are lost, and records not yet sent are
+       lost. After the enable is cleared the core re-initializes as after
+       ``rst_n``.
+   * - TAP reset during MBIST
+     - MBIST is aborted and the core re-initializes as after ``rst_n``.

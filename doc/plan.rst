@@ -1,0 +1,1274 @@
+========================
+Mantid-ACE specification
+========================
+
+Mantid-ACE is a hyperspectral target detector for IHP SG13G2 at 133 MHz. It
+sits in the payload processor between the radiometric corrector and the
+downlink packetizer. For each pixel it keeps the Cholesky factor of the
+background correlation over a trailing window of the same line, forward-solves
+the test pixel and four target signatures against that factor, and reports
+each target whose adaptive coherence score reaches a programmable threshold.
+Pixels arrive as 32 bands of 16 bits on AXI4-Stream with the scene mean
+already removed, and results leave as 32-bit records on AXI4-Stream.
+
+The block is one flat level, ``ace``, with the top module ``ace_top``. It is
+planned at about 31,000 placed cells and holds 11 SRAM macros. We do not
+harden a partition, because a block of this size lays out flat in minutes and
+a hierarchy would only add views and flat timing. What is seen at the ports
+and registers is given in the interface (Mantid-ACE interface). The faults
+found in the review of this plan, and their fixes, are listed in the design
+review (Design review).
+
+Algorithm
+=========
+
+Window and factor
+-----------------
+
+For test pixel ``t`` of a line (numbered from 0) the window holds the
+spectra ``t-G-N`` to ``t-G-1`` of the same line that exist. ``N`` is the window
+length (1 to 64) and ``G`` the guard (0 to 8). With the regularization ``d``
+the background correlation is
+
+.. math::
+
+   R = d I + \sum_{s \in W} s s^T = L L^T
+
+and the block keeps its lower triangular factor ``L``. At the first pixel of a
+line ``L`` is set to ``sqrt(d) I`` (diagonal equal to DIAG,
+off-diagonals 0) and the window is empty. While the window fills, pixels are
+scored against the partial window and their records carry the partial flag.
+
+Moving from pixel ``t-1`` to ``t``, the spectrum ``u = s(t-G-1)`` enters the
+window by a Givens rank-one update of ``L``, and once the window is full the
+spectrum ``w = s(t-G-N-1)`` leaves it by a hyperbolic downdate. A pixel with
+no entering or no leaving spectrum gets the identity rotation in that place,
+so all pixels run the same schedule.
+
+``N``, ``G``, DIAG, the threshold, the target enables and the library half
+are latched when the sequencer starts loading the vectors of the first pixel
+of a line, and they travel with that line to its records. A change written
+during a line therefore takes effect at the next line start, and the pixels
+of the old line still buffered in the ring are scored and reported with the
+old values.
+
+Update, downdate and forward solve
+----------------------------------
+
+The three operations run column by column. For column ``j`` the rotation unit
+takes the pivot of the row ``j`` and forms the rotation, and each lane applies
+it to each of its rows ``i > j``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - chain
+     - pivot in the rotation unit
+     - element operation in the lanes
+   * - U (update)
+     - ``x = L_jj^2 + u_j^2``, ``L'_jj = sqrt(x)``, ``c = L_jj / L'_jj``,
+       ``s = u_j / L'_jj``
+     - ``L' = c L + s u``, ``u' = c u - s L``
+   * - D (downdate)
+     - ``x = L'_jj^2 - w_j^2``, ``L''_jj = sqrt(x)``, ``c = L'_jj / L''_jj``,
+       ``s = w_j / L''_jj``
+     - ``L'' = c L' - s w``, ``w' = c w - s L'``
+   * - F (forward solve)
+     - ``y^k_j = b^k_j / L''_jj`` for the five vectors
+     - ``b^k' = b^k - L'' y^k_j``
+
+The five vectors of the forward solve are the test pixel ``b^0 = p`` and the
+four active targets ``b^1`` to ``b^4``. Their solutions are ``y = L^-1 p``
+and ``z_k = L^-1 t_k``. U and D take four products for each element, F takes
+five. The rotation unit forms the divisions above from one reciprocal square
+root of ``x``. Both ``c`` and ``s`` are ``rsqrt(x)`` times the old diagonal
+and the pivot, the new diagonal is ``x rsqrt(x)``, and the forward-solve
+pivots use the reciprocal of the diagonal after D, which is ``rsqrt(x)`` of
+the D step.
+
+Score
+-----
+
+The score unit accumulates ``y^T y``, ``z_k^T y`` and ``z_k^T z_k`` from the
+pivots of the F chain. Slot ``k`` reports a detection when it is enabled and
+
+.. math::
+
+   (z_k^T y)^2 \ge \theta \, (z_k^T z_k)(y^T y)
+
+with both norms above zero. The score is not divided out, so no divider is
+needed. A zero target would otherwise pass for all pixels (``0 >= 0``), and a
+pixel equal to the scene mean would pass for all targets.
+
+Clamp and rebuild
+-----------------
+
+Through rounding, ``x`` of a downdate can reach zero or below. The rotation
+unit clamps ``x`` to a floor in the update and the downdate alike and sets the
+sticky CLAMP status, and the line-end record reports the clamp.
+
+A clamped downdate leaves a factor that is wrong for the rest of the line, so
+it is not used further. When any downdate rotation of pixel ``t`` clamps, the
+results of that pixel are discarded, ``L`` is reset to DIAG times the
+identity, and the factor is rebuilt by update-only passes with the spectra
+``t-G-N`` to ``t-G-1`` that exist, oldest first. Pixel ``t`` is then
+forward-solved and scored on the rebuilt factor. The ring still holds these
+spectra because they are inside the window. A clamped update sets CLAMP but
+starts no rebuild, because an update only adds to ``R``.
+
+The sequencer runs the rebuild as ``N`` passes, one at a time, in the slice
+set of pixel ``t``. Each pass updates with one spectrum, with the downdate and
+the solve off, and the first pass starts from DIAG times the identity. The
+last pass also loads the test pixel and the targets and is solved and
+scored, which gives the records of pixel ``t``. Update clamps during the
+passes count for the clamp bit of the line. The first pixel of the next line
+waits while a rebuild can still come from the old line.
+
+The DIAG register clamps a written value below its minimum and reads back the
+clamped value, so ``d`` is never zero.
+
+Reciprocal square root
+----------------------
+
+Each rotation needs ``1/sqrt(x)``. A plain Newton step from a seed with
+relative error ``e`` always lands low by about ``1.5 e^2``, so each rotation
+would shrink the factor slightly while each downdate removes the whole leaving
+spectrum. Over a long line the factor then keeps a negative residue of the old
+background, and a change of background can make ``R`` indefinite. A constant
+added to the Newton step only recentres the mean error and leaves a fixed bias
+in each column whose ``x`` stays in one table interval. The step therefore
+carries a second-order term,
+
+.. math::
+
+   h = \frac{3 - t}{2} + \frac{3}{8} (t - 1)^2, \qquad t = x y_0^2,
+
+which leaves a relative error of about ``2.5 e^3`` with a mean near zero. The
+square ``(t - 1)^2`` is small (12 bits by 12 bits) and has a squarer of its
+own outside the two main multipliers. The seed table has 64 entries in each
+of the two octaves of the normalized ``x``, 128 in all.
+
+The table was sized with the rsqrt study of the reference model
+(``python3 model/study_rsqrt.py``). Its line has
+2,000 pixels with ``N`` = 64 and ``G`` = 8, vegetation up to pixel 999 and
+water at 0.6 of its brightness from pixel 1,000. The factor error is the
+largest entry of ``F^-1 L L^T F^-T - I``, with ``F`` a fresh double-precision
+Cholesky factor of ``R``, and the score error is taken against a
+double-precision ACE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - rsqrt
+     - factor error at pixel 999
+     - factor error at the end
+     - largest score error after the step
+   * - exact (24-bit format alone)
+     - 4.7e-2
+     - 4.4e-2
+     - 0.034
+   * - plain Newton step
+     - 1.5e-1
+     - 3.5e-1
+     - 0.68
+   * - plain step and constant, 128 entries
+     - 3.5e-2
+     - 7.0e-2
+     - 0.042
+   * - plain step and constant, 256 entries
+     - 4.2e-2
+     - 3.9e-2
+     - 0.030
+   * - second-order step, 64 entries
+     - 4.3e-2
+     - 4.1e-2
+     - 0.043
+   * - second-order step, 128 entries (chosen)
+     - 7.0e-2
+     - 3.8e-2
+     - 0.020
+
+All variants run with the rebuild of section Clamp and rebuild. Apart from
+the plain step, they stay at the error of the 24-bit
+format itself, which grows with the square root of the line length. The
+constant leaves a bias of up to about 1.5e-5 in a column whose ``x`` stays in
+one table interval, and that bias grows linearly with the line, while the
+second-order error stays below 5e-7. The chosen core has a mean score error
+of 0.003. If the squarer must go, the same datapath runs the plain step with
+the constant ``B = 73954661`` (``b`` = 8.41e-6) in ``H`` and ``sq = 0``.
+
+Each variant, the exact rsqrt too, clamps one downdate on the study line
+near pixel 1,072, when the last bright spectrum leaves. There ``r1`` carries
+an absolute error of a few LSBs times ``r1``, and ``x`` of the downdate falls
+below the floor. The rebuild restores the factor, so it is part of normal
+operation on real scenes. With ``N`` below 32 and a small DIAG, ``R`` has low
+rank plus ``d I`` and downdates clamp at nearly every pixel (``N`` = 8 with
+DIAG = 32 clamps from the first downdate on). A DIAG of a few times the
+sensor noise in counts avoids this.
+
+Fixed-point formats
+-------------------
+
+The reference model is bit-exact to the RTL. It also reports the score error
+against a double-precision ACE. The definitions below are the ones it
+implements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - quantity
+     - format
+     - value
+   * - band at the input
+     - signed 16-bit ``s``
+     - ``s``
+   * - factor ``L``, vectors ``u``, ``w``, ``b``
+     - signed 24-bit
+     - LSB ``2^-5``, a band enters as ``s << 5``
+   * - DIAG
+     - unsigned 23-bit, at least 32
+     - ``sqrt(d)`` with LSB ``2^-5``
+   * - rotation ``c_m``, ``s_m``, shift ``k``
+     - signed 24-bit, 5-bit
+     - ``c = c_m 2^-k``, ``s = s_m 2^-k``
+   * - solve ``y_m``, shift ``ky``
+     - signed 24-bit, 6-bit
+     - ``y = y_m 2^-ky``, ``ky`` = 63 for ``y = 0``
+   * - seed ``Y0`` and its square ``Q``
+     - unsigned 11-bit and 22-bit
+     - ``y0 = Y0 2^-11``, ``Q = Y0^2``
+   * - Newton factor ``H``
+     - unsigned, about ``2^22``
+     - ``h = H 2^-22``
+   * - score accumulator ``A``, exponent ``eA``
+     - signed 40-bit, 7-bit
+     - ``A 2^(16 - eA)``
+   * - THRESH
+     - unsigned 16-bit
+     - ``theta`` with LSB ``2^-16``
+
+We use these operators on integers:
+
+- ``a >> k`` is the arithmetic (floor) shift and ``a << k`` is exact.
+- ``rnd(a, k) = (a + 2^(k-1)) >> k`` for ``k >= 1`` and ``rnd(a, 0) = a``,
+  which rounds half up.
+- ``sat24(a) = min(max(a, -2^23), 2^23 - 1)``.
+- ``bitlen(z)`` is the number of bits of ``z >= 0``, with ``bitlen(0) = 0``.
+- ``lsc(z)`` for a signed 24-bit ``z`` is the largest ``k`` from 0 to 23
+  with ``-2^23 <= z 2^k <= 2^23 - 1``, so ``lsc(0) = 23`` and
+  ``lsc(2^22) = 0``.
+
+Each line latches ``p = bitlen(DIAG) - 1`` (5 to 22) and the floor
+``F = 2^(2p-2)``. Because ``R >= d I``, a true ``x`` is at least
+``DIAG^2``, which is above ``F``, so ``x < F`` only follows a loss of
+precision. The identity rotation is ``c_m = 2^22``, ``s_m = 0``, ``k = 22``.
+
+Reciprocal square root core
+---------------------------
+
+The input ``x_f`` lies between ``2^8`` and ``2^47``.
+
+#. Normalization. ``sh = 48 - bitlen(x_f)`` rounded down to even,
+   ``xn = x_f << sh`` (so ``2^46 <= xn < 2^48``) and ``E = 23 - sh/2``
+   (4 to 23). Then ``x_f = X 2^(2E)`` with ``X = xn / 2^46`` in ``[1, 4)``.
+#. Index. ``o = xn[47]``, and the 7-bit index is ``{o, xn[46:41]}`` when
+   ``o`` is 1 and ``{o, xn[45:40]}`` otherwise. Entry ``i`` of octave ``o``
+   covers ``X`` from ``lo = 2^o (1 + i/64)`` to ``hi = 2^o (1 + (i+1)/64)``.
+#. Table. ``Y0 = round(2^12 / (sqrt(lo) + sqrt(hi)))``, 1,026 to 2,040, which
+   gives a seed with symmetric relative error over its interval, and
+   ``Q = Y0^2``. A generator in the reference model writes the ROM.
+#. ``xt = min(rnd(xn, 25), 2^23 - 1)``, which is ``X`` with 21 fraction bits.
+#. ``P1 = xt Q``, so ``t = P1 / 2^43``.
+#. ``d_t = rnd(P1, 26) - 2^17`` (signed 12-bit) and ``sq = d_t^2``.
+#. ``H = rnd(3 2^43 - P1 + 384 sq, 22)``.
+
+The core gives ``Y0``, ``xt``, ``H`` and ``E``.
+
+Rotation
+--------
+
+A rotation of column ``j`` takes the diagonal ``a`` and the pivot ``v``. For U
+these are ``L_jj`` and ``u_j`` with ``sigma = +1``. For D they are the
+diagonal ``r1`` after ``U_j`` and ``w_j`` with ``sigma = -1``. Both ``u_j``
+and ``w_j`` are taken after all earlier columns have been applied.
+
+#. ``x = a^2 + sigma v^2``, exact.
+#. ``clamp = (x < F)`` and ``x_f = clamp ? F : x``.
+#. Core on ``x_f``.
+#. ``n = min(lsc(a), lsc(v), 32 - E)``, ``a_n = a << n``, ``v_n = v << n``.
+#. ``Pa = rnd(a_n Y0, 11)`` and ``Pv = rnd(v_n Y0, 11)``.
+#. ``c_m = rnd(Pa H, 23)``, ``s_m = rnd(Pv H, 23)`` and ``k = E + n - 1``
+   (3 to 31), so ``c = a / sqrt(x_f)`` and ``s = v / sqrt(x_f)``.
+#. ``Pxy = rnd(xt Y0, 11)`` and the new diagonal
+   ``r = min(rnd(Pxy H, 43 - E), 2^23 - 1)``, which is ``sqrt(x_f)``.
+#. For D only, ``G = min(rnd(Y0 H, 11), 2^22)``, so
+   ``1/sqrt(x_f) = G / 2^(22 + E)``.
+
+A pixel without update broadcasts the identity for each ``U_j`` and keeps
+``r1 = a``. A pixel without downdate broadcasts the identity for each
+``D_j`` and keeps ``r_D = r1``, but the core still runs on ``x = r1^2`` to
+give ``G`` and ``E`` for the forward solve. Only real rotations can clamp. The
+diagonal after ``D_j`` goes back to the lane that holds row ``j``, since the
+lane formula is not applied to a diagonal.
+
+Each lane applies a rotation to each element of its rows ``i > j``:
+
+- ``L' = sat24(rnd(c_m L + sigma s_m v, k))``
+- ``v' = sat24(rnd(c_m v - s_m L, k))``
+
+Forward solve
+-------------
+
+For column ``j`` the rotation unit takes ``b^v_j`` of the five vectors after
+``F_0`` to ``F_(j-1)``, and ``G`` and ``E`` of ``D_j``. If ``b = 0`` then
+``y_m = 0`` and ``ky = 63``. Otherwise ``n = lsc(b)``,
+``y_m = rnd((b << n) G, 22)`` and ``ky = n + E`` (4 to 46), so
+``y_m 2^-ky = b / L''_jj``. Each lane applies, for each row ``i > j`` and
+each vector, ``b' = sat24(b - rnd(L'' y_m, ky))``.
+
+Score arithmetic
+----------------
+
+After ``F_j`` the score unit forms nine terms from ``(y_m, ky)`` of the test
+pixel and ``(z_m, kz)`` of each target slot: ``y_m^2`` with exponent
+``2 ky``, ``z_m y_m`` with ``kz + ky`` and ``z_m^2`` with ``2 kz``. A term
+``T = rnd(P, 16)`` with exponent ``e`` has the value ``T 2^(16 - e)``.
+
+Nine accumulators (``yy``, four ``zy`` and four ``zz``) start each pixel at
+``A = 0``, ``eA = 127``. A term is added as ``A = A + (T >> (e - eA))`` when
+``e >= eA``, and otherwise as ``A = (A >> (eA - e)) + T`` with ``eA = e``.
+A shift of 40 or more gives the sign. Columns are added in order, and 40 bits
+cannot overflow.
+
+After column 31, for each slot, the accumulators involved are reduced to
+``q = max(0, bitlen(|A|) - 23)`` and ``M = |A| >> q``. Then
+``P_L = M_zy^2`` with ``alpha = 2 q_zy - 2 e_zy``, and
+``P_R = ((M_zz M_yy) >> 23) theta`` with
+``beta = q_zz + q_yy - e_zz - e_yy + 7``. The slot detects when it is
+enabled, ``A_yy`` and ``A_zz`` are not zero, and
+``P_L 2^alpha >= P_R 2^beta`` holds exactly. A threshold of 0 therefore
+detects all enabled slots with nonzero norms.
+
+The results depend only on the order of dependencies: for each column ``j``
+in turn, ``U_j`` in the rotation unit, ``U_j`` on the rows ``i > j``, then
+``D_j``, then ``F_j`` in the same way, then the score terms of column ``j``.
+The interleaving of the chains and the choice of multiplier do not change any
+bit.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - unit
+     - module
+     - job
+   * - window ring
+     - ``ring``
+     - AXI4-Stream input, assembly of the eight beats of a pixel, writes into
+       five banks, reads of the test, entering and leaving spectra, read
+       registers of each bank, bank select, vector bus to the lanes, occupancy
+       and ``s_axis_tready``
+   * - factor lane
+     - ``lane``
+     - rows of ``L`` in folded order in a two-port SRAM of its lane, one pipelined
+       24x24 multiply-accumulate datapath for the rotation and forward-solve
+       operations, ``LANES`` copies
+   * - rotation unit
+     - ``rot``
+     - two pipelined 24x24 multipliers, ``x``, floor, normalization, seed
+       table, Newton step, ``c``, ``s``, the new diagonal and its reciprocal,
+       forward-solve pivots, broadcast to the lanes
+   * - score unit
+     - ``score``
+     - accumulation of the three dot products on the free multiplier slots of
+       the rotation unit, threshold compare, detection flags
+   * - result FIFO
+     - ``fifo``
+     - 256x32 single-port SRAM FIFO, write priority, two-entry output
+       prefetch, AXI4-Stream master
+   * - sequencer
+     - ``seq``
+     - per-pixel schedule, line start, interleaving of the three column
+       chains, FIFO reservation, records, unit clock enables
+   * - registers
+     - ``regs``
+     - AHB-Lite slave on ``hclk``, configuration, status, target library
+       write path into ``clk``
+   * - target library
+     - ``tlib``
+     - 64x64 single-port SRAM on ``clk``, four active and four shadow targets
+   * - memory BIST
+     - ``mbist``
+     - March C- controller on ``clk`` at core speed, a collar in each SRAM
+       wrapper
+   * - TAP
+     - ``tap``
+     - IEEE 1149.1 controller on ``tck``, 4-bit IR with BYPASS, IDCODE,
+       MBIST control and MBIST status
+
+Wrappers hold all kit cells that the RTL names: ``ace_sram_1p_256x64``,
+``ace_sram_2p_256x32``, ``ace_sram_1p_256x32``, ``ace_sram_1p_64x64``,
+``ace_clock_gate`` (``sg13g2_slgcp_1``), ``ace_sync`` and ``ace_reset_sync``.
+Each SRAM wrapper contains an ``mbist_collar``, which expands the data
+background to the word width, compares the registered read data and keeps a
+sticky fail bit.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 10 26
+
+   * - use
+     - kit macro
+     - count
+     - size (um)
+   * - window ring banks
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 5
+     - 784.48 x 118.78
+   * - factor lanes
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - LANES
+     - 702.83 x 136.97
+   * - result FIFO
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - 416.64 x 118.78
+   * - target library
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - 784.48 x 64.36
+
+In each wrapper ``A_DLY`` and ``B_DLY`` are tied to 1, and the functional and
+BIST bit masks are tied to all ones because each write is a whole word.
+``A_CLK`` and ``A_BIST_CLK`` (and ``B_CLK`` and ``B_BIST_CLK``) are driven by
+one net. The kit's Liberty times read data only from ``A_CLK`` and ``B_CLK``,
+so one net keeps those arcs true in BIST.
+
+Each SRAM output goes straight into a register inside its wrapper, placed at
+the macro's pins, and all muxing and logic follow in the next cycle. A read
+requested in cycle 0 is therefore usable in cycle 2.
+
+Window ring
+-----------
+
+The ring has 160 slots of one spectrum each. Slot ``s`` lies in bank
+``s mod 5`` at words ``8 (s div 5)`` to ``8 (s div 5) + 7``, one word for each
+beat, so a bank holds 32 spectra. The ring writes pixels in arrival order and
+frees slots up to the oldest one that the sequencer still needs. When a write
+and a read meet on one bank in one cycle, the read goes first and the write
+waits in a two-entry input buffer. A pixel becomes visible to the sequencer
+when its beat 7 is in its bank.
+
+The sequencer reads one beat a cycle from the ring or from the target library,
+not from both in one cycle. A request in cycle 0 reaches the vector bus
+register in cycle 4 from either source. The request is registered in cycle 0,
+the bank is accessed in cycle 1, the read register at the macro takes the
+data at the end of cycle 2, and the bank select feeds the vector bus register
+in cycle 3.
+
+Lane memory
+-----------
+
+Rows of ``L`` go to lanes in folded order. With ``m = r mod (2 LANES)``, row
+``r`` belongs to lane ``m`` when ``m < LANES`` and to lane
+``2 LANES - 1 - m`` otherwise. At four lanes, lane ``l`` holds the rows
+``4q + l`` for even ``q`` and ``4q + 3 - l`` for odd ``q`` (``q`` = 0 to 7,
+the local row). Each lane then holds 124 off-diagonal elements and 8
+diagonals.
+
+The lane memory holds 24-bit values sign-extended to 32 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - words
+     - contents
+     - address
+   * - 0 to 131
+     - factor rows of the lane
+     - local row ``q`` (global row ``r``) at ``base(q)`` to ``base(q) + r``,
+       ``L_rj`` at ``base(q) + j`` and ``L_rr`` at ``base(q) + r``, where
+       ``base(q)`` is the sum of ``r' + 1`` over the earlier local rows
+   * - 132 to 143
+     - unused
+     -
+   * - 144 to 255
+     - two sets of seven vector slices
+     - ``144 + 56 set + 8 vector + q``, vector 0 test pixel, 1 entering,
+       2 leaving, 3 to 6 targets 0 to 3
+
+Port A reads the ``L`` operands and writes the element results. Port B reads
+the ``v`` operands, the ``b`` operands of the forward solve and the pivot
+diagonals, and writes the vector loads and the diagonal write-backs. A read
+waits while a write to the same word is in flight. The macro has no conflict
+handling, so the schedule never lets the two ports meet on one address in a
+cycle, and an assertion in the lane checks it.
+
+A line start needs no write pass. The first pixel of a line reads the factor
+words as DIAG times the identity in its update sweeps and pivot reads, and
+writes the results back, so the factor is reset as it is used. The rebuild
+after a downdate clamp works the same way.
+
+Result FIFO and target library
+------------------------------
+
+The FIFO holds 256 records. A write and a read meeting in one cycle give the
+write priority, and the two-entry output prefetch keeps ``m_axis_tvalid``
+steady through the lost read cycle.
+
+The target library word address is ``{half, slot[1:0], beat[2:0]}``, and a
+word holds four bands of one beat in the order of the pixel input. Vector
+reads by the sequencer have priority over target writes from the register
+block, which take free cycles and are acknowledged when done.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 7.518 ns (133 MHz), 40 ns in shift
+     - core
+   * - ``hclk``
+     - 20 ns (50 MHz), 40 ns in shift
+     - fabric
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - tester or board
+
+The three clocks are asynchronous. Uncertainty is 0.23 ns for setup and 0.05
+ns for hold on all three clocks. Timing is signed off at slow (1.08 V, 125 C)
+and fast, with 5% OCV.
+
+The crossings are few and narrow:
+
+- configuration and target-library writes from ``hclk`` to ``clk``, as held
+  data behind a synchronized toggle request and acknowledge,
+- status and the core reset flag from ``clk`` to ``hclk``, each bit through
+  an ``ace_sync``,
+- the MBIST enable and start from ``tck`` to ``clk``, and done and fail back,
+  through ``ace_sync``.
+
+A held-data crossing is timed only by the asynchronous clock groups, because
+its data is loaded before the request toggles and held until the acknowledge
+returns, while the request reaches the other side through two flops. The
+held registers are the configuration snapshot and the target write register
+in the register block, and the fail bits of the MBIST controller, which the
+TAP loads only on the rising edge of the synchronized done.
+
+Resets
+------
+
+Each clock has its own active-low reset, asserted asynchronously.
+
+- ``rst_n`` is released through an ``ace_reset_sync`` on ``clk``.
+- ``hresetn`` acts directly on the register block. AHB-Lite releases it
+  synchronously to ``hclk``, so a synchronizer would only delay the first
+  access, which AHB-Lite cannot refuse.
+- ``trst_n`` resets the TAP directly. ``tms`` is high at release by the
+  convention of IEEE 1149.1, so the TAP stays in Test-Logic-Reset.
+
+In test mode the reset pins act directly, through a bypass in each reset
+synchronizer. No port accepts a transfer while the logic behind it is in
+reset.
+
+A reset of one domain alone does the following.
+
+``rst_n`` alone
+   The whole ``clk`` domain is reset: ring, lanes, rotation and score units,
+   FIFO, sequencer, target library control, MBIST controller and the core
+   side of the register block. Records in the FIFO are lost. While the core
+   is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and a target
+   write from AHB-Lite gets ERROR. A target write already waiting on the
+   handshake ends with ERROR when the synchronized reset flag rises. The
+   registers keep their values. After release the core fetches the whole
+   configuration and the library select over the handshake before
+   ``s_axis_tready`` rises. The first record is a reset record with
+   ``m_axis_tlast``, so the packetizer closes any line it had open. Input
+   beats are discarded until a beat with ``s_axis_tuser``, which is always
+   beat 0, so a reset in the middle of a pixel or a line cannot misalign the
+   beats or merge two lines.
+
+``hresetn`` alone
+   The register block returns to its defaults, and its side of each
+   handshake returns to idle. The core goes on with the configuration it
+   holds. The defaults then cross as a new configuration, so ENABLE drops to
+   0 when it arrives and the other fields apply at the next line start. A
+   transfer from the core to the register block that was in flight is
+   abandoned by the core when it sees the synchronized ``hresetn`` flag.
+
+``trst_n`` alone
+   The TAP goes to Test-Logic-Reset with IDCODE selected, and the MBIST
+   enable is cleared. A running MBIST is aborted, and the core then
+   re-initializes as after ``rst_n``.
+
+The MBIST controller and the collars in the SRAM wrappers are reset by the
+synchronized ``rst_n`` alone. The other units on ``clk`` are reset by a second
+synchronizer whose input is ``rst_n`` forced low while MBIST holds the core, so
+leaving MBIST is a core reset.
+
+Register accesses are served while the core is in reset. A target write gets
+ERROR from the cycle ``rst_n`` falls until the register block sees the core
+up again, a few ``hclk`` cycles after the core reset is released. After
+``hresetn`` a target write waits with ``hreadyout`` low until the register
+block sees the core side again (about 6 ``hclk`` cycles) and is then decided.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 22 44
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks (clk, tck, hclk)
+     - note
+   * - func
+     - 0
+     - 0
+     - 7.518, 50, 20 ns
+     -
+   * - shift
+     - 1
+     - 1
+     - 40, 50, 40 ns
+     - all ports belong to the tester with 20 ns
+   * - capture
+     - 1
+     - 0
+     - 7.518, 50, 20 ns
+     - at-speed capture with the functional port budgets
+   * - bist
+     - 0
+     - 0
+     - 7.518, 50, 20 ns
+     - case analysis holds the MBIST enable at 1, unit clock gates open
+
+In MBIST the core takes no pixel and sends no record, the unit clock gates are
+held open because their enables include the MBIST enable, and the SRAMs get
+their BIST inputs. A start runs March C- over all 11 SRAMs at once. A two-port
+lane SRAM is written and read on port A and then read on port B. The BIST
+enable changes only while ``MEN`` is low on all ports, because a change
+while the gated clock is low and the BIST clock high would give a false edge.
+Stopping MBIST, whether by clearing the enable or by a TAP reset,
+re-initializes the core as ``rst_n`` does.
+
+Scan is inserted by the flow. Each rising-edge flop on ``clk`` and ``hclk``
+becomes a scan flop, and they are stitched by location into eight chains of
+similar length, seven on ``clk`` and one on ``hclk``. The plan counted about
+5,000 flops, and the first placement has 7,612 in its chains. The
+first stage of a synchronizer stays directly before its second stage, so no
+chain ends on it. The TAP flops on ``tck`` are not scanned, and the RTL has no
+falling-edge flop on ``clk`` or ``hclk``, because the chains have no lockup
+latches. Each scan output is its last flop ANDed with ``scan_en``, so it is
+constant outside shift. The clock gates take ``scan_en`` as their test
+enable.
+
+``rst_n`` is timed as an asynchronous input with a bound of 7.5 ns in the
+functional and BIST modes, held at 1 by case analysis in capture, and timed
+with the 20 ns budget in shift.
+
+Schedule
+========
+
+Per pixel
+---------
+
+The sequencer takes a complete pixel from the ring, reserves five FIFO
+entries, and starts it in the rotation unit, the score unit and the lanes
+with the flags for update and downdate and the line configuration. While the
+pixel runs, the vectors of the next pixel (test pixel, entering and leaving
+spectra from the ring, four targets from the target library) are loaded into
+the other slice set of the lanes over the vector bus. When the score unit
+reports the result, the sequencer writes the detection records and, at the end
+of a line, the line-end record, releases the unused reservations and moves the
+ring's tail to the oldest slot still needed.
+
+Each pixel runs three column chains. U is the rank-one update with the
+entering spectrum, D the hyperbolic downdate with the leaving spectrum and F
+the forward solve of the five vectors. Column ``j`` of a chain needs column
+``j`` of the chain before it on all rows, so the chains trail each other by
+up to two columns. Each lane runs its sweeps in a fixed order, step ``k``
+being ``U_k``, ``F_(k-2)``, ``D_(k-1)`` for ``k`` from -1 to 33, with indices
+outside 0 to 31 skipped. A sweep covers the lane's rows ``i > j`` in
+increasing order, so the pivot row ``j + 1``, when the lane holds it, comes
+first, and it waits until its broadcast has arrived. Lane 0 makes the pivots
+of column 0 by a sweep of row 0 with an identity rotation, so the rotation
+unit sees no special case. Lane 0 starts the U chain of the next pixel after
+the ``F_31`` broadcast of the current one. The sequencer starts the next pixel
+in the rotation unit only after the ``D_31`` broadcast, so a downdate clamp
+is known before the next pixel is released.
+
+The element operations run on the lane's one multiplier, one product a cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - chain
+     - operation
+     - products
+   * - U
+     - ``L' = c1 L + s1 u``, ``u' = c1 u - s1 L``
+     - 4
+   * - D
+     - ``L'' = c2 L' - s2 w``, ``w' = c2 w - s2 L'``
+     - 4
+   * - F
+     - ``b^v' = b^v - L'' y^v`` for ``v`` = 0 to 4
+     - 5
+
+The lane keeps the ``L''`` of its last D sweep in an 8-entry register file,
+so F reads and writes only the five ``b`` words and keeps both ports busy.
+U and D leave spare port slots for vector loads and diagonal write-backs.
+
+Each chain has a separate pivot port into the rotation unit, which the lanes
+drive together through an OR, because each chain has at most one pivot in
+flight while pivots of different chains come from different lanes at
+unrelated times. The five ``b`` values of an F pivot arrive in five
+consecutive cycles. The rotation unit keeps one result register for each
+chain. The sequencer holds the current broadcast of each chain in one hold
+register, which all lanes read, so the rotation unit sends a broadcast of
+chain X only when every lane has issued its last product with the previous
+broadcast of X. This matters at the early columns, where a sweep is 32 to 40
+cycles long.
+
+A ``D_j`` pivot waits in the rotation unit until ``r1`` of column ``j``
+exists, 12 cycles after the ``U_j`` pivot, and an ``F_j`` pivot waits until
+``G`` of ``D_j`` exists. Two U or D operations start at least 11 cycles apart,
+and a waiting U starts first. The first ``b`` of an F pivot must come at least
+4 cycles after the previous F broadcast, because the rotation unit still
+reads the last score terms from the pivot registers, and an assertion in the
+rotation unit checks this. The chains trail each other by two columns at
+most, so the rotation unit stores three values of ``r1`` and of ``G``.
+
+The rotation unit takes the update, downdate and solve flags and DIAG of a
+pass at its start into a one-entry pending register. A pass is a pixel or one
+pass of a rebuild, which has the downdate off and the solve off except in its
+last pass. The U chain adopts them with
+the ``U_0`` pivot and the D chain with ``D_0``, so the next pixel may start
+once ``U_0`` of the current one has arrived.
+
+Port to port, a U or D rotation takes 11 cycles, an identity U takes 2 and an
+F solve 10 from its first ``b`` value. The diagonal of ``D_j`` returns 12
+cycles after its pivot.
+
+The two multipliers of the rotation unit run 8 products for each U and D
+column and 5 for each F column. The score terms (9 a column, in the order
+``yy``, ``zy`` of slots 0 to 3, ``zz`` of slots 0 to 3) and the 12 compare
+products of a pixel take the free issue slots in order. This uses about 30%
+of the multiplier cycles at four lanes.
+
+Column loop
+-----------
+
+The column recurrence runs from a lane's first product with a rotation,
+through the new pivot element, the rotation unit and the broadcast, to the
+first product with the next rotation. It takes 17 cycles against the limit of
+18. The operands are prefetched into lane registers (``v`` on port B at least
+3 cycles ahead, ``L`` on port A at least 1 cycle ahead), so the SRAM read is
+off the loop. The two products of ``v'`` are issued first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - cycle
+     - place
+     - step
+   * - 1
+     - lane
+     - first product of ``v'``, operands into the multiplier input register
+       (Booth digits registered), rotation from the hold register in the
+       sequencer
+   * - 2
+     - lane
+     - second product of ``v'``, first in multiplier stage 1
+   * - 3
+     - lane
+     - first product in stage 2 and the accumulator
+   * - 4
+     - lane
+     - second product accumulated
+   * - 5
+     - lane
+     - shift, round and saturate
+   * - 6
+     - spine
+     - ``v'`` in the lane output register drives the pivot wires, loaded
+       into the pivot input register of the rotation unit
+   * - 7
+     - rot
+     - ``v^2`` and ``a^2`` stage 1 (``a = r1`` for D), ``lsc(a)`` and
+       ``lsc(v)``
+   * - 8
+     - rot
+     - multiplier stage 2
+   * - 9
+     - rot
+     - ``x = a^2 + sigma v^2``, clamp, shift count
+   * - 10
+     - rot
+     - floor, normalization, ``xt``, seed ROM gives ``Y0`` and ``Q``, ``E``,
+       ``a_n`` and ``v_n``
+   * - 11 to 12
+     - rot
+     - ``xt Q`` and ``a_n Y0``, then ``xt Y0`` and ``v_n Y0``
+   * - 13
+     - rot
+     - ``d_t``, ``sq = d_t^2`` on the small squarer, ``3 2^43 - P1``
+   * - 14
+     - rot
+     - ``H`` from a three-input add, ``k``
+   * - 15
+     - rot
+     - ``Pa H`` and ``Pv H``, stage 1
+   * - 16
+     - rot
+     - ``c_m`` and ``s_m`` into the broadcast register
+   * - 17
+     - spine
+     - the broadcast is loaded into the hold register of its chain in the
+       sequencer, and cycle 1 of the next column follows
+
+After cycle 16 the rotation unit finishes the diagonal off the loop:
+``Pxy H`` in cycles 16 and 17 (and ``Y0 H`` for ``G`` in a D op), and ``r``
+in cycle 18.
+
+Cycles 6 and 1 are the two crossings between the middle column and the lane
+bands, about 700 um each way, and each has a full cycle with a register at
+both ends.
+
+Throughput
+----------
+
+The schedule model runs this schedule cycle by cycle for all lanes and
+checks each read against the version it must see in program order, and each
+cycle against the two ports of a lane memory meeting on one word. With the
+lane interlock switched off it reports errors, so the check is seen to fail.
+Its run with the rotation unit as built (``python3 model/schedule.py
+--rot-f 6``, eight pixels, 11 cycles port to port for U and D, 10 for F from
+its first value) gives these figures with no errors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 18 24 16
+
+   * - lanes
+     - heaviest lane (elements)
+     - products
+     - cycles a pixel, steady state
+     - stalls a pixel (broadcast, operand)
+     - lane words used
+   * - 4
+     - 124
+     - 1,612
+     - 1,731
+     - 76, 38
+     - 244
+   * - 5
+     - 118
+     - 1,534
+     - 1,611
+     - 58, 30
+     - 237
+   * - 6
+     - 105
+     - 1,365
+     - 1,446
+     - 56, 29
+     - 223
+
+In the same model at four lanes, F latencies of 4, 6, 10 and 16 cycles
+after the last value give 1,729, 1,731, 1,735 and 1,777 cycles, and U and D
+latencies of 12 and 13 cycles give 1,734 and 1,745. The rate therefore has
+margin against a slower rotation unit as well.
+
+The testbench prints ``FIGURE cycles_per_pixel`` from the sustained workload
+(input always valid, output always ready, ``N`` = 64, ``G`` = 8, four
+targets). It is measured over full-window pixels in steady state, because
+warm-up pixels do less work and would hide a miss. The limit is 2,048.
+The sign-off bench check of the RTL gives 1,776 cycles, over pixels 76 to 99
+of the 100-pixel workload line. That is 45 cycles above the schedule model
+and 272 cycles (13%) below the limit.
+
+Floorplan
+=========
+
+The outline follows from the areas. The flow sets a core of 3:2, long side
+east to west, at 53% utilization of the synthesized standard cells and the
+macros (0.951 mm2), with a 30 um margin on each side for the core ring. The
+plan estimated 0.62 mm2 of standard cells, which gives a core of 2.97 mm2, or
+2,110 x 1,407 um. Synthesis gives about 0.89 mm2, so the flow sets a core of
+2,285.28 x 1,523.34 um and a die of 2,345.92 x 1,584.03 um. The outline is
+frozen from the synthesis at RTL freeze, and the columns below keep their
+widths from the west and east edges, so the middle column takes the
+difference.
+
+The floorplan follows the data flow from west to east. Pixels enter on the
+west edge into the ring, the vector bus carries spectra east through the
+corridor and the middle column to the lanes, the rotation unit in the middle
+column exchanges pivots and rotations with the lanes, and records leave on
+the east edge.
+
+In the table ``W`` is the core width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - column
+     - x in the core (um)
+     - contents
+   * - west gap
+     - 0 to 40
+     - wires only, for the nets that run between the channels on that side
+   * - west
+     - 40 to 825
+     - ring banks 0 to 4 stacked from the north edge, then the target
+       library, pins facing south, a register channel of 80 um under each
+       with the bank's read register, collar and link of the read-data
+       chain, the pixel interface and the ring write control in the
+       south-west corner beside the ``s_axis`` pins
+   * - corridor
+     - 825 to 925
+     - ring write bus, read data chained from bank to bank through the
+       channels, bank select and the vector bus register at mid-height, MBIST
+       wiring
+   * - middle
+     - 925 to ``W - 703``
+     - FIFO at the north edge with pins facing south, rotation unit,
+       sequencer and score unit at mid-height, register block, TAP and MBIST
+       controller above the south-edge pins, the vertical trunks of the
+       vector bus and the rotation broadcast along its east side
+   * - east
+     - ``W - 703`` to ``W``
+     - lanes 0 to 3 stacked from the north edge, each SRAM flush with the
+       east edge and its lane logic in the band under its pins, the
+       ``m_axis`` pins and output registers in the band of lane 1
+
+Macros are placed in R0 or MX only, because their supply pins run upright on
+Metal4 and need Metal5 straps across them. All macros are placed in R0 with
+their pins facing south. Each lane SRAM sits at the top of its band, a quarter
+of the core height, and standard-cell rows keep 6 um beside and 3.78 um
+above and below each macro free. Signals cross a macro only on
+Metal5, which runs east to west, so each vertical route needs a gap between
+macros. The vector bus and the rotation broadcast therefore run down the east
+side of the middle column and turn east into each lane band, and neither
+crosses a macro. The rotation unit sits level with the boundary between
+lanes 1 and 2, about 700 um from each lane datapath.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``s_axis_*``, from 8% of the core height upward
+     - 68
+   * - east
+     - ``m_axis_*``, in the band of lane 1 near mid-height
+     - 35
+   * - south
+     - TAP, scan and ``test_mode`` west of the middle, ``clk`` and ``rst_n``
+       at the middle, AHB-Lite east of it
+     - 113
+
+Signals route on Metal1 to Metal5, and TopMetal2 belongs to the chip.
+
+Clock tree and gating
+=====================
+
+``clk`` enters at the middle of the south edge under the middle column. Its
+trunk runs straight up through logic to the core centre and then splits to
+four quadrants. The unit clock gates (ring read side, each lane, rotation
+unit, score unit, FIFO, target library, MBIST controller and sequencer) sit at
+the first level below the trunk, and synthesis adds register-bank gates from
+the enables inside the units. Only the AXI input handshake, the synchronizers
+and the pixel arrival logic are ungated. The test enable of each gate is
+``scan_en``.
+
+Insertion delay must stay at or below 3.0 ns to each flop and SRAM clock pin
+(``A_CLK``, ``B_CLK`` and the BIST clock pins), with skew at most 0.6 ns,
+because the chip balances the corrector, this block and the packetizer to
+that figure. The farthest sinks are about 2.5 mm of path from the pin, which
+we estimate at 2.4 to 2.9 ns at slow. The trunk therefore gets wide spacing on
+Metal4 and Metal5. SRAM clocks may be set slightly early within the skew
+limit, which helps both their read paths and the hold at their inputs.
+
+``hclk`` and ``tck`` enter on the south edge beside the register block and
+the TAP and drive only those units and the receiving side of their
+synchronizers.
+
+At least 90% of the flops must sit behind a clock gate, counted on the final
+netlist. SRAM enables drop when a unit is idle.
+
+Power grid
+==========
+
+The grid has Metal1 follow-pin rails in each standard-cell row. Metal5
+straps (3 um, 60.48 um pitch) run east to west across the rows. A denser set
+(30.24 um pitch, starting with VDD) runs over each SRAM, whose supply pins run
+upright on Metal4, so that each supply pin of a macro gets a strap. The
+target library's ``VDDARRAY!`` pin lies 45.5 um above the lower edge of a
+64.36 um macro and was missed by the coarser pitch. TopMetal1 straps (5 um)
+run north to south over the whole core in VDD and VSS pairs 16 um apart, at a
+pitch of a twentieth of the die width. Narrow Metal4 straps (1.2 um, at a
+pitch of a fortieth of the die width) join the Metal1 rails to the Metal5
+straps, which are parallel to them and would otherwise have no crossing to
+carry vias. The core ring is on Metal5 and TopMetal1. TopMetal2 is left to the
+chip. The flow checks that each supply net is in one piece.
+
+The chip feeds each rail through five taps on the horizontal centerline of
+the die, at ``x = (2i - 1) W / 10`` for ``i`` = 1 to 5 with ``W`` the die
+width. The strap pitch puts a VDD strap 8 um west and a VSS strap 8 um east of
+each of those points, and these ten points are the sources of the static IR
+analysis. The rotation unit lies on the centerline, and the lanes, which draw
+most of the current, span the east column across it.
+
+Sizes and margins
+=================
+
+Each figure below is derived from the requirements, the kit's data or the
+schedule. Figures not yet measured on a synthesized or placed design are
+marked as estimates.
+
+Pixel rate
+----------
+
+The requirements allow at most 2,048 core cycles for each pixel with four
+targets and four lanes. At 7.518 ns that is 15.4 us a pixel, or about 64,900
+pixels/s. At four lanes each lane holds 124 off-diagonal elements, so each
+lane issues 124 x 4 products for the update, 124 x 4 for the downdate and 124
+x 5 for the forward solves, 1,612 in all. The schedule model gives 1,731
+cycles with the stalls and the testbench measures 1,776, which leaves 272
+cycles (13%) to the limit.
+
+Lane count
+----------
+
+A lane's memory words are its factor words (the elements and diagonals of its
+rows) plus two sets of seven vector slices of one word for each of its rows.
+With three lanes the busiest lane holds 11 rows and 176 elements, so it needs
+2,288 products a pixel and 341 words, and misses both the cycle limit and the
+256-word memory. Four to six lanes fit, with the figures given under
+Throughput. Each lane beyond four adds one two-port SRAM and about 3,700 cells
+(estimate). Below about 1,200 cycles a pixel the column recurrence, not the
+products, sets the rate.
+
+Window ring
+-----------
+
+At pixel ``t`` with ``N`` = 64 and ``G`` = 8 the sequencer needs the slots of
+``t-73`` (leaving spectrum) to ``t`` (test pixel), which are 74 slots. The
+vectors of pixel ``t+1`` load while pixel ``t`` runs, which adds one more, so
+75 slots are held by the engine. Five banks of 32 spectra give 160 slots and
+leave 85 pixels of elastic space for line bursts from the sensor. The
+rebuild after a downdate clamp reads only spectra inside the window, which
+the ring still holds.
+
+Rebuild
+-------
+
+A rebuild replays ``N`` update passes before the pixel is solved. Each pass
+runs the update sweeps and the identity downdate sweeps, 992 products in the
+busiest lane at four lanes, and then reloads the lanes, so it takes about
+1,240 cycles (estimate from the product count, the pipeline tail and about 70
+cycles of reload). At ``N`` = 64 a rebuild therefore takes about 82,000
+cycles. At the full rate of one pixel in 2,048 cycles about 40 pixels arrive
+meanwhile, which the 85 spare slots of the ring absorb. The cycle limit holds
+for pixels without rebuild, and a configuration that rebuilds at nearly every
+pixel (short window, small DIAG) cannot hold the rate.
+
+Result FIFO
+-----------
+
+A pixel gives at most four detection records and one line-end record. The
+sequencer reserves five entries when it starts a pixel and releases the
+unused ones when the pixel's records are written, so it starts a pixel only
+while the FIFO's count of held and reserved entries leaves five free. The 256
+entries hold at least 51 pixels of records with the output stalled before
+the input is held back.
+
+Column loop
+-----------
+
+The loop from a lane's updated element through the rotation unit to the
+rotation at every lane's input may take at most 18 cycles, registered SRAM
+reads included. It takes 17, with the SRAM reads prefetched off the loop. A
+further register on either crossing would still fit the limit and would cost
+a few cycles a pixel.
+
+Memory read path
+----------------
+
+At the slow corner the kit's Liberty gives 5.13 to 5.39 ns from clock to read
+data at light load across the four macros, and the two-port macro is the
+slowest. With 5% derate this is at most 5.67 ns, against 7.29 ns of period
+less setup uncertainty, which leaves about 1.6 ns for the wire to the read
+register at the macro's pins and its setup. No logic is allowed in that
+cycle. Hold at the macro inputs is 0.5 to 0.85 ns on addresses and up to
+1.05 ns on data at slow, so we plan for about 1,000 to 1,600 hold buffers on
+SRAM inputs (estimate). The BIST bus is registered in each collar, so it
+costs no hold buffers across the die.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - cells (estimate)
+   * - 4 lanes (multiplier about 2,500 each, control and registers 1,200)
+     - 14,800
+   * - rotation and score units (two multipliers, normalization, seed
+       table, pipeline, accumulators, compare)
+     - 7,500
+   * - window ring
+     - 2,500
+   * - sequencer, FIFO, registers, target library, MBIST, TAP
+     - 4,700
+   * - synthesized logic
+     - 29,500
+   * - clock tree, SRAM hold buffers and timing repair
+     - 2,700
+   * - placed
+     - about 32,000
+
+IHP SG13G2 has no full-adder cell, so the multipliers dominate. The lane
+count is set after the first synthesis within 4 to 6, to come nearest to
+31,000 placed cells while the cycles a pixel stay within 2,048.
+
+Synthesis of the whole design gives 63,917 cells, more than twice
+the estimate (see Status). A 24x24 multiplier pipelined for 7.5 ns takes
+3,000 to 3,700 cells instead of 2,500, a lane about 6,500 instead of 3,700,
+and the rotation and score units about 16,800 together instead of 7,500,
+since the second-order rsqrt core, the hold register of each chain, the F
+slots and nine wide score accumulators were not in the estimate. Even three
+lanes would not reach 31,000 cells, so the rule above gives 4 lanes, and
+the cell count is an open miss of the requirements.
+
+Outline and utilization
+-----------------------
+
+The macros take 5 x 784.48 x 118.78 + 4 x 702.83 x 136.97 + 416.64 x 118.78 +
+784.48 x 64.36 um2, which is 0.951 mm2. With 0.62 mm2 of standard cells
+(estimate) the 53% starting utilization gives 2.97 mm2, or 2,110 x 1,407 um
+at 3:2. The columns need a core at least 2,070 um wide (40 for the west gap,
+785 for the ring banks, 100 for the corridor, 442 for the FIFO and its
+margins, and 703 for the lanes). The plan asked for channels of at least
+40 um. The first global route overflowed along them, so they are 80 um, and
+the west column uses 1,138 um of height for six macros and six channels,
+which fits the core height of 1,523 um. The east column uses 548 um for the
+lane SRAMs. At the
+planned outline this leaves bands of about 215 um under each for the lane
+logic, about 151,000 um2 each for about 3,700 cells. At the outline of the
+synthesis the bands grow to about 244 um, or 171,000 um2, for about 6,500
+cells of about 14 um2 on average, which fills about 53% of the band.
+
+Clock insertion
+---------------
+
+The farthest sinks lie about 2.5 mm of path from the clock pin. We estimate
+2.4 to 2.9 ns at slow with derate against the 3.0 ns limit, which is the
+tightest margin of the plan until it is measured at the first placement.
+
+Static IR drop
+--------------
+
+Static drop is linear in current. A limit of 2% at 1.25 times full-load power
+is therefore 1.6% at the full-load workload, which is the limit given to the
+sign-off analysis. The five taps of each rail are spread along the centerline
+of the die, so the longest path from a tap to a cell is about a tenth of the
+die width along the centerline and half the die height across it.
+
+Power
+-----
+
+Full load is the sustained workload at full rate with four targets. Idle is
+the block configured with no pixels, and half rate is one pixel every 4,096
+cycles. Standard-cell power when idle must be at most 15% of full load, which
+the unit clock gates and the SRAM enables give because only the input
+handshake, the synchronizers and the pixel arrival logic run while idle.
+Total power with SRAMs at half rate must be at most 60% of full load. The
+power is computed on the final netlist with extracted parasitics and the
+activity of each run at the typical corner.
+
+Scan
+----
+
+About 5,000 flops in eight chains give about 625 flops a chain, or 25 us for
+one load at 25 MHz (estimate).
+
+Status
+======
+
+The figures of this specification come from these runs. Each is repeated
+by the command or check named with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - result
+   * - schedule model (``python3 model/schedule.py``)
+     - 1,715, 1,585 and 1,420 cycles a pixel at 4, 5 and 6 lanes, no port or
+       order error
+   * - rsqrt study (``python3 model/study_rsqrt.py``)
+     - the table under Reciprocal square root
+   * - test cases (``python3 model/make_cases.py --check``)
+     - all cases in ``tests/cases`` match the reference model
+   * - testbench on the RTL, sign-off bench check
+     - 12 runs pass in both simulators, 1,776 cycles a pixel. The run
+       ``step`` includes downdate clamps with their rebuilds, inside a line
+       and at the last pixel of a line. Coverage passes with 98.6% of lines
+       and 96.6% of branches. Mutants: 25 of 30 killed against a bar of 26,
+       and the five survivors cannot be seen at the ports.
+   * - synthesis of the whole design, slow corner
+     - 63,917 cells and 7,669 registers. An earlier synthesis gave, per
+       unit: rotation unit 8,308 with two multipliers of 3,389 and the seed
+       ROM of 539, score unit 6,662, each lane about 3,850 with a
+       multiplier of 3,660, sequencer 3,115, ring 2,029
+   * - first placement, slow corner, ideal clocks
+     - global route overflow of about 2,500 tracks, mostly in the corridor.
+       The project's checks on this netlist: 8 scan chains with 7,612
+       flops, MBIST passes on all 11 memories and finds planted faults,
+       93.9% of flops gated (7,203 of 7,674), utilization 53.13%
+   * - placement with the read data chained and 80 um channels, slow
+       corner, func mode, 5% OCV, ideal clocks
+     - worst slack +0.424 ns and total 0 after repair, placed utilization
+       58%, global route overflow of 99 tracks against a reserve of 30% on
+       each layer and none in the corridor, 93.9% of flops gated (7,198 of
+       7,669), floorplan and scan check 594 of 594 items, crossings check
+       passes
+   * - equivalence, RTL against the synthesized netlist and that against
+       the placed one
+     - both proofs pass
+
+Nothing beyond global placement has run. Clock tree, routing, extraction,
+sign-off timing, power, static IR drop, DRC and LVS are open, and so are the
+clock insertion estimate and all power figures. The SRAM timing used above
+comes from the kit's Liberty at the slow corner, and the hold-buffer count is
+an estimate until the clock tree is built.

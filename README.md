@@ -1,0 +1,85 @@
+# Mantid-ACE
+
+Mantid-ACE is a hyperspectral target detector for IHP SG13G2 at 133 MHz. It
+sits between the radiometric corrector and the downlink packetizer of an
+Earth-observation payload processor. For each pixel of 32 bands it updates the
+Cholesky factor of the background correlation over a sliding window of the
+same line, forward-solves the pixel and four target signatures against it, and
+reports each target whose adaptive coherence score reaches a programmable
+threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
+AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
+flat level, `ace_top`, planned at about 31,000 cells with 11 SRAM macros.
+
+![Layout of the block](doc/layout.png)
+
+## Targets and results
+
+| target | specification | measured |
+|---|---|---|
+| core clock at slow (1.08 V, 125 C) | 7.518 ns | not yet routed; placed worst slack +0.424 ns |
+| cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 (testbench workload on the RTL) |
+| placed cells | about 31,000 | not yet measured; synthesis 63,917 cells |
+| clock insertion delay | at most 3.0 ns | not yet measured |
+| clock skew | at most 0.6 ns | not yet measured |
+| idle standard-cell power | at most 15% of full load | not yet measured |
+| total power at half rate | at most 60% of full load | not yet measured |
+| flops behind clock gates | at least 90% | not yet measured on the final netlist; 93.9% placed |
+| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | not yet measured |
+| sign-off | SIGNOFF PASS at level `ace` | not yet run |
+
+The design is not signed off.
+
+## State
+
+Closed:
+
+- The specification, the interface and the reference model, which gives the
+  expected records of every test case (`python3 model/make_cases.py --check`
+  recomputes them).
+- The RTL of all units. The twelve runs of the testbench, which compare every
+  record with the reference model, pass on it in both simulators, and the
+  sign-off bench check passes with 17 of 17 items.
+- Coverage of the RTL by the testbench passes (lines 98.6%, branches 96.6%).
+- Floorplan, power grid, scan insertion and the flow through global
+  placement run from `make`, and the placed netlist is proven equal to the
+  RTL.
+
+Open:
+
+- Cells. Synthesis gives 63,917 cells, against 29,500 synthesized
+  cells in the plan and a ceiling of 62,000. The multipliers take about 3,000
+  to 3,700 cells each instead of 2,500, and the rotation and score units
+  about 16,800 together instead of 7,500.
+- Timing. An early synthesis of the whole design missed the core clock by
+  about 0.5 ns in the rotation unit and the lane multipliers. The placed
+  design meets it after repair with ideal clocks (worst slack +0.424 ns,
+  total 0), which says nothing yet about the clock tree and the wires.
+- Mutants: 25 of 30 are caught over all modules, one short of the bar; the
+  five survivors are not visible at the ports (listed in `signoff/pending`).
+  In control logic 15 of 20 are caught, above the bar.
+- Global routing of the placed design shows 99 tracks of overflow against a
+  reserve of 30% on each layer, none of them in the corridor since the
+  ring's read data are chained from bank to bank.
+- Clock tree, routing, extraction, sign-off timing, power, static IR drop,
+  DRC and LVS have not run. The clock insertion delay is an estimate.
+
+## Documents
+
+The documents in `doc/` are the specification (Mantid-ACE specification)
+with its floorplan and clocking, the interface (Mantid-ACE interface), which
+gives the ports, registers and records, and the design review (Design
+review).
+
+## Building and testing
+
+The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
+`$FLOW_HOME`, and the installed sign-off command `signoff`, which judges the
+testbench, timing, layout and the physical checks against the limits in
+`signoff/`. The tools for synthesis, place and route, simulation and
+equivalence, their versions and the step each one runs are listed in
+`tools/`.
+
+`make ci` runs the checks of continuous integration: sign-off of the sources,
+the testbench and its mutants, the flow through global placement,
+equivalence of the placed netlist with the RTL, early sign-off, and the
+floorplan and scan check. It ends with a line `N passed, N failed`.
