@@ -76,6 +76,23 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	grep -E '^FAIL hsel is on the north edge' $(BUILD)/check_fault.log
 	grep -E '^FAIL chain [0-9] runs from' $(BUILD)/check_fault.log
 
+# CLOCK TREE, ROUTING AND GDS
+.PHONY: cts route gds
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW_SCRIPTS) $(SDC_FILES)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) finish
+
 # EQUIVALENCE
 # The flow's last netlist against the RTL, with scan held off, by way of the
 # synthesized netlist.

@@ -53,3 +53,15 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(ACE_FLOW_DIR)routing.tcl
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too. The repair after the tree
+# runs in cts_repair.tcl, after the constraints are read again.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ACE_FLOW_DIR)cts_repair.tcl
+
+# FILL
+# Decap cells break Metal1 spacing next to the rails, so fill is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
