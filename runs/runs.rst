@@ -1,0 +1,46 @@
+====
+Runs
+====
+
+Each row is a layout run that decided something. Figures at the slow corner
+unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow (tracks)
+     - DRC
+     - cells
+     - area (um2, std cells)
+   * - 01 first placement
+     - global placement
+     - +0.25 to +0.54
+     - 0
+     - not timed
+     - about 2,500 (mostly corridor)
+     - not routed
+     - 63,897 synthesized
+     - 890,000
+   * - 02 chained ring read data
+     - global placement
+     - +0.424
+     - 0
+     - not timed
+     - 99 (none in the corridor)
+     - not routed
+     - 63,917 synthesized
+     - 890,000
+   * - 03 first full pass
+     - GDS and whole sign-off
+     - +0.286 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 0 after detailed route
+     - 0 (router and KLayout deck)
+     - 75,906 placed
+     - 1,112,207
