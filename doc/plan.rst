@@ -1233,8 +1233,8 @@ by the command or check named with it.
 
    * - run
      - result
-   * - schedule model (``python3 model/schedule.py``)
-     - 1,715, 1,585 and 1,420 cycles a pixel at 4, 5 and 6 lanes, no port or
+   * - schedule model (``python3 model/schedule.py --rot-f 6``)
+     - 1,731, 1,611 and 1,446 cycles a pixel at 4, 5 and 6 lanes, no port or
        order error
    * - rsqrt study (``python3 model/study_rsqrt.py``)
      - the table under Reciprocal square root
