@@ -55,10 +55,14 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(ACE_FLOW_DIR)routing.tcl
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too. The repair after the tree
-# runs in cts_repair.tcl, after the constraints are read again.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Liberty's fanout limit of 8 binds the tree too. The skew bound keeps the
+# tree builder from spending skew on timing, and leaves 0.2 ns of the 0.6 ns
+# target to routing and the corners. The register channels' fences are lifted
+# first, since they would push the tree's buffers out of the channels. The
+# repair after the tree runs in cts_repair.tcl, after the constraints are read
+# again.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.4 -max_sink_slew 0.2
+export PRE_CTS_TCL = $(ACE_FLOW_DIR)lift_fences.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW_DIR)cts_repair.tcl
 
