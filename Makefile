@@ -6,15 +6,29 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc) flow/ace.sdc
 
 include tools/tools.mk
+include tools/checks.mk
+
+# CONTENT HASHES
+# Each stage reads a hash of its own inputs. The hash file is written only
+# when the content changes, so a new date alone redoes nothing.
+HASH_DIR := build/hash
+.PHONY: always
+always:
+
+$(HASH_DIR)/%.sha256: always
+	@mkdir -p $(HASH_DIR)
+	@sha256sum $(sort $(INPUTS_$*)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/ace_top.v
+INPUTS_synth := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
 
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(NETLIST): $(HASH_DIR)/synth.sha256
 	rm -rf $(SYNTH_DIR).new
 	mkdir -p $(SYNTH_DIR).new
 	$(call SYNTHESIZE,$(SYNTH_DIR).new) flow/ace.sdc $(RTL_FILES) > $(SYNTH_DIR).new/synth.log 2>&1 || (grep -E '^(ERROR|Error)' $(SYNTH_DIR).new/synth.log; tail -5 $(SYNTH_DIR).new/synth.log; exit 1)
@@ -23,30 +37,67 @@ $(NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	rm -rf $(SYNTH_DIR)
 	mv $(SYNTH_DIR).new $(SYNTH_DIR)
 
-# FLOW THROUGH GLOBAL PLACEMENT
+# LAYOUT STAGES
+# The stock flow's steps run with the project's hooks. Each stage restarts
+# from the database that the stage before it saved.
 ORFS_WORK := $(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ace/base
-FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
     WORK_HOME=$(PROJECT)/$(ORFS_WORK) ACE_NETLIST=$(PROJECT)/$(NETLIST) $(FLOW_TOOL) \
     -o $(PROJECT)/$(RESULTS)/1_2_yosys.v -o $(PROJECT)/$(RESULTS)/1_2_yosys.sdc
+INPUTS_floorplan := flow/config.mk flow/ace.sdc flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl \
+    flow/macros.tcl flow/rows.tcl flow/grid.tcl
+INPUTS_place := flow/config.mk flow/scan_stitch.tcl flow/channels.tcl flow/place_repair.tcl
+INPUTS_cts := flow/config.mk flow/ace.sdc flow/lift_fences.tcl flow/cts_repair.tcl
+INPUTS_route := flow/config.mk flow/routing.tcl
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts route gds
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/1_2_yosys.v: $(NETLIST) flow/ace.sdc
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp flow/ace.sdc $(RESULTS)/1_2_yosys.sdc
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(FLOW_SCRIPTS)
-	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(HASH_DIR)/floorplan.sha256
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)
-	rm -f $(RESULTS)/3_*
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(HASH_DIR)/place.sha256
+	rm -f $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(HASH_DIR)/cts.sha256
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(HASH_DIR)/route.sha256
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) finish
+
+# FINAL VIEWS
+# The files that sign-off and the project's own checks read.
+FINAL := $(BUILD)/final
+
+.PHONY: final
+final: $(FINAL)/ace_top.gds
+
+$(FINAL)/ace_top.gds: $(RESULTS)/6_final.gds
+	rm -rf $(FINAL)
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/ace_top.def
+	cp $(RESULTS)/6_final.v $(FINAL)/ace_top.v
+	cp $(RESULTS)/6_final.sdc $(FINAL)/ace_top.sdc
+	grep -E '^scan: chain [0-9]+ has [0-9]+ flops' $(ORFS_WORK)/logs/ihp-sg13g2/ace/base/3_3_place_gp.log > $(FINAL)/scan_chains.txt
+	cp $(RESULTS)/6_final.gds $(FINAL)/ace_top.gds
 
 # PLACED DESIGN
 # Timing at the slow corner, a global route, and the DEF and netlist that the
@@ -76,22 +127,11 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	grep -E '^FAIL hsel is on the north edge' $(BUILD)/check_fault.log
 	grep -E '^FAIL chain [0-9] runs from' $(BUILD)/check_fault.log
 
-# CLOCK TREE, ROUTING AND GDS
-.PHONY: cts route gds
-cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
-gds: $(RESULTS)/6_final.gds
-
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW_SCRIPTS) $(SDC_FILES)
-	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
-	$(ORFS) cts
-
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
-	$(ORFS) route
-
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) finish
+# LAYOUT PICTURE
+.PHONY: picture
+picture: $(FINAL)/ace_top.gds
+	LAYOUT_DEF=$(FINAL)/ace_top.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
 
 # EQUIVALENCE
 # The flow's last netlist against the RTL, with scan held off, by way of the
