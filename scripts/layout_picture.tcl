@@ -1,13 +1,19 @@
 # LAYOUT PICTURE
-# Reads the final DEF with the kit's views and writes a small PNG of the block.
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-                   $pdk/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-                   $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-                   $pdk/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef] {
-    read_lef $lef
+# The platform's technology LEF holds the via rules that the grid's DEF names.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+read_lef $platform/sg13g2_tech.lef
+read_lef $platform/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+               RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    read_lef $sram/$macro.lef
 }
 read_def $::env(LAYOUT_DEF)
-save_image -resolution 3.0 $::env(LAYOUT_PNG)
+
+# IMAGE
+# Fill and power straps hide the cells at this size, so they are left out.
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 4.0}]
+save_image -resolution $resolution $::env(LAYOUT_PNG)
