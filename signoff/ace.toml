@@ -51,6 +51,22 @@ reason = "the flow swaps in scan flops after the floorplan, stitches the chains 
 sources.VDD = [["TopMetal1", 226.592, 792.013], ["TopMetal1", 695.776, 792.013], ["TopMetal1", 1164.960, 792.013], ["TopMetal1", 1634.144, 792.013], ["TopMetal1", 2103.328, 792.013]]
 sources.VSS = [["TopMetal1", 242.592, 792.013], ["TopMetal1", 711.776, 792.013], ["TopMetal1", 1180.960, 792.013], ["TopMetal1", 1650.144, 792.013], ["TopMetal1", 2119.328, 792.013]]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hrdata[24]", "hrdata[25]", "hrdata[28]", "hrdata[30]"]
+reason = "these bits are 0 in the ID value 0xACE00100 and lie above every field of the other registers, so every read returns 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]"]
+reason = "the slave answers word accesses only, and the size check uses hsize, so the byte lanes of the address are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, as are IDLE and BUSY, so only htrans[1] is decoded"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
