@@ -11,9 +11,12 @@ foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 read_def $::env(LAYOUT_DEF)
 
 # IMAGE
-# Fill and power straps hide the cells at this size, so they are left out.
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Signal wires and straps would hide everything at this size, so the picture
+# shows the macros and the clock tree's wires.
 set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 4.0}]
-save_image -resolution $resolution $::env(LAYOUT_PNG)
+save_image -resolution $resolution \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    $::env(LAYOUT_PNG)
