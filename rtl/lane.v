@@ -160,9 +160,13 @@ module lane #(
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : tables
-            assign row_table[g] = global_row(g);
-            assign base_table[g] = row_base(g);
-            assign diagonal_table[g] = row_base(g) + global_row(g);
+            localparam integer ROW = global_row(g);
+            localparam integer BASE = row_base(g);
+            localparam integer DIAGONAL = BASE + ROW;
+
+            assign row_table[g] = ROW[5:0];
+            assign base_table[g] = BASE[7:0];
+            assign diagonal_table[g] = DIAGONAL[7:0];
         end
     endgenerate
 
@@ -191,7 +195,7 @@ module lane #(
         begin
             holds_row = 1'b0;
             for (r = 0; r < ROWS; r = r + 1) begin
-                if (row == r && fold(r) == LANE) begin
+                if (row == r[4:0] && fold(r) == LANE) begin
                     holds_row = 1'b1;
                 end
             end
@@ -207,8 +211,8 @@ module lane #(
             n = 0;
             for (r = 0; r < ROWS; r = r + 1) begin
                 if (fold(r) == LANE) begin
-                    if (row == r) begin
-                        local_of = n;
+                    if (row == r[5:0]) begin
+                        local_of = n[2:0];
                     end
                     n = n + 1;
                 end
@@ -219,7 +223,7 @@ module lane #(
     function populated;
         input [4:0] column;
         begin
-            populated = (column < LAST_ROW);
+            populated = (column < LAST_ROW[4:0]);
         end
     endfunction
 
@@ -597,11 +601,11 @@ module lane #(
             current_column <= issue_column;
             current_row <= issue_row;
             current_pivot <= issue_pivot;
-            current_last <= issue_pseudo || (issue_row == local_of(LAST_ROW));
+            current_last <= issue_pseudo || (issue_row == local_of(LAST_ROW[5:0]));
         end
     end
 
-    wire sweep_last = in_element ? current_last : (issue_pseudo || (issue_row == local_of(LAST_ROW)));
+    wire sweep_last = in_element ? current_last : (issue_pseudo || (issue_row == local_of(LAST_ROW[5:0])));
 
     // Pseudo sweeps of row 0 send the column 0 pivots. The U chain of a pixel starts only
     // after rot has finished the previous one (its F_31, or its D_31 in a rebuild pass
@@ -1025,7 +1029,7 @@ module lane #(
     always @(posedge clk) begin
         assert (!(a_men && b_men && a_addr == b_addr));
         assert (!(take_diag && diag_pending && !write_diag));
-        assert (!(vector_arrive && vector_fill > VECTOR_DEPTH));
+        assert (!(vector_arrive && vector_fill > VECTOR_DEPTH[2:0]));
     end
 
 endmodule

@@ -63,7 +63,8 @@ module lane_walker #(
 
     localparam COUNT = row_count(0);
     localparam LAST_ROW = last_row(0);
-    localparam [2:0] LAST_LOCAL = COUNT - 1;
+    localparam integer LAST_INDEX = COUNT - 1;
+    localparam [2:0] LAST_LOCAL = LAST_INDEX[2:0];
 
     // Sweep column c (stored as c + 1, so 0 is the pseudo column -1) starts at the
     // first local row above c.
@@ -78,7 +79,7 @@ module lane_walker #(
                     n = n + 1;
                 end
             end
-            first_local = n;
+            first_local = n[2:0];
         end
     endfunction
 
@@ -93,7 +94,7 @@ module lane_walker #(
     wire [5:0] shifted = step - offset;
     wire [1:0] sweep_kind = (phase == 2'd0) ? KIND_U : ((phase == 2'd1) ? KIND_F : KIND_D);
     wire       pseudo = (shifted == 6'd0);
-    wire       populated = pseudo ? (LANE == 0) : (shifted <= LAST_ROW);
+    wire       populated = pseudo ? (LANE == 0) : (shifted <= LAST_ROW[5:0]);
     wire       skipped = skip_solve && (sweep_kind == KIND_F);
     wire       here = running && in_range && populated && !skipped;
     wire       sweep_end = pseudo || (row == LAST_LOCAL);

@@ -128,12 +128,12 @@ module seq #(
             n = 0;
             for (b = 0; b < 8; b = b + 1) begin
                 for (k = 0; k < 4; k = k + 1) begin
-                    if (beat == b && fold(4 * b + k, LANES) == lane) begin
+                    if (beat == b[2:0] && fold(4 * b + k, LANES) == lane) begin
                         n = n + 1;
                     end
                 end
             end
-            beat_words = n;
+            beat_words = n[1:0];
         end
     endfunction
 
