@@ -279,7 +279,12 @@ module rot (
     reg [22:0] g_value [0:2];
     reg [4:0]  g_exponent [0:2];
 
-    wire [23:0] r1_read = r1_value[d_entry];
+    // An index of 3 reads entry 2. Only d_entry can hold 3, before the first D pivot,
+    // and nothing uses its reads then.
+    wire [23:0] r1_read = d_entry[1] ? r1_value[2] : r1_value[{1'b0, d_entry[0]}];
+    wire        r1_ready = d_entry[1] ? r1_valid[2] : r1_valid[{1'b0, d_entry[0]}];
+    wire [23:0] r1_next = d_next_entry[1] ? r1_value[2] : r1_value[{1'b0, d_next_entry[0]}];
+    wire        r1_next_ready = d_next_entry[1] ? r1_valid[2] : r1_valid[{1'b0, d_next_entry[0]}];
 
     // R ISSUE
     // One U or D op at a time enters the R pipeline, at least 11 cycles apart, and
@@ -305,22 +310,22 @@ module rot (
     wire terms_behind;
     wire r_open = result_free & ~|r_stage[9:0] & ~terms_behind;
     wire wait_u = u_wait;
-    wire wait_d = d_wait & r1_valid[d_entry];
+    wire wait_d = d_wait & r1_ready;
     wire go_wait_u = r_open & wait_u;
     wire go_wait_d = r_open & ~wait_u & wait_d;
     wire go_new = r_open & ~wait_u & ~wait_d & ~shared_go;
     wire go_new_u = go_new & arrive_u;
-    wire go_new_d = go_new & ~arrive_u & arrive_d & r1_valid[d_next_entry];
+    wire go_new_d = go_new & ~arrive_u & arrive_d & r1_next_ready;
     wire r_go_u = go_wait_u | go_new_u;
     wire r_go_d = go_wait_d | go_new_d;
     wire identity_go = (go_wait_u & u_identity) | (go_new_u & arrive_u_identity);
     wire r_wait_go = (go_wait_u & ~u_identity) | go_wait_d;
     wire r_go = r_wait_go | (go_new_u & ~arrive_u_identity) | go_new_d;
 
-    wire [23:0] wait_a = wait_u ? u_diag : r1_value[d_entry];
+    wire [23:0] wait_a = wait_u ? u_diag : r1_read;
     wire [23:0] wait_v = wait_u ? u_data : d_data;
     wire        wait_identity = ~wait_u & d_identity;
-    wire [23:0] new_a = arrive_u ? piv_u_diag : r1_value[d_next_entry];
+    wire [23:0] new_a = arrive_u ? piv_u_diag : r1_next;
     wire        new_identity = arrive_d & ~(adopt_d ? chain_downdate : down_enable);
     wire        start_wait = wait_u | wait_d;
     wire [23:0] start_a = start_wait ? wait_a : new_a;
@@ -620,7 +625,15 @@ module rot (
     wire m1_free = ~(r_wait_go | r_stage[3] | r_stage[4] | r_stage[7] | r_stage[8]);
     wire m2_free = ~(r_wait_go | r_stage[3] | r_stage[4] | r_stage[7] | (r_stage[8] & r_down));
 
-    wire f_go = f_full[f_pointer] & ~f_issued & ~f_posted & g_valid[f_entry] & (m1_free | m2_free);
+    // An index past the end reads the last slot or entry, but f_pointer and f_entry
+    // never get there.
+    wire        f_ready = f_pointer[2] ? f_full[4] : f_full[{1'b0, f_pointer[1:0]}];
+    wire [23:0] f_pivot = f_pointer[2] ? f_value[4] : f_value[{1'b0, f_pointer[1:0]}];
+    wire        g_ready = f_entry[1] ? g_valid[2] : g_valid[{1'b0, f_entry[0]}];
+    wire [22:0] g_read = f_entry[1] ? g_value[2] : g_value[{1'b0, f_entry[0]}];
+    wire [4:0]  g_read_exponent = f_entry[1] ? g_exponent[2] : g_exponent[{1'b0, f_entry[0]}];
+
+    wire f_go = f_ready & ~f_issued & ~f_posted & g_ready & (m1_free | m2_free);
     wire f_on_m2 = ~m1_free;
     wire m1_left = m1_free & ~(f_go & ~f_on_m2);
     wire m2_left = m2_free & ~(f_go & f_on_m2);
@@ -634,25 +647,32 @@ module rot (
     wire [2:0] t_index_a = t_pair[3:1];
     wire [2:0] t_index_b = term_count[0] ? 3'd0 : t_index_a;
 
+    // Slot 5, which t_index_a names only after the last term when nothing uses it,
+    // reads slot 4.
+    wire        t_done_a = t_index_a[2] ? f_done[4] : f_done[{1'b0, t_index_a[1:0]}];
+    wire [23:0] t_slot_a = t_index_a[2] ? f_value[4] : f_value[{1'b0, t_index_a[1:0]}];
+    wire [23:0] t_slot_b = t_index_b[2] ? f_value[4] : f_value[{1'b0, t_index_b[1:0]}];
+    wire [5:0]  t_slot_exponent_a = t_index_a[2] ? f_exponent[4] : f_exponent[{1'b0, t_index_a[1:0]}];
+    wire [5:0]  t_slot_exponent_b = t_index_b[2] ? f_exponent[4] : f_exponent[{1'b0, t_index_b[1:0]}];
+
     // The first term of a pixel waits until score has finished the last pixel.
     wire t_open = (t_col != 5'd0) | (term_count != 4'd0) | (term_ready & ~s_issue_term & ~s_return_term & ~term_valid);
-    wire t_want = (f_posted | f_done[t_index_a]) & (term_count != 4'd9) & t_open;
+    wire t_want = (f_posted | t_done_a) & (term_count != 4'd9) & t_open;
     wire t_go = t_want & s_free;
     wire c_go = ~t_want & mul_req & s_free;
 
     assign shared_go = f_go | t_go | c_go;
 
-    wire [5:0] t_exponent_a = (t_index_a == 3'd0) ? y_copy_exponent : f_exponent[t_index_a];
-    wire [5:0] t_exponent_b = (t_index_b == 3'd0) ? y_copy_exponent : f_exponent[t_index_b];
+    wire [5:0] t_exponent_a = (t_index_a == 3'd0) ? y_copy_exponent : t_slot_exponent_a;
+    wire [5:0] t_exponent_b = (t_index_b == 3'd0) ? y_copy_exponent : t_slot_exponent_b;
     wire [6:0] t_exponent = {1'b0, t_exponent_a} + {1'b0, t_exponent_b};
 
     // After the F broadcast the next column's pivots may overwrite the slots, so
     // the last four terms run from a copy of y and with priority: slot 3 is read
     // by term 6 and slot 4 by term 8 before their beats can arrive.
     assign terms_behind = f_posted;
-    wire [23:0] f_pivot = f_value[f_pointer];
     wire [4:0]  f_scale = sign_count(f_pivot);
-    wire [5:0]  f_go_exponent = (f_pivot == 24'd0) ? 6'd63 : {1'b0, f_scale} + {1'b0, g_exponent[f_entry]};
+    wire [5:0]  f_go_exponent = (f_pivot == 24'd0) ? 6'd63 : {1'b0, f_scale} + {1'b0, g_read_exponent};
 
     assign mul_grant = c_go;
 
@@ -833,9 +853,9 @@ module rot (
 
     // MULTIPLIERS
     wire [23:0] f_operand = f_pivot << f_scale;
-    wire [23:0] g_operand = {1'b0, g_value[f_entry]};
-    wire [23:0] t_operand_a = (t_index_a == 3'd0) ? y_copy : f_value[t_index_a];
-    wire [23:0] t_operand_b = (t_index_b == 3'd0) ? y_copy : f_value[t_index_b];
+    wire [23:0] g_operand = {1'b0, g_read};
+    wire [23:0] t_operand_a = (t_index_a == 3'd0) ? y_copy : t_slot_a;
+    wire [23:0] t_operand_b = (t_index_b == 3'd0) ? y_copy : t_slot_b;
 
     wire m1_f = f_go & ~f_on_m2;
     wire m2_f = f_go & f_on_m2;
