@@ -197,7 +197,7 @@ module ace_top #(
     wire             tap_mbist_clear;
     wire             mbist_done;
     wire [SRAMS-1:0] mbist_fail;
-    wire             mbist_wake;
+    wire [2:0]       mbist_wake;
     wire             bist_en;
     wire             bist_men;
     wire             bist_wen;
@@ -265,21 +265,35 @@ module ace_top #(
         .gclk(clk_seq)
     );
 
-    // The controller wakes on the TAP's enable, seen through its own synchronizer here
-    // because the one inside mbist sits behind this gate.
+    // The controller wakes on the TAP's enable, start or clear, seen through their own
+    // synchronizer here because the one inside mbist sits behind this gate. Start and
+    // clear wake it too, or with the enable low a clear would never reach done and fail,
+    // and start falling would never re-arm the next run.
     ace_sync #(
-        .WIDTH(1),
+        .WIDTH(3),
         .RESET(1)
     ) u_mbist_wake (
         .clk(clk),
         .rst_n(clk_rst_n),
-        .d(tap_mbist_enable),
+        .d({tap_mbist_clear, tap_mbist_start, tap_mbist_enable}),
         .q(mbist_wake)
     );
 
+    // The gate stays open one cycle after the wake falls. mbist's own synchronizer is as
+    // late as this one, and needs that edge to take in the falling level.
+    reg mbist_wake_tail;
+
+    always @(posedge clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+            mbist_wake_tail <= 1'b0;
+        end else begin
+            mbist_wake_tail <= |mbist_wake;
+        end
+    end
+
     ace_clock_gate u_gate_mbist (
         .clk(clk),
-        .enable(mbist_wake | mbist_hold | clk_reset),
+        .enable((|mbist_wake) | mbist_wake_tail | mbist_hold | clk_reset),
         .scan_en(scan_en),
         .gclk(clk_mbist)
     );
