@@ -148,7 +148,24 @@ equiv: $(PLACED)/timing.txt
 early: $(PLACED)/timing.txt
 	signoff run signoff/ace.toml --early $(PLACED)/ace_top.def
 
+# SIGN-OFF
+# From a clean checkout: the layout to GDS, the sign-off command with every
+# check in all four modes at both corners, then the project's own checks.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT ?= build/signoff/ace
+RECORD ?= 0
+
+.PHONY: signoff
+signoff: final
+	signoff run signoff/ace.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	    | tee $(BUILD)/signoff.log; status=$${PIPESTATUS[0]}; \
+	    $(MAKE) --no-print-directory checks; checks=$$?; \
+	    exit $$(( status != 0 || checks != 0 ))
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:
 	bash .ci/run
+
+include flow/views.mk
