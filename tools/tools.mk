@@ -1,13 +1,13 @@
 # SYNTHESIS
 # gatesyn runs tools/synth.tcl: output folder, SDC, then the RTL files.
-SYNTH_THREADS ?= 4
+SYNTH_THREADS ?= 8
 SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(1)/run.json tools/synth.tcl $(1)
 
 # PLACE AND ROUTE
 # laypnr takes OpenROAD's command line and Tcl, and runs the stock flow's
 # steps and the project's hooks.
 PNR_EXE := $(shell command -v laypnr)
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 FLOW_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 PNR = $(PNR_EXE) -threads $(PNR_THREADS) -exit
 
