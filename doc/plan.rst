@@ -912,15 +912,42 @@ and 272 cycles (13%) below the limit.
 Floorplan
 =========
 
-The outline follows from the areas. The flow sets a core of 3:2, long side
-east to west, at 53% utilization of the synthesized standard cells and the
-macros (0.951 mm2), with a 30 um margin on each side for the core ring. The
-plan estimated 0.62 mm2 of standard cells, which gives a core of 2.97 mm2, or
-2,110 x 1,407 um. Synthesis gives about 0.89 mm2, so the flow sets a core of
-2,285.28 x 1,523.34 um and a die of 2,345.92 x 1,584.03 um. The outline is
-frozen from the synthesis at RTL freeze, and the columns below keep their
-widths from the west and east edges, so the middle column takes the
-difference.
+The outline follows from the areas. The core is 3:2, long side east to
+west, at 53% utilization of the synthesized standard cells and the macros,
+with a 30 um margin on each side for the core ring. The plan estimated 0.62
+mm2 of standard cells, which gives a core of 2.97 mm2, or 2,110 x 1,407 um.
+Synthesis of the frozen RTL gives about 0.89 mm2, so the core is 2,286.72 x
+1,523.34 um and the die 2,347.13 x 1,584.83 um. The outline is frozen with
+the RTL, and the flow now takes it as given rather than from the
+utilization. The columns below keep their widths from the west and east
+edges, so the middle column takes the difference.
+
+The chip feeds each supply rail through five taps on the die's horizontal
+centerline (y = 792.415 um), at x = (2i-1) W/10 for i = 1 to 5. The VDD tap
+lies 8 um west and the VSS tap 8 um east of each of these points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30
+
+   * - tap
+     - VDD (x, y) um
+     - VSS (x, y) um
+   * - 1
+     - 226.713, 792.415
+     - 242.713, 792.415
+   * - 2
+     - 696.139, 792.415
+     - 712.139, 792.415
+   * - 3
+     - 1,165.565, 792.415
+     - 1,181.565, 792.415
+   * - 4
+     - 1,634.991, 792.415
+     - 1,650.991, 792.415
+   * - 5
+     - 2,104.417, 792.415
+     - 2,120.417, 792.415
 
 The floorplan follows the data flow from west to east. Pixels enter on the
 west edge into the ring, the vector bus carries spectra east through the

@@ -27,11 +27,10 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
-# The outline follows the synthesized netlist at 53%, macros included, at 3:2,
-# with 30 um round the core for the ring.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 30
+# The outline was frozen with the RTL: 53% utilization of the synthesized
+# cells and macros, a 3:2 core, and 30 um round the core for the ring.
+export DIE_AREA = 0 0 2347.13 1584.83
+export CORE_AREA = 30.24 30.24 2316.96 1553.58
 export MAKE_TRACKS = $(ACE_FLOW_DIR)tracks.tcl
 export FOOTPRINT_TCL = $(ACE_FLOW_DIR)pins.tcl
 export POST_FLOORPLAN_TCL = $(ACE_FLOW_DIR)scan_swap.tcl
@@ -48,6 +47,10 @@ export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW_DIR)scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)channels.tcl
 export POST_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Routed wires load the FIFO SRAM's outputs up to 7% above the estimate of
+# placement, over the macro's 64 fF limit at slow, so repair keeps 20% in hand.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

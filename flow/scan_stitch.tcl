@@ -117,13 +117,26 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [keep_stages_together [u_order $flops_of(hclk)]]
 
+# Puts a cell 2 um inside the core from a port's pin
+proc place_by_pin {inst name} {
+    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    $inst setLocation [$box xMin] [expr {[$box yMin] + 2 * $::micron}]
+    $inst setPlacementStatus PLACED
+}
+
 # STITCHING
-# Each chain runs from scan_in to scan_out. The output is ANDed with scan_en,
-# so that it stays low outside shift.
+# Each chain runs from scan_in to scan_out, with a buffer at each port, since
+# the ports were buffered before the chains existed. The output is ANDed with
+# scan_en, so that it stays low outside shift.
 set and_master [$db findMaster sg13g2_and2_1]
+set buffer_master [$db findMaster sg13g2_buf_2]
 set index 0
 foreach chain $chains {
-    set previous [port_net "scan_in\[$index\]"]
+    set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    [$input_buffer findITerm A] connect [port_net "scan_in\[$index\]"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    [$input_buffer findITerm X] connect $previous
+    place_by_pin $input_buffer "scan_in\[$index\]"
     foreach inst $chain {
         set shift_in [$inst findITerm SCD]
         $shift_in disconnect
@@ -146,11 +159,13 @@ foreach chain $chains {
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm X] connect $output
-    set pin [lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0]
-    set box [$pin getBBox]
-    $gate setLocation [$box xMin] [expr {[$box yMin] + 2 * $micron}]
-    $gate setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated
+    place_by_pin $gate "scan_out\[$index\]"
+    set output_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$output_buffer findITerm A] connect $gated
+    [$output_buffer findITerm X] connect $output
+    place_by_pin $output_buffer "scan_out\[$index\]"
 
     puts "scan: chain $index has [llength $chain] flops"
     incr index

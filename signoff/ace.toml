@@ -46,10 +46,10 @@ reason = "the flow swaps in scan flops after the floorplan, stitches the chains 
 # POWER
 # The chip feeds each rail through five taps on the die's horizontal centerline,
 # at x = (2i-1) W/10, VDD 8 um west and VSS 8 um east, here for an outline of
-# 2345.92 by 1584.025 um. The floorplan check holds these points to the straps.
+# 2347.13 by 1584.83 um. The floorplan check holds these points to the straps.
 [power]
-sources.VDD = [["TopMetal1", 226.592, 792.013], ["TopMetal1", 695.776, 792.013], ["TopMetal1", 1164.960, 792.013], ["TopMetal1", 1634.144, 792.013], ["TopMetal1", 2103.328, 792.013]]
-sources.VSS = [["TopMetal1", 242.592, 792.013], ["TopMetal1", 711.776, 792.013], ["TopMetal1", 1180.960, 792.013], ["TopMetal1", 1650.144, 792.013], ["TopMetal1", 2119.328, 792.013]]
+sources.VDD = [["TopMetal1", 226.713, 792.415], ["TopMetal1", 696.139, 792.415], ["TopMetal1", 1165.565, 792.415], ["TopMetal1", 1634.991, 792.415], ["TopMetal1", 2104.417, 792.415]]
+sources.VSS = [["TopMetal1", 242.713, 792.415], ["TopMetal1", 712.139, 792.415], ["TopMetal1", 1181.565, 792.415], ["TopMetal1", 1650.991, 792.415], ["TopMetal1", 2120.417, 792.415]]
 
 # STRUCTURE
 [[allow]]
