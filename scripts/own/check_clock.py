@@ -107,11 +107,32 @@ def main():
         if clock == "clk":
             worst_insertion, worst_skew = high, skew
 
+    # WITHOUT DERATES
+    check.note("")
+    check.note("without the derates, for reference (no verdict):")
+    check.note("")
+    check.note("| clock | min latency (ns) | max latency (ns) | skew (ns) |")
+    check.note("|---|---|---|---|")
+    for clock in CLOCKS:
+        path = os.path.join(arguments.folder, f"nominal_{clock}.txt")
+        if not check.require_file(path, f"latency report of {clock} without derates"):
+            continue
+        edges = read_latency(path)
+        if not edges:
+            check.fault(f"unparsed latency report of {clock} without derates")
+            continue
+        low = min(value[0] for value in edges.values())
+        high = max(value[1] for value in edges.values())
+        check.note(f"| {clock} | {low:.3f} | {high:.3f} | {high - low:.3f} |")
+
     check.note("")
     check.note("| SRAM clock pin | min latency (ns) | max latency (ns) |")
     check.note("|---|---|---|")
     for name, early, late in sram_pins:
         check.note(f"| {name} | {early:.3f} | {late:.3f} |")
+    for name, early, late in sram_pins:
+        if late > INSERTION_LIMIT_NS:
+            check.fault(f"SRAM clock pin {name} insertion delay {late:.3f} ns is above {INSERTION_LIMIT_NS} ns")
 
     if worst_insertion is None:
         return check.finish("no figure")

@@ -35,7 +35,7 @@ def window(arguments):
     except (OSError, KeyError) as error:
         print(f"check_power: no activity window in {arguments.log}: {error}", file=sys.stderr)
         return 1
-    print(f"+activity_from_ns={start:g} +activity_to_ns={end:g}")
+    print(f"+activity_from_ns={start:.3f} +activity_to_ns={end:.3f}")
     return 0
 
 

@@ -27,3 +27,10 @@ foreach inst [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
     }
 }
 close $summary
+
+# WITHOUT DERATES
+# For reference only: the verdict takes the derated latencies above
+unset_timing_derate
+foreach clock {clk hclk tck} {
+    report_clock_latency -clocks $clock -digits 4 > $out/nominal_$clock.txt
+}
