@@ -164,7 +164,7 @@ check-faults: check-extract
 	grep -E '^FAULT run clean: failing SRAMs' $(FAULT_DIR)/mbist/mbist/report.txt
 	$(CHECK_PYTHON) $(OWN)/damage.py slow-pin $(CHECK_SPEF) $(FAULT_DIR)/slow_clock.spef --instance u_tlib --pin A_CLK
 	! $(CHECK_MAKE) check-clock CHECK_DIR=$(FAULT_DIR)/clock CHECK_SPEF=$(FAULT_DIR)/slow_clock.spef > $(FAULT_DIR)/clock.log 2>&1
-	grep -E '^FAULT clk (insertion delay|skew)' $(FAULT_DIR)/clock/clock/report.txt
+	grep -E '^FAULT SRAM clock pin u_tlib\S*/A_CLK insertion delay' $(FAULT_DIR)/clock/clock/report.txt
 	$(CHECK_PYTHON) $(OWN)/damage.py plain-gates $(CHECK_NETLIST) $(FAULT_DIR)/plain_gates.v
 	! $(CHECK_MAKE) check-gating CHECK_DIR=$(FAULT_DIR)/gating CHECK_NETLIST=$(FAULT_DIR)/plain_gates.v > $(FAULT_DIR)/gating.log 2>&1
 	grep -E '^FAULT .* of flops behind a clock gate' $(FAULT_DIR)/gating/gating/report.txt
