@@ -8,7 +8,8 @@ SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(1)/run.json t
 # steps and the project's hooks.
 PNR_EXE := $(shell command -v laypnr)
 PNR_THREADS ?= 8
-FLOW_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+PNR_AIM ?= 1
+FLOW_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_AIM=$(PNR_AIM)
 PNR = $(PNR_EXE) -threads $(PNR_THREADS) -exit
 
 # EQUIVALENCE
