@@ -45,11 +45,12 @@ RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ace/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
     WORK_HOME=$(PROJECT)/$(ORFS_WORK) ACE_NETLIST=$(PROJECT)/$(NETLIST) $(FLOW_TOOL) \
     -o $(PROJECT)/$(RESULTS)/1_2_yosys.v -o $(PROJECT)/$(RESULTS)/1_2_yosys.sdc
-INPUTS_floorplan := flow/config.mk flow/ace.sdc flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl \
+LAYOUT_SETTINGS := flow/config.mk tools/tools.mk
+INPUTS_floorplan := $(LAYOUT_SETTINGS) flow/ace.sdc flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/rows.tcl flow/grid.tcl
-INPUTS_place := flow/config.mk flow/scan_stitch.tcl flow/channels.tcl flow/place_repair.tcl
-INPUTS_cts := flow/config.mk flow/ace.sdc flow/lift_fences.tcl flow/cts_repair.tcl
-INPUTS_route := flow/config.mk flow/routing.tcl
+INPUTS_place := $(LAYOUT_SETTINGS) flow/scan_stitch.tcl flow/channels.tcl flow/place_repair.tcl
+INPUTS_cts := $(LAYOUT_SETTINGS) flow/ace.sdc flow/lift_fences.tcl flow/cts_repair.tcl
+INPUTS_route := $(LAYOUT_SETTINGS) flow/routing.tcl
 
 .PHONY: floorplan place cts route gds
 floorplan: $(RESULTS)/2_floorplan.odb

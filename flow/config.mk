@@ -64,7 +64,7 @@ export FASTROUTE_TCL = $(ACE_FLOW_DIR)routing.tcl
 # first, since they would push the tree's buffers out of the channels. The
 # repair after the tree runs in cts_repair.tcl, after the constraints are read
 # again.
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.4 -max_sink_slew 0.2
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.25 -max_sink_slew 0.2
 export PRE_CTS_TCL = $(ACE_FLOW_DIR)lift_fences.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW_DIR)cts_repair.tcl
