@@ -45,7 +45,12 @@ set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 # OUTLINE
 set ratio [expr {$core_width / $core_height}]
 result [expr {abs($ratio - 1.5) < 0.03}] "core is [format %.1f $core_width] by [format %.1f $core_height] um, ratio [format %.3f $ratio] against 3:2"
-result [expr {[setting CORE_UTILIZATION] == 53}] "the outline is set at 53% utilization"
+# The frozen outline must be the one the flow sets. Its 53% utilization of the
+# synthesized area is held by the project's utilization check.
+set die_setting [lmap value [setting DIE_AREA] { expr {round($value * $micron)} }]
+set core_setting [lmap value [setting CORE_AREA] { expr {round($value * $micron)} }]
+result [expr {$die_setting eq [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]}] "die is the frozen outline [setting DIE_AREA]"
+result [expr {$core_setting eq [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]}] "core is the frozen core [setting CORE_AREA]"
 set macro_area 0.0
 set cell_area 0.0
 set macros {}
