@@ -187,18 +187,24 @@ specification) and covered by the test or run in the last column.
        Only ``rst_n`` goes through a reset synchronizer.
      - bench runs ``resets`` with ``+reset=fabric`` (CTRL written in the first ``hclk`` cycle after release) and ``+reset=tap`` (IDCODE read right after release)
 
-Two rows are not yet closed by their runs. Synthesis gives 63,917 cells, so
-the corrected estimate of row 5 was still far too low, and the cell count
-stays open. The first global route overflowed by about 2,500 tracks, much of
-it in the corridor of row 1, because the ring's read data met there. With the
-read data chained from bank to bank, each bank's read register, collar and
-chain link kept in the channel under its bank, and the channels widened to 80
-um, the overflow fell to 99 tracks against a reserve of 30% on each layer,
-none in the corridor, but it is not yet zero.
+One row is not closed by its run. Synthesis of the frozen RTL gives 63,953
+cells, so the corrected estimate of row 5 was still far too low, and the cell
+count stays open. The overflow of row 1 is closed: with the read data chained
+from bank to bank, each bank's read register, collar and chain link kept in
+the channel under its bank, and the channels widened to 80 um, the layout
+routes with no overflow and no violation.
 
 All other budgets of the plan were recomputed and held on their figures: the
-53% outline, the pin counts of each edge, the memory read path (5.43 ns with
-derate against 7.27 ns), the port budgets, static IR drop, idle and
-half-rate power, and gating coverage. Clock insertion was estimated at about
-2.9 ns with derate for the farthest sink against the 3.0 ns limit, which is
-a risk until it is measured on a placed design.
+53% outline, the pin counts of each edge, the memory read path, the port
+budgets, static IR drop (0.63% at full load against 1.6%), idle and
+half-rate power (7.2% and 48.0% against 15% and 60%), and gating coverage
+(93.8%). Clock insertion was estimated at about 2.9 ns with derate for the
+farthest sink against the 3.0 ns limit. The routed layout measures 2.679 ns
+with derates, over every flop and SRAM clock pin.
+
+A probe of the MBIST controller after the review found one more fault, which
+is fixed in the RTL and covered by the bench: with the MBIST enable low the
+controller's clock was gated off, so a rising clear never reached done and
+fail, and start falling never re-armed the next run. The controller now wakes
+on start and clear as well as the enable, and the bench run ``mbist`` clears
+and restarts with the enable low.
