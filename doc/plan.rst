@@ -1038,9 +1038,21 @@ Insertion delay must stay at or below 3.0 ns to each flop and SRAM clock pin
 (``A_CLK``, ``B_CLK`` and the BIST clock pins), with skew at most 0.6 ns,
 because the chip balances the corrector, this block and the packetizer to
 that figure. The farthest sinks are about 2.5 mm of path from the pin, which
-we estimate at 2.4 to 2.9 ns at slow. The trunk therefore gets wide spacing on
-Metal4 and Metal5. SRAM clocks may be set slightly early within the skew
-limit, which helps both their read paths and the hold at their inputs.
+we estimate at 2.4 to 2.9 ns at slow. The tree builder routes the upper
+half of the tree's levels with a non-default rule. SRAM clocks may be set
+slightly early within the skew limit, which helps both their read paths and
+the hold at their inputs.
+
+The tree is built after placement with clusters of at most 8 sinks, since
+the kit's Liberty limits every net to a fanout of 8, a slew aim of 0.2 ns at
+the registers, and a skew bound of 0.25 ns, without which the tree builder
+would spend skew on timing. The register channels under the ring banks are
+fenced regions during placement. The fences are lifted before the tree,
+because the legalizer keeps every cell outside a region's group out of it and
+would push the tree's buffers hundreds of microns away from the channel's
+registers. On the routed layout the project's clock check measures 2.115 to
+2.679 ns at slow with derates over every flop and SRAM clock pin of ``clk``,
+a skew of 0.564 ns (0.325 ns without the derates).
 
 ``hclk`` and ``tck`` enter on the south edge beside the register block and
 the TAP and drive only those units and the receiving side of their
@@ -1251,8 +1263,8 @@ one load at 25 MHz (estimate).
 Status
 ======
 
-The figures of this specification come from these runs. Each is repeated
-by the command or check named with it.
+The RTL and the outline are frozen. The figures of this specification come
+from these runs. Each is repeated by the command or check named with it.
 
 .. list-table::
    :header-rows: 1
@@ -1270,32 +1282,32 @@ by the command or check named with it.
    * - testbench on the RTL, sign-off bench check
      - 12 runs pass in both simulators, 1,776 cycles a pixel. The run
        ``step`` includes downdate clamps with their rebuilds, inside a line
-       and at the last pixel of a line. Coverage passes with 98.6% of lines
-       and 96.6% of branches. Mutants: 25 of 30 killed against a bar of 26,
-       and the five survivors cannot be seen at the ports.
-   * - synthesis of the whole design, slow corner
-     - 63,917 cells and 7,669 registers. An earlier synthesis gave, per
-       unit: rotation unit 8,308 with two multipliers of 3,389 and the seed
-       ROM of 539, score unit 6,662, each lane about 3,850 with a
-       multiplier of 3,660, sequencer 3,115, ring 2,029
-   * - first placement, slow corner, ideal clocks
-     - global route overflow of about 2,500 tracks, mostly in the corridor.
-       The project's checks on this netlist: 8 scan chains with 7,612
-       flops, MBIST passes on all 11 memories and finds planted faults,
-       93.9% of flops gated (7,203 of 7,674), utilization 53.13%
-   * - placement with the read data chained and 80 um channels, slow
-       corner, func mode, 5% OCV, ideal clocks
-     - worst slack +0.424 ns and total 0 after repair, placed utilization
-       58%, global route overflow of 99 tracks against a reserve of 30% on
-       each layer and none in the corridor, 93.9% of flops gated (7,198 of
-       7,669), floorplan and scan check 594 of 594 items, crossings check
-       passes
-   * - equivalence, RTL against the synthesized netlist and that against
-       the placed one
-     - both proofs pass
+       and at the last pixel of a line, and the run ``mbist`` clears the
+       MBIST enable in mid-run and clears and restarts with the enable low.
+       Coverage passes. Mutants: 25 of 30 caught against a bar of 26, and
+       16 of 20 in control logic against 14. The five survivors cannot be
+       seen at the ports.
+   * - synthesis of the frozen RTL, slow corner
+     - 63,953 cells and 7,674 registers
+   * - whole sign-off of the layout of commit b754513 (run 05), four modes,
+       slow and fast corners, 5% OCV, extracted parasitics
+     - setup +0.319 ns, hold +0.045 ns, clock latency 2.479 ns mean and
+       register skew 0.269 ns, static IR drop 0.63% at full load, DRC
+       (0 violations with the kit's deck), LVS, antennas, equivalence with the RTL, crossings and gate
+       simulation pass. 73,878 placed cells
+   * - the project's own checks on the final netlist (``make checks``)
+     - scan shift through 8 chains of 7,612 flops, no unknown control output
+       after reset, MBIST passes on all 11 SRAMs and reports two planted
+       faults through the TAP, clock insertion 2.679 ns and skew 0.564 ns
+       at slow with derates (0.325 ns without) over every flop and SRAM
+       clock pin, 93.8% of flops gated (7,198 of 7,674), utilization 53.06%
+   * - power on the final netlist, typical corner, activity of each run
+       (``make check-power``)
+     - full load 84.2 mW (SRAMs 13.7 mW), idle standard cells 7.2% of full
+       load, half rate 48.0% of full load
 
-Nothing beyond global placement has run. Clock tree, routing, extraction,
-sign-off timing, power, static IR drop, DRC and LVS are open, and so are the
-clock insertion estimate and all power figures. The SRAM timing used above
-comes from the kit's Liberty at the slow corner, and the hold-buffer count is
-an estimate until the clock tree is built.
+The SRAM timing comes from the kit's Liberty. The fast-corner timing of the
+standard cells is at -40 C, since the kit has no standard-cell Liberty at
+-55 C. The half-rate power run uses a window of 4 and a guard of 2, while
+the workload uses 64 and 8, so the ratio compares two configurations with
+the same work per pixel once the window is full.

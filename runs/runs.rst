@@ -44,3 +44,21 @@ unless stated.
      - 0 (router and KLayout deck)
      - 75,906 placed
      - 1,112,207
+   * - 04 clock tree fix
+     - GDS, sign-off of slack, electrical and clocks
+     - +0.319 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0 after detailed route
+     - 0 (router)
+     - 73,876 placed (DEF, fill and taps aside)
+     - see run 05
+   * - 05 whole sign-off from a clean checkout
+     - GDS and whole sign-off
+     - +0.319 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0 after detailed route
+     - 0 (router and KLayout deck)
+     - 73,878 placed
+     - 1,093,553

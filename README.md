@@ -10,70 +10,91 @@ threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, planned at about 31,000 cells with 11 SRAM macros.
 
-The layout picture is not yet committed: the picture script could not read the final DEF.
+![Layout of commit b754513: the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, and the clock tree's wires](doc/layout.png)
+
+The picture shows the routed layout of commit b754513 (2,347.13 x 1,584.83
+um), drawn by `make picture` with only the macros and the clock tree's wires.
 
 ## Targets and results
 
+Figures are from run 05, the whole sign-off of `make signoff` on a clean
+checkout of commit b754513. Figures marked own check come from the project's
+own checks (`make checks`) on the same layout, which the flow rebuilds byte
+for byte.
+
 | target | specification | measured |
 |---|---|---|
-| core clock at slow (1.08 V, 125 C) | 7.518 ns | met: setup +0.286 ns, hold +0.066 ns (sign-off, run 03) |
-| cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 (testbench workload on the RTL) |
-| placed cells | about 31,000 | 75,906 (run 03), open |
-| clock insertion delay | at most 3.0 ns | 2.55 ns mean at the registers (sign-off, run 03); 3.6 ns at the latest sink by the tree builder, open |
-| clock skew | at most 0.6 ns | 1.51 ns (sign-off, run 03), open |
-| idle standard-cell power | at most 15% of full load | not yet measured |
-| total power at half rate | at most 60% of full load | not yet measured |
-| flops behind clock gates | at least 90% | not yet measured on the final netlist; 93.9% placed |
-| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.63% at full load (sign-off, run 03) |
-| sign-off | SIGNOFF PASS at level `ace` | not passed: clocks, electrical, structure, mutants and record open (run 03) |
+| core clock at slow (1.08 V, 125 C) | 7.518 ns, hold at slow and fast | met: setup +0.319 ns, hold +0.045 ns over four modes (sign-off) |
+| cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 (sign-off bench check on the RTL) |
+| placed cells | about 31,000 | 73,878 (63,942 synthesized), open |
+| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.679 ns with derates (own check); 2.479 ns mean at the registers (sign-off) |
+| clock skew | at most 0.6 ns | 0.564 ns with derates, 0.325 ns without (own check, SRAM pins included); 0.269 ns at the registers (sign-off) |
+| idle standard-cell power | at most 15% of full load | 7.2% (own check) |
+| total power at half rate | at most 60% of full load | 48.0% (own check) |
+| flops behind clock gates | at least 90% | 93.8%, 7,198 of 7,674 (own check) |
+| power at full load | for the IR drop and the ratios | 79.8 mW (sign-off workload); 84.2 mW at typical, SRAMs 13.7 mW (own check) |
+| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.63% at full load (sign-off) |
+| starting utilization | 53% | 53.06% (own check) |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF OPEN: 28 checks pass, mutants open (run 05) |
 
 The design is not signed off.
 
 ## State
 
-Figures of run 03 come from the layout of commit 11a79ee, routed with no
-violation and streamed to GDS; the whole sign-off ran on it once. DRC, LVS,
-antennas, timing in all four modes at both corners, static IR drop,
-equivalence, crossings and gate simulation pass there. `runs/` has the table
-of runs and the record of this pass.
+The RTL is frozen at commit 76aa64f, and with it the outline: a die of
+2,347.13 x 1,584.83 um, which 53% utilization of the synthesized cells and
+macros gives, with the ten supply taps listed in the specification's
+Floorplan section. From now on an RTL change needs a reason from a report, a
+review or a failing test, stated in its commit.
 
 Closed:
 
-- The specification, the interface and the reference model, which gives the
-  expected records of every test case (`python3 model/make_cases.py --check`
-  recomputes them).
-- The RTL of all units. The twelve runs of the testbench, which compare every
-  record with the reference model, pass on it in both simulators, and the
-  sign-off bench check passes with 17 of 17 items.
-- Coverage of the RTL by the testbench passes (lines 98.6%, branches 96.6%).
-- Floorplan, power grid, scan insertion and the flow through global
-  placement run from `make`, and the placed netlist is proven equal to the
-  RTL.
+- Function: the testbench's twelve runs compare every record with the
+  reference model and pass in both simulators; coverage and gate-level
+  simulation of the synthesized and final netlists pass.
+- Timing in all four modes at slow and fast with 5% OCV, clocks (latency,
+  slew, port skew), electrical limits, constraints and exceptions.
+- Layout: placement, macros, grid, routing, antennas, static IR drop, LVS,
+  and DRC with the kit's deck (0 violations).
+- Equivalence of the final netlist with the synthesized one and with the
+  RTL, crossings and structure.
+- The project's own checks on the final netlist: scan shift through all
+  eight chains (7,612 flops), a four-state simulation with no unknown
+  control output after reset, MBIST through the TAP on all 11 SRAMs with two
+  planted faults reported, clock insertion and skew, gating, power ratios and
+  utilization. Each of them fails on a damaged input (`make check-faults`).
 
-Open:
+Open (listed in `signoff/pending`):
 
-- Cells. Synthesis gives 63,917 cells and the routed layout 75,906, against 29,500 synthesized
-  cells in the plan and a ceiling of 62,000. The multipliers take about 3,000
-  to 3,700 cells each instead of 2,500, and the rotation and score units
-  about 16,800 together instead of 7,500.
-- Mutants: 25 of 30 are caught over all modules, one short of the bar. The
-  five survivors are not visible at the ports (listed in `signoff/pending`).
-  In control logic 15 of 20 are caught, above the bar.
-- The clock tree: skew 1.51 ns and clock-pin slew over 150 ps at 84 pins,
-  because gated branches are not balanced; port skew in shift 1.315 ns.
-- Slew at 14 address pins of ring bank 4 over the macro's limit.
-- Structure: constant AHB read bits and unread address bits need listed
-  reasons.
-- The project's own checks (scan shift, four-state simulation, MBIST on the
-  netlist, power ratios) have not run on the routed netlist. RTL freeze is
-  not declared.
+- Mutants: 25 of 30 caught over all modules, one short of the bar of 26;
+  control logic 16 of 20 (bar 14). The five survivors change nothing at the
+  ports, and the analysis that would set them aside does not finish on this
+  design.
+- Cells: 73,878 placed against about 31,000. The multipliers take about
+  3,000 to 3,700 cells each instead of 2,500, and the rotation and score
+  units about 16,800 together instead of 7,500.
+
+Weaknesses found and not closed:
+
+- The half-rate power run uses a window of 4 and a guard of 2, while the
+  workload uses 64 and 8. The work per pixel is the same once the window is
+  full, but the two runs are not otherwise alike.
+- The fast-corner views use the kit's cells at -40 C, since the kit has no
+  standard-cell Liberty at -55 C, and maximum and minimum RC scale the one
+  extraction model's capacitance by 12%.
+- No testbench run shows that the MBIST clock must stay on one cycle after
+  its wake falls; the need follows from the synchronizer depths.
+
+`runs/` has the table of runs and a record of each run that decided
+something.
 
 ## Documents
 
 The documents in `doc/` are the specification (Mantid-ACE specification)
 with its floorplan and clocking, the interface (Mantid-ACE interface), which
-gives the ports, registers and records, and the design review (Design
-review).
+gives the ports, registers and records, the design review (Design
+review), and the integration notes (Mantid-ACE integration notes) with the
+hand-off views, supply, power and clock figures for the chip.
 
 ## Building and testing
 
@@ -84,7 +105,15 @@ testbench, timing, layout and the physical checks against the limits in
 equivalence, their versions and the step each one runs are listed in
 `tools/`.
 
-`make ci` runs the checks of continuous integration: sign-off of the sources,
-the testbench and its mutants, the flow through global placement,
-equivalence of the placed netlist with the RTL, early sign-off, and the
-floorplan and scan check. It ends with a line `N passed, N failed`.
+- `make ci` runs the checks of continuous integration: sign-off of the
+  sources, the testbench, its mutants and coverage, the flow through global
+  placement, equivalence of the placed netlist with the RTL, early sign-off,
+  and the floorplan and scan check, which also runs on a damaged copy. It
+  ends with a line `N passed, N failed`.
+- `make signoff` builds the layout to GDS from the checkout, runs the
+  sign-off command with every check, then the project's own checks
+  (`make checks`). `RECORD=1` writes the figures to `runs/signoff.csv`.
+- `make views` writes the hand-off views to `build/flow/views`: GDS, LEF
+  abstract, Liberty and SPEF at slow, typical and fast, the netlist with and
+  without supplies, and the functional SDC.
+- `make picture` draws `doc/layout.png`.
