@@ -1199,7 +1199,7 @@ IHP SG13G2 has no full-adder cell, so the multipliers dominate. The lane
 count is set after the first synthesis within 4 to 6, to come nearest to
 31,000 placed cells while the cycles a pixel stay within 2,048.
 
-Synthesis of the whole design gives 63,917 cells, more than twice
+Synthesis of the frozen RTL gives 63,942 cells, more than twice
 the estimate (see Status). A 24x24 multiplier pipelined for 7.5 ns takes
 3,000 to 3,700 cells instead of 2,500, a lane about 6,500 instead of 3,700,
 and the rotation and score units about 16,800 together instead of 7,500,
@@ -1288,7 +1288,8 @@ from these runs. Each is repeated by the command or check named with it.
        16 of 20 in control logic against 14. The five survivors cannot be
        seen at the ports.
    * - synthesis of the frozen RTL, slow corner
-     - 63,953 cells and 7,674 registers
+     - 63,942 cells by sign-off's count (63,953 by synthesis' own) and 7,674
+       registers
    * - whole sign-off of the layout of commit b754513 (run 05), four modes,
        slow and fast corners, 5% OCV, extracted parasitics
      - setup +0.319 ns, hold +0.045 ns, clock latency 2.479 ns mean and
