@@ -84,6 +84,9 @@ Weaknesses found and not closed:
   extraction model's capacitance by 12%.
 - No testbench run shows that the MBIST clock must stay on one cycle after
   its wake falls; the need follows from the synchronizer depths.
+- The block has no metal fill, and the DRC run left out the kit's density
+  rules, which apply after fill. Fill and its density check are left to the
+  chip.
 
 `runs/` has the table of runs and a record of each run that decided
 something.
