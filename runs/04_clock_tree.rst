@@ -69,7 +69,7 @@ Figures
    * - sign-off clocks check
      - open (slew, port skew)
      - pass, register skew 0.240
-     - see run 05
+     - pass, register skew 0.269 (run 05)
 
 The first two columns of the tree builder come from placement estimates,
 the own checks from the routed layout extracted by the project's script.
