@@ -32,7 +32,8 @@ These lines are from the sign-off report::
    SIGNOFF OPEN ace (not signed off): 28 passed; open: mutants; not
    applicable: frozen, rebuilt, levels, faults, record
 
-The project's own checks on the same netlist (``make checks``)::
+The project's own checks, which ``make signoff`` ran next on the same
+checkout (the whole target took 139 minutes, 114 of them in DRC)::
 
    CHECK scan PASS chains 8 flops 7612 longest 1051
    CHECK xprop PASS unknown_samples 0 outputs 14
