@@ -43,14 +43,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan, stitches the chains after the first global placement and gates each scan output with scan_en"
 
-# POWER
-# The chip feeds each rail through five taps on the die's horizontal centerline,
-# at x = (2i-1) W/10, VDD 8 um west and VSS 8 um east, here for an outline of
-# 2347.13 by 1584.83 um. The floorplan check holds these points to the straps.
-[power]
-sources.VDD = [["TopMetal1", 226.713, 792.415], ["TopMetal1", 696.139, 792.415], ["TopMetal1", 1165.565, 792.415], ["TopMetal1", 1634.991, 792.415], ["TopMetal1", 2104.417, 792.415]]
-sources.VSS = [["TopMetal1", 242.713, 792.415], ["TopMetal1", 712.139, 792.415], ["TopMetal1", 1181.565, 792.415], ["TopMetal1", 1650.991, 792.415], ["TopMetal1", 2120.417, 792.415]]
-
 # STRUCTURE
 [[allow]]
 what = "constant_output"
