@@ -10,6 +10,7 @@ INSERTION_LIMIT_NS = 3.0
 SKEW_LIMIT_NS = 0.6
 CLOCKS = ("clk", "hclk", "tck")
 SRAM_CLOCK_PINS = 30
+CORNERS = ("slow", "fast")
 
 
 def read_latency(path):
@@ -27,27 +28,18 @@ def read_latency(path):
     return edges
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--folder", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef", required=True)
-    arguments = parser.parse_args()
-
-    check = Check("clock", arguments.folder)
-    present = check.require_file(arguments.def_file, "routed DEF")
-    present = check.require_file(arguments.spef, "extracted parasitics") and present
-    status = read_status(os.path.join(arguments.folder, "timing.status"))
+def measure(check, folder, corner):
+    """Notes the latency tables of one corner and returns clk's insertion and skew."""
+    status = read_status(os.path.join(folder, "timing.status"))
     if status != 0:
-        check.fault(f"the timing step ended with status {status} (log timing.log)")
-    if not present or check.faults:
-        return check.finish("no figure")
+        check.fault(f"the timing step ended with status {status} (log {folder}/timing.log) at the {corner} corner")
+        return None
 
     # SINKS
     sinks = {}
     sram_pins = []
     try:
-        with open(os.path.join(arguments.folder, "latency.txt")) as handle:
+        with open(os.path.join(folder, "latency.txt")) as handle:
             for line in handle:
                 words = line.split()
                 if words[:1] == ["SINKS"]:
@@ -57,38 +49,35 @@ def main():
                 elif words:
                     raise ValueError(f"unparsed line: {line.strip()}")
     except (OSError, ValueError, IndexError) as error:
-        check.fault(f"cannot read latency.txt: {error}")
-        return check.finish("no figure")
+        check.fault(f"cannot read latency.txt: {error} at the {corner} corner")
+        return None
     if len(sram_pins) != SRAM_CLOCK_PINS:
-        check.fault(f"{len(sram_pins)} SRAM clock pins found, {SRAM_CLOCK_PINS} expected")
+        check.fault(f"{len(sram_pins)} SRAM clock pins found, {SRAM_CLOCK_PINS} expected at the {corner} corner")
 
     # PARASITICS
-    annotation = os.path.join(arguments.folder, "annotation.txt")
-    if check.require_file(annotation, "annotation report"):
+    annotation = os.path.join(folder, "annotation.txt")
+    if check.require_file(annotation, f"{corner} annotation report"):
         with open(annotation) as handle:
             text = handle.read()
         match = re.search(r"Found (\d+) unannotated drivers", text)
         if not match:
-            check.fault("unparsed annotation report")
+            check.fault(f"unparsed annotation report at the {corner} corner")
         else:
             check.note(f"parasitics: {match.group(0).strip()} (ties and unloaded outputs)")
 
     # LATENCY
-    check.note(f"layout {arguments.def_file}, parasitics {arguments.spef}")
-    check.note("slow corner, functional constraints with their derates, propagated clocks; min is early, max is late")
-    check.note(f"limits: insertion at most {INSERTION_LIMIT_NS} ns, skew at most {SKEW_LIMIT_NS} ns")
+    check.note(f"{corner} corner, functional constraints with their derates, propagated clocks; min is early, max is late")
     check.note("")
     check.note("| clock | sinks | min latency (ns) | max latency (ns) | skew (ns) |")
     check.note("|---|---|---|---|---|")
-    worst_insertion = None
-    worst_skew = None
+    result = None
     for clock in CLOCKS:
-        path = os.path.join(arguments.folder, f"latency_{clock}.txt")
-        if not check.require_file(path, f"latency report of {clock}"):
+        path = os.path.join(folder, f"latency_{clock}.txt")
+        if not check.require_file(path, f"{corner} latency report of {clock}"):
             continue
         edges = read_latency(path)
         if not edges:
-            check.fault(f"unparsed latency report of {clock}")
+            check.fault(f"unparsed latency report of {clock} at the {corner} corner")
             continue
         low = min(value[0] for value in edges.values())
         high = max(value[1] for value in edges.values())
@@ -99,44 +88,68 @@ def main():
         skew = high - low
         check.note(f"| {clock} | {sinks.get(clock, 0)} | {low:.3f} | {high:.3f} | {skew:.3f} |")
         if sinks.get(clock, 0) == 0:
-            check.fault(f"clock {clock} reaches no register")
+            check.fault(f"clock {clock} reaches no register at the {corner} corner")
         if high > INSERTION_LIMIT_NS:
-            check.fault(f"{clock} insertion delay {high:.3f} ns is above {INSERTION_LIMIT_NS} ns")
+            check.fault(f"{clock} insertion delay {high:.3f} ns is above {INSERTION_LIMIT_NS} ns at the {corner} corner")
         if skew > SKEW_LIMIT_NS:
-            check.fault(f"{clock} skew {skew:.3f} ns is above {SKEW_LIMIT_NS} ns")
+            check.fault(f"{clock} skew {skew:.3f} ns is above {SKEW_LIMIT_NS} ns at the {corner} corner")
         if clock == "clk":
-            worst_insertion, worst_skew = high, skew
+            result = (high, skew)
 
     # WITHOUT DERATES
     check.note("")
-    check.note("without the derates, for reference (no verdict):")
+    check.note(f"{corner} corner without the derates, for reference (no verdict):")
     check.note("")
     check.note("| clock | min latency (ns) | max latency (ns) | skew (ns) |")
     check.note("|---|---|---|---|")
     for clock in CLOCKS:
-        path = os.path.join(arguments.folder, f"nominal_{clock}.txt")
-        if not check.require_file(path, f"latency report of {clock} without derates"):
+        path = os.path.join(folder, f"nominal_{clock}.txt")
+        if not check.require_file(path, f"{corner} latency report of {clock} without derates"):
             continue
         edges = read_latency(path)
         if not edges:
-            check.fault(f"unparsed latency report of {clock} without derates")
+            check.fault(f"unparsed latency report of {clock} without derates at the {corner} corner")
             continue
         low = min(value[0] for value in edges.values())
         high = max(value[1] for value in edges.values())
         check.note(f"| {clock} | {low:.3f} | {high:.3f} | {high - low:.3f} |")
 
     check.note("")
-    check.note("| SRAM clock pin | min latency (ns) | max latency (ns) |")
+    check.note(f"| SRAM clock pin ({corner}) | min latency (ns) | max latency (ns) |")
     check.note("|---|---|---|")
     for name, early, late in sram_pins:
         check.note(f"| {name} | {early:.3f} | {late:.3f} |")
     for name, early, late in sram_pins:
         if late > INSERTION_LIMIT_NS:
-            check.fault(f"SRAM clock pin {name} insertion delay {late:.3f} ns is above {INSERTION_LIMIT_NS} ns")
+            check.fault(f"SRAM clock pin {name} insertion delay {late:.3f} ns is above {INSERTION_LIMIT_NS} ns at the {corner} corner")
+    check.note("")
+    return result
 
-    if worst_insertion is None:
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef", required=True)
+    arguments = parser.parse_args()
+
+    check = Check("clock", arguments.folder)
+    present = check.require_file(arguments.def_file, "routed DEF")
+    present = check.require_file(arguments.spef, "extracted parasitics") and present
+    if not present:
         return check.finish("no figure")
-    return check.finish(f"clk_insertion_ns {worst_insertion:.3f} clk_skew_ns {worst_skew:.3f}")
+    check.note(f"layout {arguments.def_file}, parasitics {arguments.spef}")
+    check.note(f"limits: insertion at most {INSERTION_LIMIT_NS} ns, skew at most {SKEW_LIMIT_NS} ns, at both corners")
+    check.note("")
+    figures = {}
+    for corner in CORNERS:
+        figures[corner] = measure(check, os.path.join(arguments.folder, corner), corner)
+    if any(value is None for value in figures.values()):
+        return check.finish("no figure")
+    slow = figures["slow"]
+    fast = figures["fast"]
+    return check.finish(f"clk_insertion_ns {slow[0]:.3f} clk_skew_ns {slow[1]:.3f} "
+                        f"fast_insertion_ns {fast[0]:.3f} fast_skew_ns {fast[1]:.3f}")
 
 
 if __name__ == "__main__":

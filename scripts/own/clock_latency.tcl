@@ -1,4 +1,7 @@
 set corner slow
+if {[info exists ::env(CHECK_CORNER)]} {
+    set corner $::env(CHECK_CORNER)
+}
 source [file join [file dirname [info script]] read_design.tcl]
 read_sdc constraints/func.sdc
 if {![file exists $::env(CHECK_SPEF)]} {

@@ -14,10 +14,12 @@ foreach macro $macros {
     read_lef $sram/lef/$macro.lef
 }
 if {[info exists corner]} {
-    set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C} $corner]
+    # The kit's fast SRAM views are at -55 C and its fast cells at -40 C
+    set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
     foreach macro $macros {
-        read_liberty $sram/lib/${macro}_$suffix.lib
+        read_liberty $sram/lib/${macro}_$sram_suffix.lib
     }
 }
 
