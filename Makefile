@@ -128,6 +128,30 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	grep -E '^FAIL hsel is on the north edge' $(BUILD)/check_fault.log
 	grep -E '^FAIL chain [0-9] runs from' $(BUILD)/check_fault.log
 
+# CELL BREAKDOWN
+# Cells, flops and area of each unit and of the cells that the layout adds,
+# from the final DEF. CELLS_EXPECT, when given, is the placed count that they
+# must add up to.
+CELLS_DIR := $(BUILD)/cells
+CELLS_EXPECT ?=
+CELLS_LEFS := $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(foreach macro,$(CHECK_MACROS),$(KIT_SRAMS)/lef/$(macro).lef)
+CELLS_ARGUMENTS = $(addprefix --lef ,$(CELLS_LEFS)) --synth $(NETLIST)
+
+.PHONY: cells
+cells: $(FINAL)/ace_top.gds
+	mkdir -p $(CELLS_DIR)
+	python3 -B scripts/cell_breakdown.py --def $(FINAL)/ace_top.def $(CELLS_ARGUMENTS) \
+	    $(if $(CELLS_EXPECT),--expect $(CELLS_EXPECT)) --groups $(CELLS_DIR)/groups.txt | tee $(CELLS_DIR)/breakdown.txt
+
+# The breakdown must stop on a register whose name has no unit.
+.PHONY: cells-fault
+cells-fault: $(FINAL)/ace_top.gds
+	mkdir -p $(CELLS_DIR)
+	sed 's/u_rot\.chain_floor/u_rotor.chain_floor/g' $(FINAL)/ace_top.def > $(CELLS_DIR)/damaged.def
+	! python3 -B scripts/cell_breakdown.py --def $(CELLS_DIR)/damaged.def $(CELLS_ARGUMENTS) > $(CELLS_DIR)/fault.log 2>&1
+	grep -E '^ERROR instance u_rotor\.chain_floor.* matches no unit' $(CELLS_DIR)/fault.log
+	rm $(CELLS_DIR)/damaged.def
+
 # LAYOUT PICTURE
 .PHONY: picture
 picture: $(FINAL)/ace_top.gds

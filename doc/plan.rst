@@ -1110,8 +1110,8 @@ rows) plus two sets of seven vector slices of one word for each of its rows.
 With three lanes the busiest lane holds 11 rows and 176 elements, so it needs
 2,288 products a pixel and 341 words, and misses both the cycle limit and the
 256-word memory. Four to six lanes fit, with the figures given under
-Throughput. Each lane beyond four adds one two-port SRAM and about 3,700 cells
-(estimate). Below about 1,200 cycles a pixel the column recurrence, not the
+Throughput. Each lane beyond four adds one two-port SRAM and about 7,000
+cells, as a lane of the final layout holds (see Cells). Below about 1,200 cycles a pixel the column recurrence, not the
 products, sets the rate.
 
 Window ring
@@ -1199,14 +1199,237 @@ IHP SG13G2 has no full-adder cell, so the multipliers dominate. The lane
 count is set after the first synthesis within 4 to 6, to come nearest to
 31,000 placed cells while the cycles a pixel stay within 2,048.
 
-Synthesis of the frozen RTL gives 63,942 cells, more than twice
-the estimate (see Status). A 24x24 multiplier pipelined for 7.5 ns takes
-3,000 to 3,700 cells instead of 2,500, a lane about 6,500 instead of 3,700,
-and the rotation and score units about 16,800 together instead of 7,500,
-since the second-order rsqrt core, the hold register of each chain, the F
-slots and nine wide score accumulators were not in the estimate. Even three
-lanes would not reach 31,000 cells, so the rule above gives 4 lanes, and
-the cell count is an open miss of the requirements.
+Synthesis of the frozen RTL gives 63,942 cells and the final layout places
+73,878, more than twice the estimate (see Status). Four lanes is the smallest
+count that meets 2,048 cycles a pixel, and even three lanes would not reach
+31,000 cells, so the rule above gives 4 lanes. The function is neither padded
+nor cut, and the cell count is an open miss of the requirements.
+
+The table below is the breakdown of the final layout of commit 991b5b4, which
+is the layout of run 05. ``make cells`` wrote it with
+``scripts/cell_breakdown.py`` from the final DEF and the kit's LEF. Flops are
+the cells ``sg13g2_sdfrbpq`` and ``sg13g2_dfrbpq``, and area is the LEF size
+of each cell.
+
+- A placed cell is every instance of the DEF except fill, decap and well tap
+  cells and the SRAM macros, which is how the sign-off placement figure
+  counts. The DEF holds 443,660 instances: 369,771 fill cells, the 11 macros
+  and 73,878 placed cells, 13 of them antenna diodes. The kit needs no well
+  taps, and the layout has no decap cells.
+- Synthesis flattens the units but keeps the hierarchy in the names of
+  registers, macros and the cells of the SRAM wrappers (such as
+  ``g_lane[0].u_lane.u_store``), and the name gives the unit. The collars
+  inside the SRAM wrappers count with MBIST.
+- The other 47,593 synthesized cells have generated names. Each goes to the
+  unit of the cells that it drives, looking through unnamed logic and
+  buffers to the first named cell, with each load counted once. Logic
+  between two units therefore counts with the unit that receives it, so the
+  OR that merges the lanes' pivots counts with rot. 272 cells drive two
+  units equally and go to the first by name, and 66 drive only ports or scan
+  pins and take the unit of their drivers.
+- The cells that the layout adds are known by the names that the layout
+  steps give them (``clkbuf_``, ``hold``, ``rebuffer``, ``remap``,
+  ``fanout``, ``input`` and others) and by cell type for tie cells and
+  antenna diodes.
+- The script stops on an instance that no rule assigns, which
+  ``make cells-fault`` shows on a copy with one register renamed, and on a
+  total other than ``CELLS_EXPECT`` (73,878 here).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 12 16
+
+   * - unit or source
+     - cells
+     - flops
+     - area (um2)
+   * - lane 0
+     - 7,092
+     - 781
+     - 108,744
+   * - lane 1
+     - 7,030
+     - 779
+     - 108,205
+   * - lane 2
+     - 7,056
+     - 779
+     - 108,008
+   * - lane 3
+     - 7,030
+     - 779
+     - 108,565
+   * - ring
+     - 2,793
+     - 691
+     - 63,043
+   * - rot
+     - 15,092
+     - 1,228
+     - 207,382
+   * - score
+     - 4,861
+     - 831
+     - 88,969
+   * - seq
+     - 3,446
+     - 791
+     - 73,583
+   * - fifo
+     - 488
+     - 136
+     - 11,815
+   * - regs
+     - 916
+     - 402
+     - 31,101
+   * - tlib
+     - 232
+     - 75
+     - 6,249
+   * - mbist and collars
+     - 1,568
+     - 329
+     - 35,682
+   * - tap
+     - 222
+     - 62
+     - 4,707
+   * - top-level glue
+     - 65
+     - 11
+     - 1,466
+   * - **units**
+     - 57,891
+     - 7,674
+     - 957,519
+   * - clock tree buffers
+     - 2,204
+     - 0
+     - 30,212
+   * - hold repair buffers
+     - 1,222
+     - 0
+     - 13,207
+   * - setup repair buffers
+     - 7,759
+     - 0
+     - 54,042
+   * - logic remapped by setup repair
+     - 778
+     - 0
+     - 7,940
+   * - slew, capacitance and fanout repair buffers
+     - 1,359
+     - 0
+     - 11,095
+   * - port buffers
+     - 188
+     - 0
+     - 1,519
+   * - scan port cells
+     - 24
+     - 0
+     - 241
+   * - tie cells
+     - 2,440
+     - 0
+     - 17,709
+   * - antenna diodes
+     - 13
+     - 0
+     - 71
+   * - **added by the layout**
+     - 15,987
+     - 0
+     - 136,035
+   * - **placed**
+     - 73,878
+     - 7,674
+     - 1,093,553
+   * - fill cells (not counted)
+     - 369,771
+     -
+     - 1,309,775
+   * - well tap cells (not counted)
+     - 0
+     -
+     - 0
+   * - SRAM macros (not counted)
+     - 11
+     -
+     - 950,947
+
+The units hold 57,891 of the 63,942 synthesized cells. The layout removed
+6,051 of them (4,207 buffers, 1,065 inverters and 779 other gates) and added
+15,987 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 11 56
+
+   * - units
+     - estimate
+     - measured
+     - reason for the gap
+   * - 4 lanes
+     - 14,800
+     - 28,208
+     - The pipelined 24x24 multiplier takes 3,819 cells a lane instead of
+       2,500, because the kit has no full-adder cell and each adder bit is
+       built of XOR, XNOR and AOI gates. The rest of a lane takes 3,233
+       instead of 1,200: its 780 flops, the rounding shift and saturation of
+       the element operation, the two address walkers and the read registers
+       of its SRAM wrapper.
+   * - rot and score
+     - 7,500
+     - 19,953
+     - The two multipliers of rot take 8,612 cells. The rest of rot (6,480)
+       is the second-order rsqrt core with its squarer and 128-entry seed
+       table, normalization, the F slots of the five vectors (120 flops) and
+       the pivot merge. The score unit (4,861) holds nine 40-bit accumulators
+       with their exponents, their alignment shifters and the final compare.
+   * - ring
+     - 2,500
+     - 2,793
+     - Near the estimate. The five SRAM wrappers take 1,079 cells besides
+       their collars, and the chained read data 226.
+   * - seq, fifo, regs, tlib, mbist and collars, tap, top-level glue
+     - 4,700
+     - 6,937
+     - The sequencer (3,446) holds the hold registers of the chains (256
+       flops) and the FIFO reservation. The 11 collars take 1,300 cells and
+       the MBIST controller 268.
+   * - synthesized logic
+     - 29,500
+     - 57,891
+     - Sum of the rows above, after the layout's removals.
+   * - clock tree, hold buffers and repair
+     - 2,700
+     - 15,987
+     - Hold buffers (1,222) are within the plan's 1,000 to 1,600. The setup
+       repair, aimed at the slack that sign-off measures at slow with 5%
+       OCV, adds 7,759 buffers and remaps 778 gates. The layout removed all
+       4,207 buffers of synthesis, so part of these take their place. The
+       kit's fanout limit of 8 gives 1,359 slew, capacitance and fanout
+       buffers and a clock tree of 2,204 cells in clusters of at most 8
+       sinks. Tie cells (2,440) drive 1,359 SRAM pins (the bit masks and
+       delay selects, nearly one tie cell each) and the reset pins of 6,427
+       flops that have no reset, up to 8 on a tie cell, since every flop of
+       the kit has a reset pin. Port buffers (188), scan port cells (24) and
+       antenna diodes (13) were not in the estimate.
+   * - placed
+     - about 32,000
+     - 73,878
+     -
+
+The six 24x24 multipliers take 23,887 cells, 41% of the units. The placed
+cells cover 1,093,553 um2 against the 0.62 mm2 of the floorplan estimate.
+Scan flops add about 110,000 um2 of it, since ``sg13g2_sdfrbpq_1`` is
+63.5 um2 against 49.0 um2 for ``sg13g2_dfrbpq_1``. Of the 7,674 flops, 7,612
+are scan flops (7,378 ``sg13g2_sdfrbpq_1`` and 234 ``sg13g2_sdfrbpq_2``) and
+the other 62 (55 ``sg13g2_dfrbpq_1`` and 7 ``sg13g2_dfrbpq_2``) are the
+TAP's, which is not scanned.
 
 Outline and utilization
 -----------------------
@@ -1296,6 +1519,10 @@ from these runs. Each is repeated by the command or check named with it.
        register skew 0.269 ns, static IR drop 0.63% at full load, DRC
        (0 violations with the kit's deck), LVS, antennas, equivalence with the RTL, crossings and gate
        simulation pass. 73,878 placed cells
+   * - cell breakdown of the final layout
+       (``make cells CELLS_EXPECT=73878``)
+     - the table under Cells, with units and added cells adding up to the
+       73,878 placed cells
    * - the project's own checks on the final netlist (``make checks``)
      - scan shift through 8 chains of 7,612 flops, no unknown control output
        after reset, MBIST passes on all 11 SRAMs and reports two planted

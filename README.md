@@ -70,9 +70,14 @@ Open (listed in `signoff/pending`):
   control logic 16 of 20 (bar 14). The five survivors change nothing at the
   ports, and the analysis that would set them aside does not finish on this
   design.
-- Cells: 73,878 placed against about 31,000. The multipliers take about
-  3,000 to 3,700 cells each instead of 2,500, and the rotation and score
-  units about 16,800 together instead of 7,500.
+- Cells: the requirements estimated about 31,000 placed cells, and the
+  layout places 73,878 with four lanes, the smallest count that meets 2,048
+  cycles a pixel. The units hold 57,891 cells against 29,500 estimated,
+  mostly because six 24x24 multipliers built without a full-adder cell take
+  23,887 and the rsqrt core and score accumulators were left out of the
+  estimate, and the layout adds 15,987 repair and clock buffers and tie cells
+  against 2,700. The specification's Cells section gives the breakdown by
+  unit and the reason for each gap.
 
 Weaknesses found and not closed:
 
@@ -119,4 +124,6 @@ equivalence, their versions and the step each one runs are listed in
 - `make views` writes the hand-off views to `build/flow/views`: GDS, LEF
   abstract, Liberty and SPEF at slow, typical and fast, the netlist with and
   without supplies, and the functional SDC.
+- `make cells` writes the cell breakdown by unit from the final DEF, and
+  `make cells-fault` shows it stopping on a damaged instance name.
 - `make picture` draws `doc/layout.png`.
