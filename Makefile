@@ -152,11 +152,20 @@ cells-fault: $(FINAL)/ace_top.gds
 	grep -E '^ERROR instance u_rotor\.chain_floor.* matches no unit' $(CELLS_DIR)/fault.log
 	rm $(CELLS_DIR)/damaged.def
 
-# LAYOUT PICTURE
+# LAYOUT PICTURES
+# The second picture colours the standard cells by unit, which needs the
+# viewer's highlights and so its window, drawn off screen. The time-out stops
+# a window that fails to close. The colours are reduced to keep the file
+# small.
 .PHONY: picture
-picture: $(FINAL)/ace_top.gds
+picture: $(FINAL)/ace_top.gds cells
 	LAYOUT_DEF=$(FINAL)/ace_top.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
+	    openroad -no_init -exit -threads 4 scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
+	rm -f $(BUILD)/layout_units.png
+	LAYOUT_DEF=$(FINAL)/ace_top.def LAYOUT_GROUPS=$(CELLS_DIR)/groups.txt LAYOUT_PNG=$(BUILD)/layout_units.png \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -exit -threads 4 scripts/layout_units.tcl \
+	    > $(BUILD)/picture_units.log 2>&1 || (grep -v GUI-0001 $(BUILD)/picture_units.log | tail -5; exit 1)
+	convert $(BUILD)/layout_units.png -colors 32 PNG8:doc/layout_units.png
 
 # EQUIVALENCE
 # The flow's last netlist against the RTL, with scan held off, by way of the

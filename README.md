@@ -15,6 +15,19 @@ flat level, `ace_top`, planned at about 31,000 cells with 11 SRAM macros.
 The picture shows the routed layout of commit b754513 (2,347.13 x 1,584.83
 um), drawn by `make picture` with only the macros and the clock tree's wires.
 
+![Standard cells of the same layout coloured by unit, with the supply straps and the pins](doc/layout_units.png)
+
+The second picture, also drawn by `make picture`, shows the same layout with
+the standard cells coloured by unit, as the specification's Cells section
+assigns them. Green is the four lanes, yellow the rotation unit, dark green
+the window ring and magenta the score unit. Orange is the control units
+(sequencer, FIFO, registers, target library, MBIST with its collars, TAP and
+the top-level clock gates and resets), red the clock tree's buffers, and
+blue the setup, hold, slew and fanout repair buffers with the gates that
+setup repair remapped. Tie cells, port buffers and antenna diodes are left
+unfilled. The vertical cyan straps are TopMetal1 and the horizontal red ones
+Metal5, and each signal pin is marked by a white circle on the die's edge.
+
 ## Targets and results
 
 Figures are from run 05, the whole sign-off of `make signoff` on a clean
@@ -126,4 +139,5 @@ equivalence, their versions and the step each one runs are listed in
   without supplies, and the functional SDC.
 - `make cells` writes the cell breakdown by unit from the final DEF, and
   `make cells-fault` shows it stopping on a damaged instance name.
-- `make picture` draws `doc/layout.png`.
+- `make picture` draws `doc/layout.png` and `doc/layout_units.png`. The second
+  needs ImageMagick to reduce its colours.
