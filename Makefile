@@ -128,11 +128,44 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	grep -E '^FAIL hsel is on the north edge' $(BUILD)/check_fault.log
 	grep -E '^FAIL chain [0-9] runs from' $(BUILD)/check_fault.log
 
-# LAYOUT PICTURE
+# CELL BREAKDOWN
+# Cells, flops and area of each unit and of the cells that the layout adds,
+# from the final DEF. CELLS_EXPECT, when given, is the placed count that they
+# must add up to.
+CELLS_DIR := $(BUILD)/cells
+CELLS_EXPECT ?=
+CELLS_LEFS := $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(foreach macro,$(CHECK_MACROS),$(KIT_SRAMS)/lef/$(macro).lef)
+CELLS_ARGUMENTS = $(addprefix --lef ,$(CELLS_LEFS)) --synth $(NETLIST)
+
+.PHONY: cells
+cells: $(FINAL)/ace_top.gds
+	mkdir -p $(CELLS_DIR)
+	python3 -B scripts/cell_breakdown.py --def $(FINAL)/ace_top.def $(CELLS_ARGUMENTS) \
+	    $(if $(CELLS_EXPECT),--expect $(CELLS_EXPECT)) --groups $(CELLS_DIR)/groups.txt | tee $(CELLS_DIR)/breakdown.txt
+
+# The breakdown must stop on a register whose name has no unit.
+.PHONY: cells-fault
+cells-fault: $(FINAL)/ace_top.gds
+	mkdir -p $(CELLS_DIR)
+	sed 's/u_rot\.chain_floor/u_rotor.chain_floor/g' $(FINAL)/ace_top.def > $(CELLS_DIR)/damaged.def
+	! python3 -B scripts/cell_breakdown.py --def $(CELLS_DIR)/damaged.def $(CELLS_ARGUMENTS) > $(CELLS_DIR)/fault.log 2>&1
+	grep -E '^ERROR instance u_rotor\.chain_floor.* matches no unit' $(CELLS_DIR)/fault.log
+	rm $(CELLS_DIR)/damaged.def
+
+# LAYOUT PICTURES
+# The second picture colours the standard cells by unit, which needs the
+# viewer's highlights and so its window, drawn off screen. The time-out stops
+# a window that fails to close. The colours are reduced to keep the file
+# small.
 .PHONY: picture
-picture: $(FINAL)/ace_top.gds
+picture: $(FINAL)/ace_top.gds cells
 	LAYOUT_DEF=$(FINAL)/ace_top.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
+	    openroad -no_init -exit -threads 4 scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
+	rm -f $(BUILD)/layout_units.png
+	LAYOUT_DEF=$(FINAL)/ace_top.def LAYOUT_GROUPS=$(CELLS_DIR)/groups.txt LAYOUT_PNG=$(BUILD)/layout_units.png \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -exit -threads 4 scripts/layout_units.tcl \
+	    > $(BUILD)/picture_units.log 2>&1 || (grep -v GUI-0001 $(BUILD)/picture_units.log | tail -5; exit 1)
+	convert $(BUILD)/layout_units.png -colors 32 PNG8:doc/layout_units.png
 
 # EQUIVALENCE
 # The flow's last netlist against the RTL, with scan held off, by way of the
