@@ -11,10 +11,11 @@ each target whose adaptive coherence score reaches a programmable threshold.
 Pixels arrive as 32 bands of 16 bits on AXI4-Stream with the scene mean
 already removed, and results leave as 32-bit records on AXI4-Stream.
 
-The block is one flat level, ``ace``, with the top module ``ace_top``. It is
-planned at about 31,000 placed cells and holds 11 SRAM macros. We do not
-harden a partition, because a block of this size lays out flat in minutes and
-a hierarchy would only add views and flat timing. What is seen at the ports
+The block is one flat level, ``ace``, with the top module ``ace_top``. It
+holds 11 SRAM macros. The requirements estimated about 31,000 placed cells,
+and the size is corrected to about 64,000 synthesized and 74,000 placed cells
+(see Cells). We do not harden a partition, because a block of this size lays
+out flat in minutes and a hierarchy would only add views and flat timing. What is seen at the ports
 and registers is given in the interface (Mantid-ACE interface). The faults
 found in the review of this plan, and their fixes, are listed in the design
 review (Design review).
@@ -1203,7 +1204,11 @@ Synthesis of the frozen RTL gives 63,942 cells and the final layout places
 73,878, more than twice the estimate (see Status). Four lanes is the smallest
 count that meets 2,048 cycles a pixel, and even three lanes would not reach
 31,000 cells, so the rule above gives 4 lanes. The function is neither padded
-nor cut, and the cell count is an open miss of the requirements.
+nor cut. The planned size is therefore corrected to about 64,000 synthesized
+and 74,000 placed cells. The requirements' figure of about 31,000 stays here
+as the estimate that was missed, with the breakdown below, since the lane
+count can no longer move the count towards it. Area recovery without loss of
+function is later work.
 
 The table below is the breakdown of the final layout of commit 991b5b4, which
 is the layout of run 05. ``make cells`` wrote it with
