@@ -26,15 +26,19 @@ sdc = ["constraints/bist.sdc"]
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "tb/sram/sram_faults.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v", "tb/sram/sram_faults.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v", "tb/sram/sram_faults.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v", "tb/sram/sram_faults.v"]
 
 # SCAN
 [[inserted]]
