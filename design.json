@@ -87,7 +87,7 @@
       "+test=swap",
       "+test=zeros",
       "+test=step",
-      "+test=mbist",
+      "+test=mbist +sram_fault1=g_lane[3].:dominant_and:90:9:8:1:1 +sram_fault2=g_bank[1].:stuck:33:40:1:1:1 +sram_fault3=u_tlib.:stuck:37:50:0:2:2 +sram_fault4=u_fifo.:or:200:16:17:2:2 +sram_fault5=g_bank[4].:and:255:62:63:4:4 +sram_fault6=g_lane[1].:stuck:0:0:0:4:4",
       "+test=resets +reset=core",
       "+test=resets +reset=fabric",
       "+test=resets +reset=tap"
