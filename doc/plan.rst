@@ -531,6 +531,56 @@ word holds four bands of one beat in the order of the pixel input. Vector
 reads by the sequencer have priority over target writes from the register
 block, which take free cycles and are acknowledged when done.
 
+Simulation models
+-----------------
+
+The sign-off configuration gives each macro a simulation model in
+``tb/sram``. The model instantiates the kit's behavioural core and reads
+exactly as the kit's model until a run asks for a fault. A fault is a plusarg
+``+sram_faultN=INSTANCE:KIND:ADDRESS:BIT:ARGUMENT[:FIRST:LAST]`` with N from 1
+to 8, and every model whose instance path contains INSTANCE plants it on its
+read ports. The kinds are:
+
+- ``stuck``, the cell reads ARGUMENT (0 or 1),
+- ``and`` and ``or``, a wired bridge between BIT and its neighbour ARGUMENT,
+  so both read the AND or the OR,
+- ``dominant_and`` and ``dominant_or``, a bridge in which only BIT takes the
+  AND or the OR, and the neighbour reads as stored.
+
+FIRST and LAST limit a fault to those BIST sessions of the macro, counted from
+1 at each rise of its BIST enable, and the fault then acts only while that
+enable is high. A bridge between neighbouring bits is invisible under the
+solid backgrounds, which write both bits alike, so only the checkerboard
+background finds it.
+
+The bench run ``mbist`` plants these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - BIST session
+     - faults
+     - MBIST runs
+   * - 1
+     - ring bank 1 cell stuck at 1, lane 3 odd bit in a dominant AND with
+       its even neighbour
+     - first and second run, with a clear between them
+   * - 2
+     - target library cell stuck at 0, FIFO bits 16 and 17 wired-OR
+     - run started with the enable, cleared with the enable low
+   * - 3
+     - none
+     - run before start fell with the enable low
+   * - 4
+     - ring bank 4 bits 62 and 63 wired-AND, lane 1 cell stuck at 0
+     - run after start fell with the enable low
+
+The lane 3 bridge is reported only if the collar writes each odd bit opposite
+to its even neighbour under the checkerboard background. A collar that wrote
+and expected 0 in every odd bit would miss it, while a wired-AND on both bits
+would still fail on the even bit.
+
 Clocks, resets and modes
 ========================
 
@@ -1284,8 +1334,10 @@ from these runs. Each is repeated by the command or check named with it.
        ``step`` includes downdate clamps with their rebuilds, inside a line
        and at the last pixel of a line, and the run ``mbist`` clears the
        MBIST enable in mid-run and clears and restarts with the enable low.
-       Coverage passes. Mutants: 25 of 30 caught against a bar of 26, and
-       16 of 20 in control logic against 14. The five survivors cannot be
+       The run ``mbist`` plants faults in the SRAM models for single BIST
+       sessions, and each MBIST run must report exactly the faulty SRAMs.
+       Coverage passes. Mutants: 26 of 30 caught against a bar of 26, and
+       16 of 20 in control logic against 14. The four survivors cannot be
        seen at the ports.
    * - synthesis of the frozen RTL, slow corner
      - 63,942 cells by sign-off's count (63,953 by synthesis' own) and 7,674

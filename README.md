@@ -51,7 +51,12 @@ Closed:
 
 - Function: the testbench's twelve runs compare every record with the
   reference model and pass in both simulators; coverage and gate-level
-  simulation of the synthesized and final netlists pass.
+  simulation of the synthesized and final netlists pass. The MBIST run plants
+  stuck cells and bridges between neighbouring bits in the SRAM models and
+  checks that MBIST_STATUS names exactly the faulty SRAMs.
+- Mutants: 26 of 30 caught over all modules (bar 26), control logic 16 of
+  20 (bar 14). The four survivors change nothing at the ports, and the
+  analysis that would set them aside does not finish on this design.
 - Timing in all four modes at slow and fast with 5% OCV, clocks (latency,
   slew, port skew), electrical limits, constraints and exceptions.
 - Layout: placement, macros, grid, routing, antennas, static IR drop, LVS,
@@ -66,10 +71,6 @@ Closed:
 
 Open (listed in `signoff/pending`):
 
-- Mutants: 25 of 30 caught over all modules, one short of the bar of 26;
-  control logic 16 of 20 (bar 14). The five survivors change nothing at the
-  ports, and the analysis that would set them aside does not finish on this
-  design.
 - Cells: 73,878 placed against about 31,000. The multipliers take about
   3,000 to 3,700 cells each instead of 2,500, and the rotation and score
   units about 16,800 together instead of 7,500.
@@ -84,6 +85,9 @@ Weaknesses found and not closed:
   extraction model's capacitance by 12%.
 - No testbench run shows that the MBIST clock must stay on one cycle after
   its wake falls; the need follows from the synchronizer depths.
+- The MBIST run with planted SRAM faults has passed gate-level simulation
+  on the synthesized netlist only. The final netlist of run 05 was simulated
+  with the earlier run, which expected every MBIST run to pass.
 - The block has no metal fill, and the DRC run left out the kit's density
   rules, which apply after fill. Fill and its density check are left to the
   chip.
