@@ -198,13 +198,6 @@ def case_workload():
     return registers, standard_library(), [line_beats(spectra)], []
 
 
-def case_half_rate():
-    scene = Scene(102)
-    spectra = background_run(scene, 12, "soil", [(5, "paint", 0.4), (9, "metal", 0.3)])
-    registers = register_words(4, 2, 512, theta_word(0.25))
-    return registers, standard_library(), [line_beats(spectra)], []
-
-
 def case_idle():
     return register_words(64, 8, 32, theta_word(0.5)), standard_library(), [[]], []
 
@@ -321,7 +314,6 @@ def case_mbist():
 
 CASES = {
     "workload": case_workload,
-    "half_rate": case_half_rate,
     "idle": case_idle,
     "bursts": case_bursts,
     "lines": case_lines,
