@@ -68,7 +68,8 @@ Power at the typical corner on the final netlist with extracted parasitics:
      - 84.2
      - 13.7
      - 70.5
-   * - half rate
+   * - half rate (the earlier run at one pixel in 4,096 cycles with a window
+       of 4, not measured again at 3,552 cycles on the workload's pixels)
      - 40.4
      - 1.71
      - 38.7

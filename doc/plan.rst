@@ -907,7 +907,66 @@ targets). It is measured over full-window pixels in steady state, because
 warm-up pixels do less work and would hide a miss. The limit is 2,048.
 The sign-off bench check of the RTL gives 1,776 cycles, over pixels 76 to 99
 of the 100-pixel workload line. That is 45 cycles above the schedule model
-and 272 cycles (13%) below the limit.
+and 272 cycles (13%) below the limit. The half-rate pace rests on this
+figure, so the workload run fails when it moves more than 1% from 1,776.
+
+Line timing
+-----------
+
+The schedule model also times lines. A line's first pixel starts its vector
+loads only after the ``D_31`` broadcast of the pixel before it, because that
+pixel can still call for a rebuild of the old line. The lane takes one vector
+word for each beat at four lanes, and the sequencer sends a lane's next beat
+2 cycles after the lane has written the last one. The model times each pixel
+by its ``F_31`` broadcast, which ends its solve. Its run
+``python3 model/schedule.py --rot-f 6 --timing tests/cases/timing.hex``
+writes three figures, which the testbench reads:
+
+- a line's first pixel at an idle block, from the start of its loads to its
+  ``F_31`` broadcast,
+- the steady-state interval between two pixels,
+- the line start, from the last pixel of a line to the first pixel of the
+  next line queued behind it.
+
+The testbench times a pixel by its first record. It measures the interval
+between the first records of pixels 76 to 99 in the workload run. It also
+times each line of the workload and swap runs by its first record, which
+must come from its pixel 0. A line queued behind another counts from that
+line's end record, and a line that arrives at an idle block counts from the
+arrival of the last beat of its pixel 0. Each figure must lie between the
+model's and the model's plus an allowance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 14 20
+
+   * - figure
+     - model
+     - RTL (run)
+     - allowance
+     - what the model leaves out
+   * - steady-state interval
+     - 1,731
+     - 1,775 to 1,776 (workload)
+     - 64
+     - sequencer states between pixels, loads waiting for free lane ports
+   * - line start behind a line
+     - 2,001
+     - 2,203 (swap, lines 1 and 2)
+     - 256
+     - as above, and the first pixel's loads on the critical path
+   * - line from arrival at an idle block
+     - 2,005
+     - 2,287 (workload), 2,284 (swap)
+     - 384
+     - as above, and the ring write before the loads and the score compare
+       and record write after the solve
+
+The allowances hold the model's known shortfall with some margin, so the
+check finds a lost overlap of pixels or of loads and a serialized line start.
+It cannot find a change of a few cycles. A line start that waits for the
+lanes to go idle, instead of only for the ``D_31`` broadcast, costs 8 cycles
+(2,211 in the swap run) and passes.
 
 Floorplan
 =========
@@ -1246,10 +1305,17 @@ Power
 -----
 
 Full load is the sustained workload at full rate with four targets. Idle is
-the block configured with no pixels, and half rate is one pixel every 4,096
-cycles. Standard-cell power when idle must be at most 15% of full load, which
-the unit clock gates and the SRAM enables give because only the input
-handshake, the synchronizers and the pixel arrival logic run while idle.
+the block configured with no pixels. Half rate is one pixel every twice the
+cycles a pixel that the workload run measures, 3,552 cycles at the measured
+1,776, with the workload's window, guard, targets and pixels, so that only
+the pace differs. The workload run fails when its figure moves more than 1%
+from 1,776. The half-rate run takes its activity from the start of pixel 76,
+where the workload's timing starts with the window full, to the start of
+pixel 99, the last.
+
+Standard-cell power when idle must be at most 15% of full load, which the
+unit clock gates and the SRAM enables give because only the input handshake,
+the synchronizers and the pixel arrival logic run while idle.
 Total power with SRAMs at half rate must be at most 60% of full load. The
 power is computed on the final netlist with extracted parasitics and the
 activity of each run at the typical corner.
@@ -1275,6 +1341,10 @@ from these runs. Each is repeated by the command or check named with it.
    * - schedule model (``python3 model/schedule.py --rot-f 6``)
      - 1,731, 1,611 and 1,446 cycles a pixel at 4, 5 and 6 lanes, no port or
        order error
+   * - line timing of the schedule model (``python3 model/schedule.py
+       --rot-f 6 --timing tests/cases/timing.hex``)
+     - 2,005 cycles for a line at an idle block, 1,731 between pixels and
+       2,001 at a line start, the table under Line timing
    * - rsqrt study (``python3 model/study_rsqrt.py``)
      - the table under Reciprocal square root
    * - test cases (``python3 model/make_cases.py --check``)
@@ -1309,6 +1379,7 @@ from these runs. Each is repeated by the command or check named with it.
 
 The SRAM timing comes from the kit's Liberty. The fast-corner timing of the
 standard cells is at -40 C, since the kit has no standard-cell Liberty at
--55 C. The half-rate power run uses a window of 4 and a guard of 2, while
-the workload uses 64 and 8, so the ratio compares two configurations with
-the same work per pixel once the window is full.
+-55 C. The half-rate figure of 48.0% comes from the earlier half-rate run,
+one pixel in 4,096 cycles with a window of 4 and a guard of 2. The run now
+uses the workload's case at 3,552 cycles a pixel, and its power has not been
+measured again.

@@ -30,7 +30,7 @@ for byte.
 | clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.679 ns with derates (own check); 2.479 ns mean at the registers (sign-off) |
 | clock skew | at most 0.6 ns | 0.564 ns with derates, 0.325 ns without (own check, SRAM pins included); 0.269 ns at the registers (sign-off) |
 | idle standard-cell power | at most 15% of full load | 7.2% (own check) |
-| total power at half rate | at most 60% of full load | 48.0% (own check) |
+| total power at half rate | at most 60% of full load | 48.0% (own check, from the earlier half-rate run) |
 | flops behind clock gates | at least 90% | 93.8%, 7,198 of 7,674 (own check) |
 | power at full load | for the IR drop and the ratios | 79.8 mW (sign-off workload); 84.2 mW at typical, SRAMs 13.7 mW (own check) |
 | static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.63% at full load (sign-off) |
@@ -76,9 +76,14 @@ Open (listed in `signoff/pending`):
 
 Weaknesses found and not closed:
 
-- The half-rate power run uses a window of 4 and a guard of 2, while the
-  workload uses 64 and 8. The work per pixel is the same once the window is
-  full, but the two runs are not otherwise alike.
+- The half-rate figure of 48.0% comes from the earlier half-rate run, with a
+  window of 4, a guard of 2 and one pixel in 4,096 cycles. The run now sends
+  the workload's case at 3,552 cycles a pixel, twice the workload's measured
+  rate, and its power has not been measured again.
+- The testbench checks line and pixel timing against the schedule model only
+  within allowances of 64 to 384 cycles, because the model leaves out part of
+  the sequencer. A line start that waits for the lanes to go idle costs 8
+  cycles and passes, so that mutant of the sequencer survives.
 - The fast-corner views use the kit's cells at -40 C, since the kit has no
   standard-cell Liberty at -55 C, and maximum and minimum RC scale the one
   extraction model's capacitance by 12%.
