@@ -197,6 +197,48 @@ signoff: final
 	    $(MAKE) --no-print-directory checks; checks=$$?; \
 	    exit $$(( status != 0 || checks != 0 ))
 
+# INTEGRATION TABLES
+# The pin, clock, supply and power tables of the integration notes, from the
+# final DEF, the constraints, a sign-off output and the own checks. SIGNOFF_OUT
+# may name several partial runs of one layout. RUN_NAME names the run in the
+# tables.
+TABLES_DEF ?= $(FINAL)/ace_top.def
+TABLES_DIR := $(BUILD)/tables
+TABLES_ARGUMENTS = --constraints constraints --limits signoff/ace.limits.toml --checks $(CHECK_DIR) \
+    --run "$(RUN_NAME)"
+
+.PHONY: integration-tables
+integration-tables:
+	test -n "$(RUN_NAME)" || (echo "integration-tables: give RUN_NAME, such as RUN_NAME='run 06'"; exit 1)
+	python3 -B scripts/integration_tables.py $(TABLES_ARGUMENTS) --def $(TABLES_DEF) \
+	    $(addprefix --signoff ,$(SIGNOFF_OUT)) --out doc/integration_tables.rst
+
+# The tables must stop on a DEF without its PINS section and on an IR current
+# file with one line cut out.
+.PHONY: integration-tables-fault
+integration-tables-fault: RUN_NAME = damaged copy
+integration-tables-fault:
+	rm -rf $(TABLES_DIR)
+	mkdir -p $(TABLES_DIR)
+	sed '/^PINS /,/^END PINS/d' $(TABLES_DEF) > $(TABLES_DIR)/no_pins.def
+	! python3 -B scripts/integration_tables.py $(TABLES_ARGUMENTS) --def $(TABLES_DIR)/no_pins.def \
+	    $(addprefix --signoff ,$(SIGNOFF_OUT)) --out $(TABLES_DIR)/no_pins.rst > $(TABLES_DIR)/no_pins.log 2>&1
+	grep -E '^integration_tables: .*no PINS section' $(TABLES_DIR)/no_pins.log
+	folders=; index=0; \
+	for folder in $(SIGNOFF_OUT); do \
+	    index=$$((index + 1)); copy=$(TABLES_DIR)/signoff_$$index; mkdir -p $$copy; \
+	    ln -s $$(realpath $$folder)/* $$copy/; \
+	    if [ -f $$folder/ir/VDD.current.csv ]; then \
+	        rm $$copy/ir; mkdir $$copy/ir; ln -s $$(realpath $$folder)/ir/* $$copy/ir/; \
+	        rm $$copy/ir/VDD.current.csv; sed '1000d' $$folder/ir/VDD.current.csv > $$copy/ir/VDD.current.csv; \
+	    fi; \
+	    folders="$$folders --signoff $$copy"; \
+	done; \
+	! python3 -B scripts/integration_tables.py $(TABLES_ARGUMENTS) --def $(TABLES_DEF) $$folders \
+	    --out $(TABLES_DIR)/cut_line.rst > $(TABLES_DIR)/cut_line.log 2>&1
+	grep -E '^integration_tables: .*VDD.current.csv: [0-9]+ segments, the log counts' $(TABLES_DIR)/cut_line.log
+	rm -rf $(TABLES_DIR)/no_pins.def $(TABLES_DIR)/signoff_*
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

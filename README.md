@@ -147,6 +147,11 @@ equivalence, their versions and the step each one runs are listed in
 - `make views` writes the hand-off views to `build/flow/views`: GDS, LEF
   abstract, Liberty and SPEF at slow, typical and fast, the netlist with and
   without supplies, and the functional SDC.
+- `make integration-tables RUN_NAME='run 06'` writes the pin, clock, supply
+  and power tables of the integration notes (`doc/integration_tables.rst`)
+  from the final DEF, the constraints, a sign-off output (`SIGNOFF_OUT`) and
+  the own checks (`CHECK_DIR`). `make integration-tables-fault` shows it
+  stopping on a DEF without pins and on an IR file with a line cut out.
 - `make cells` writes the cell breakdown by unit from the final DEF, and
   `make cells-fault` shows it stopping on a damaged instance name.
 - `make picture` draws `doc/layout.png` and `doc/layout_units.png`. The second
