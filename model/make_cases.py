@@ -383,6 +383,21 @@ def check_step(registers, library, streams):
         assert (1, lengths[1] - 1) in rebuilt, "step: line 1 does not rebuild at its last pixel"
 
 
+# The fabric reset run writes half 0 while half 1 is active. Each target of half 0 in the same slot of half 1
+# must change the records of stream 1, and so must its beat 1 alone, which that run writes while refused.
+def check_resets(registers, library, streams, segments):
+    assert model.decode_control(registers["control"])["half"] == 1, "resets: the case must make half 1 active"
+    for slot in range(model.SLOTS):
+        for bands in (range(BANDS), range(4, 8)):
+            changed = [list(target) for target in library]
+            for band in bands:
+                changed[4 + slot][band] = library[slot][band]
+            records, _ = model.run_stream(registers, changed, streams[1], reset_record=False)
+            assert records != segments[1], \
+                "resets: bands %d to %d of target %d in slot %d of half 1 leave stream 1 unchanged" % (
+                    bands[0], bands[-1], slot, slot)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -406,6 +421,8 @@ def main():
             check_bursts(segments)
         if name == "step":
             check_step(registers, library, streams)
+        if name == "resets":
+            check_resets(registers, library, streams, segments)
         if arguments.check:
             stored = model.read_case(os.path.join(arguments.output, name))
             same = stored[2] == streams and stored[3] == segments
