@@ -4,9 +4,11 @@ Design review
 
 The block plan was reviewed before any design work, from the requirements and
 the plan alone. Each fault was shown on a concrete case. Rows 1 to 11 come
-from the first review, rows 12 to 14 from a second review of the corrected
+from the first review, rows 12 to 16 from a second review of the corrected
 plan. The faults below are fixed in the specification (Mantid-ACE
-specification) and covered by the test or run in the last column.
+specification) and covered by the test or run in the last column. The case of
+row 15 needed no change, because the specification already gave its outcome,
+and the row names the run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +188,37 @@ specification) and covered by the test or run in the last column.
        releases it synchronously, and ``trst_n`` resets the TAP directly.
        Only ``rst_n`` goes through a reset synchronizer.
      - bench runs ``resets`` with ``+reset=fabric`` (CTRL written in the first ``hclk`` cycle after release) and ``+reset=tap`` (IDCODE read right after release)
+   * - 15
+     - A fabric reset alone after a library swap could let target writes
+       reach the half in use, and a later core reset could change the half.
+     - major
+     - After a swap to half 1, ``hresetn`` in the middle of a line returns
+       CTRL.LIB to 0 while the core goes on reading half 1. The TLIB window
+       then addresses half 1, so targets written for the shadow half would
+       change the running line. The status synchronizer is cleared by the
+       fabric reset, so STATUS reads ACTIVE_LIB 0 in the first cycles after
+       the release. A later ``rst_n`` alone resets the core's select to 0,
+       which could move the next line to half 0 with no swap requested.
+     - None needed. A target write gets ERROR while STATUS.PENDING is 1,
+       which holds from the fabric reset on because CTRL.LIB reads 0 and the
+       core still reports half 1. After ``hresetn`` a target write waits
+       until the register block sees the core, so it is never decided on the
+       reset value of ACTIVE_LIB. After ``rst_n`` the core fetches CTRL.LIB
+       before it takes a pixel, so the next line takes the half that CTRL.LIB
+       selects.
+     - bench run ``resets`` with ``+reset=fabric`` (CTRL written with LIB at 0 in the first cycle after ``hresetn``, a refused target write to each slot, ACTIVE_LIB and PENDING read against the half in the records, LIB written back and half 0 written in mid-line, then ``rst_n`` in the next line and the line sent again, whose records keep half 1), and the case generator's check that any target of half 0, or its beat 1 alone, in half 1 changes the records of that line
+   * - 16
+     - The half-rate power run did not run at half rate.
+     - major
+     - Half rate was one pixel every 4,096 cycles, on a 12-pixel line with a
+       window of 4 and a guard of 2. At the measured 1,776 cycles a pixel
+       that is 43% of full rate, and 7 of the 12 pixels do no downdate. The
+       60% bar was therefore judged at a lighter load, and on other work,
+       than the workload's.
+     - Half rate is one pixel every twice the workload's cycles per pixel,
+       which is 3,552 cycles at 1,776, with the workload's window, guard,
+       targets and data, so that only the pace differs.
+     - bench run ``half_rate`` (the workload's window, guard, targets and data at one pixel every 3,552 cycles), and bench run ``workload``, which fails if its measured cycles per pixel move more than 1% from 1,776
 
 One row is not closed by its run. Synthesis of the frozen RTL gives 63,953
 cells, so the corrected estimate of row 5 was still far too low, and the cell
