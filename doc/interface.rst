@@ -424,9 +424,19 @@ word waits, with ``hreadyout`` low, until the core acknowledges the write.
    * - otherwise
      - OKAY
 
-A target write gets ERROR from the cycle ``rst_n`` falls until the register
+A target write gets ERROR while the core is in reset, until the register
 block sees the core up again, a few ``hclk`` cycles after the core reset is
-released. STATUS.CORE_READY is 1 from then on.
+released. STATUS.CORE_READY is 1 from then on. The core reset reaches the
+register block through a two-flop synchronizer, so an even target word
+written in the first two ``hclk`` cycles after ``rst_n`` falls can still get
+OKAY. An even word is only held, and the odd word that would complete its
+pair gets ERROR, so the library memory does not change while the core is in
+reset.
+
+After ``hresetn`` the core-side fields of STATUS (PENDING, CORE_READY and
+ACTIVE_LIB) read 0 until the register block sees the core again, about two
+``hclk`` cycles after the reset ends. Software waits for STATUS.CORE_READY
+before it reads ACTIVE_LIB or PENDING.
 
 Test access
 ===========
