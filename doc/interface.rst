@@ -434,7 +434,7 @@ pair gets ERROR, so the library memory does not change while the core is in
 reset.
 
 After ``hresetn`` the core-side fields of STATUS (PENDING, CORE_READY and
-ACTIVE_LIB) read 0 until the register block sees the core again, about two
+ACTIVE_LIB) read 0 until the register block sees the core again, a few
 ``hclk`` cycles after the reset ends. Software waits for STATUS.CORE_READY
 before it reads ACTIVE_LIB or PENDING.
 
