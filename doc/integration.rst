@@ -42,8 +42,9 @@ so the fast model takes the cells at -40 C with the SRAMs at -55 C. The
 platform gives one extraction model, so maximum and minimum RC scale its
 capacitance by 12% up and down.
 
-The block holds standard-cell fill but no metal fill. Its DRC ran without
-the kit's density rules, so fill and the density check are the chip's.
+The block holds 1.50 nF of decap cells (430 pF/mm2 of core) and plain
+standard-cell fill, but no metal fill. Its DRC ran without the kit's density
+rules, so fill and the density check are the chip's.
 
 Supply
 ======

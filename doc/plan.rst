@@ -1084,6 +1084,14 @@ each of those points, and these ten points are the sources of the static IR
 analysis. The rotation unit lies on the centerline, and the lanes, which draw
 most of the current, span the east column across it.
 
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 35.5 and 17.9 fF at
+typical) go in before detailed routing, 1.5 nF in all, about four times the
+0.37 nF that the standard cells switch in a cycle at full load. They are
+placed by a drop map with the rails fed at every strap, which follows the
+cells' own current, so most go to the lanes, the rotation and score units and
+the ring's read registers. The router then keeps its wires clear of their
+Metal1, and the remaining sites take plain fill.
+
 Sizes and margins
 =================
 

@@ -56,6 +56,7 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(ACE_FLOW_DIR)routing.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ACE_FLOW_DIR)decap.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. The skew bound keeps the
@@ -70,5 +71,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW_DIR)cts_repair.tcl
 
 # FILL
-# Decap cells break Metal1 spacing next to the rails, so fill is plain.
+# Decap cells go in ahead of detailed routing (decap.tcl), where the router
+# keeps its wires clear of their Metal1. The sites left after routing take
+# plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -62,3 +62,12 @@ unless stated.
      - 0 (router and KLayout deck)
      - 73,878 placed
      - 1,093,553
+   * - 06 decap before routing
+     - GDS, sign-off of slack, electrical, lvs and layout checks
+     - +0.319 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0 after detailed route
+     - 0 (router, KLayout Metal1 table on the whole GDS, whole deck on two clips)
+     - 73,878 placed, 44,971 decap
+     - as run 05

@@ -84,6 +84,10 @@ Weaknesses found and not closed:
   extraction model's capacitance by 12%.
 - No testbench run shows that the MBIST clock must stay on one cycle after
   its wake falls; the need follows from the synchronizer depths.
+- Since run 06 the layout holds decap cells, placed before detailed
+  routing. On that layout the kit's DRC deck ran only as its Metal1 table
+  over the whole GDS and in full on two clips of 100 x 100 um. The whole
+  deck on the whole GDS was not run again.
 - The block has no metal fill, and the DRC run left out the kit's density
   rules, which apply after fill. Fill and its density check are left to the
   chip.
