@@ -155,9 +155,12 @@ Checks
    * - sign-off lvs
      - pass
      - pass, 13 of 13
-   * - sign-off placement, grid, antenna
+   * - sign-off placement, grid, routing, antenna
      - pass
      - pass
+   * - signal wire length, sign-off (m)
+     - 4.354
+     - 4.354
    * - setup slack, sign-off (ns)
      - +0.319
      - +0.319

@@ -63,7 +63,7 @@ unless stated.
      - 73,878 placed
      - 1,093,553
    * - 06 decap before routing
-     - GDS, sign-off of slack, electrical, lvs and layout checks
+     - GDS, sign-off of slack, electrical, lvs, placement, grid, routing and antenna
      - +0.319 (sign-off)
      - 0
      - +0.045 (sign-off)
