@@ -40,7 +40,7 @@ sites take plain fill after routing. The standard cells switch about 0.37
 nF a cycle at full load (70.5 mW at 1.2 V and 133 MHz, the SRAMs aside), so
 1.5 nF is about four times that.
 
-Each cell's capacitance comes from an AC run in the simulator on the kit's
+Each cell's capacitance comes from an AC run in ngspice on the kit's
 transistor netlist of the cell with the typical models at 1.2 V and 25 C.
 The kit's Liberty and LEF give none.
 
