@@ -1669,6 +1669,26 @@ from these runs. Each is repeated by the command or check named with it.
      - full load 84.2 mW (SRAMs 13.7 mW), idle standard cells 7.2% of full
        load, half rate 48.0% of full load
 
+Four of the 30 mutants over all modules survive the testbench. None of them
+changes what the interface lets a test see:
+
+- ``rtl/tlib.v``, the target library's SRAM read enable never reset. The
+  register reloads 0 from its own logic at the first clock edge in reset,
+  so it holds the reset value before any read.
+- ``rtl/lane.v``, the row interlock of lane 2 (``solve_ready`` stuck at 1)
+  and of lane 1 (a bit of ``local_row`` stuck at 1). At LANES = 4 the
+  rotation unit's fixed delays keep each solve three or more cycles behind
+  the write of the row it reads, so the interlocks never act.
+- ``rtl/seq.v``, the line-start wait with ``last_go_fresh`` stuck at 1. The
+  first pixel of a line then also waits for the lanes to go idle, 8 cycles
+  later than the specified start (2,211 against 2,203 cycles behind the
+  previous line's end record, measured once on a mutated copy). The
+  interface leaves record timing free, and the line-timing check under
+  Line timing allows 256 cycles above the schedule model at a line start,
+  because the model leaves out part of the sequencer's load path. An exact
+  bound would be the frozen RTL's own figure, not one the specification
+  derives.
+
 The SRAM timing comes from the kit's Liberty. The fast-corner timing of the
 standard cells is at -40 C, since the kit has no standard-cell Liberty at
 -55 C. The half-rate figure of 48.0% comes from the earlier half-rate run,
