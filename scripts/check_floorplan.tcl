@@ -220,13 +220,14 @@ for {set tap 1} {$tap <= 5} {incr tap} {
     result [strap_at VSS [expr {$x + 8.0}] $y] "a VSS strap on TopMetal1 is centred on tap $tap at ([format %.2f [expr {$x + 8.0}]], [format %.2f $y])"
 }
 
-# The feed points that sign-off's drop analysis uses lie on those straps
-set file [open signoff/ace.toml]
+# The feed points that sign-off's drop analysis uses, which the
+# specification's limits hold, lie on those straps
+set file [open signoff/ace.limits.toml]
 set config [read $file]
 close $file
 foreach net {VDD VSS} {
     if {![regexp -line "^sources\\.$net = (.*)$" $config -> points]} {
-        result 0 "signoff/ace.toml gives feed points for $net"
+        result 0 "signoff/ace.limits.toml gives feed points for $net"
         continue
     }
     foreach {layer x y} [string map {\[ " " \] " " , " " \" " "} $points] {
