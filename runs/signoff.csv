@@ -10,7 +10,7 @@ ace,exceptions,18
 ace,hold_slack_ns,0.045241
 ace,max_delays_ns,7.5
 ace,period_ns,7.518
-ace,power_mw,79.7946
+ace,power_mw,79.828
 ace,setup_slack_ns,0.318545
 ace,synth_cells,63942
 ace,timed_endpoints,72194
