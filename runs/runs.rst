@@ -71,3 +71,12 @@ unless stated.
      - 0 (router, KLayout Metal1 table on the whole GDS, whole deck on two clips)
      - 73,878 placed, 44,971 decap
      - as run 05
+   * - 07 closing sign-off, commit 91ff66e
+     - GDS and whole sign-off, SIGNOFF PASS
+     - +0.319 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast)
+     - 0 after detailed route
+     - 0 (router and KLayout deck, density not checked)
+     - 73,878 placed, 44,971 decap
+     - 1,093,553
