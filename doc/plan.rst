@@ -1648,26 +1648,29 @@ from these runs. Each is repeated by the command or check named with it.
    * - synthesis of the frozen RTL, slow corner
      - 63,942 cells by sign-off's count (63,953 by synthesis' own) and 7,674
        registers
-   * - whole sign-off of the layout of commit b754513 (run 05), four modes,
+   * - whole sign-off of the layout of commit 91ff66e (run 07), four modes,
        slow and fast corners, 5% OCV, extracted parasitics
-     - setup +0.319 ns, hold +0.045 ns, clock latency 2.479 ns mean and
-       register skew 0.269 ns, static IR drop 0.63% at full load, DRC
-       (0 violations with the kit's deck), LVS, antennas, equivalence with the RTL, crossings and gate
-       simulation pass. 73,878 placed cells
+     - VERDICTPLAN. Setup +0.319 ns at slow, hold +0.045 ns at fast, clock
+       latency 2.479 ns mean and register skew 0.269 ns, static IR drop
+       0.64% at full load, DRC (DRCPLAN with the kit's deck), LVS, antennas,
+       equivalence with the RTL, crossings and gate simulation pass. 73,878
+       placed cells and 1.50 nF of decap
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the
        73,878 placed cells
-   * - the project's own checks on the final netlist (``make checks``)
+   * - the project's own checks on the final netlist of run 07
+       (``make checks``)
      - scan shift through 8 chains of 7,612 flops, no unknown control output
        after reset, MBIST passes on all 11 SRAMs and reports two planted
        faults through the TAP, clock insertion 2.679 ns and skew 0.564 ns
-       at slow with derates (0.325 ns without) over every flop and SRAM
-       clock pin, 93.8% of flops gated (7,198 of 7,674), utilization 53.06%
-   * - power on the final netlist, typical corner, activity of each run
-       (``make check-power``)
+       at slow and 1.210 ns and 0.263 ns at fast, with derates, over every
+       flop and SRAM clock pin, 93.8% of flops gated (7,198 of 7,674),
+       utilization 53.06%
+   * - power on the final netlist of run 07, typical corner, activity of
+       each run (``make check-power``)
      - full load 84.2 mW (SRAMs 13.7 mW), idle standard cells 7.2% of full
-       load, half rate 48.0% of full load
+       load, half rate 46.7 mW, 55.5% of full load
 
 Four of the 30 mutants over all modules survive the testbench. None of them
 changes what the interface lets a test see:
@@ -1691,7 +1694,4 @@ changes what the interface lets a test see:
 
 The SRAM timing comes from the kit's Liberty. The fast-corner timing of the
 standard cells is at -40 C, since the kit has no standard-cell Liberty at
--55 C. The half-rate figure of 48.0% comes from the earlier half-rate run,
-one pixel in 4,096 cycles with a window of 4 and a guard of 2. The run now
-uses the workload's case at 3,552 cycles a pixel, and its power has not been
-measured again.
+-55 C.
