@@ -12,6 +12,11 @@ PNR_AIM ?= 1
 FLOW_TOOL = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) PNR_AIM=$(PNR_AIM)
 PNR = $(PNR_EXE) -threads $(PNR_THREADS) -exit
 
+# laypnr heads each LEF, Liberty and SDC file that it writes with its name and
+# version. The committed hand-off views leave that first line out, and
+# README.rst records the version.
+STRIP_TOOL_HEADER = sed -i '1{/^\(\#\|\/\*\) generated-by: laypnr /d}' $(1)
+
 # EQUIVALENCE
 # eqcheck proves the flow's netlist against a reference that gatesyn writes
 # from the RTL. It refuses paths through links, so it runs in the real folder.
