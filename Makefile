@@ -183,15 +183,16 @@ early: $(PLACED)/timing.txt
 	signoff run signoff/ace.toml --early $(PLACED)/ace_top.def
 
 # SIGN-OFF
-# From a clean checkout: the layout to GDS, the sign-off command with every
-# check in all four modes at both corners, then the project's own checks.
+# From a clean checkout: the layout to GDS and the hand-off views, the sign-off
+# command with every check in all four modes at both corners, then the
+# project's own checks.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/ace
 RECORD ?= 0
 
 .PHONY: signoff
-signoff: final
+signoff: final views
 	signoff run signoff/ace.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
 	    | tee $(BUILD)/signoff.log; status=$${PIPESTATUS[0]}; \
 	    $(MAKE) --no-print-directory checks; checks=$$?; \

@@ -50,23 +50,20 @@ read_spef $out/ace_top_$corner.spef
 # write_timing_model counts a port's driving cell into every arc, and the
 # top has drivers of its own. The functional constraints are therefore read
 # with the project's sourced files taken in and their set_driving_cell lines
-# put aside.
+# left out.
 proc constraint_text {file} {
     set text ""
     set in [open $file]
     foreach line [split [read $in] \n] {
         if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> inner]} {
             append text [constraint_text $inner]
-        } elseif {[regexp {^\s*set_driving_cell\s} $line]} {
-            lappend ::drivers $line
-        } else {
+        } elseif {![regexp {^\s*set_driving_cell\s} $line]} {
             append text $line \n
         }
     }
     close $in
     return $text
 }
-set drivers {}
 set derived [open $out/model_$corner.input.sdc w]
 puts -nonewline $derived [constraint_text $::env(VIEWS_SDC)]
 close $derived
@@ -93,14 +90,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # CORNER-FREE VIEWS
-# Written from the slow session. The functional constraints get their
-# drivers back and are written as read, which resolves the port budgets'
-# reference registers, so that the file stands alone.
+# Written from the slow session. The constraints of each mode are written by
+# flow/mode_sdc.tcl.
 if {$corner eq "slow"} {
-    foreach line $drivers {
-        uplevel #0 $line
-    }
-    write_sdc $out/ace_top.sdc
     write_abstract_lef -bloat_occupied_layers $out/ace_top.lef
 
     # Fill and antenna cells drive nothing, and are left out of the netlists

@@ -23,6 +23,43 @@ sdc = ["constraints/capture.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/ace_top.lef"
+built = "build/flow/views/ace_top.lef"
+
+[[rebuilt]]
+committed = "views/ace_top_slow.lib"
+built = "build/flow/views/ace_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/ace_top_typ.lib"
+built = "build/flow/views/ace_top_typ.lib"
+
+[[rebuilt]]
+committed = "views/ace_top_fast.lib"
+built = "build/flow/views/ace_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/ace_top_func.sdc"
+built = "build/flow/views/ace_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/ace_top_shift.sdc"
+built = "build/flow/views/ace_top_shift.sdc"
+
+[[rebuilt]]
+committed = "views/ace_top_capture.sdc"
+built = "build/flow/views/ace_top_capture.sdc"
+
+[[rebuilt]]
+committed = "views/ace_top_bist.sdc"
+built = "build/flow/views/ace_top_bist.sdc"
+
+[[rebuilt]]
+committed = "views/checksums.txt"
+built = "build/flow/views/checksums.txt"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

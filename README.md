@@ -146,12 +146,16 @@ equivalence, their versions and the step each one runs are listed in
   placement, equivalence of the placed netlist with the RTL, early sign-off,
   and the floorplan and scan check, which also runs on a damaged copy. It
   ends with a line `N passed, N failed`.
-- `make signoff` builds the layout to GDS from the checkout, runs the
-  sign-off command with every check, then the project's own checks
-  (`make checks`). `RECORD=1` writes the figures to `runs/signoff.csv`.
+- `make signoff` builds the layout to GDS and the hand-off views from the
+  checkout, runs the sign-off command with every check, then the project's
+  own checks (`make checks`). `RECORD=1` writes the figures to
+  `runs/signoff.csv`.
 - `make views` writes the hand-off views to `build/flow/views`: GDS, LEF
   abstract, Liberty and SPEF at slow, typical and fast, the netlist with and
-  without supplies, and the functional SDC.
+  without supplies, the SDC of each mode, and the checksums of the GDS,
+  netlists and SPEF. The LEF, Liberty, SDC and checksums are committed in
+  `views/`, and sign-off holds them equal to the rebuilt ones.
+  `make update-views` copies them there after a change of layout.
 - `make integration-tables RUN_NAME='run 06'` writes the pin, clock, supply
   and power tables of the integration notes (`doc/integration_tables.rst`)
   from the final DEF, the constraints, a sign-off output (`SIGNOFF_OUT`) and
