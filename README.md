@@ -8,12 +8,13 @@ same line, forward-solves the pixel and four target signatures against it, and
 reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
-flat level, `ace_top`, planned at about 31,000 cells with 11 SRAM macros.
+flat level, `ace_top`, of 73,878 placed cells with 11 SRAM macros on a die
+of 2,347.13 x 1,584.83 um.
 
-![Layout of commit b754513: the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, and the clock tree's wires](doc/layout.png)
+![Layout of commit 91ff66e: the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, and the clock tree's wires](doc/layout.png)
 
-The picture shows the routed layout of commit b754513 (2,347.13 x 1,584.83
-um), drawn by `make picture` with only the macros and the clock tree's wires.
+The picture shows the routed layout of commit 91ff66e, drawn by
+`make picture` with only the macros and the clock tree's wires.
 
 ![Standard cells of the same layout coloured by unit, with the supply straps and the pins](doc/layout_units.png)
 
@@ -24,68 +25,89 @@ the window ring and magenta the score unit. Orange is the control units
 (sequencer, FIFO, registers, target library, MBIST with its collars, TAP and
 the top-level clock gates and resets), red the clock tree's buffers, and
 blue the setup, hold, slew and fanout repair buffers with the gates that
-setup repair remapped. Tie cells, port buffers and antenna diodes are left
-unfilled. The vertical cyan straps are TopMetal1 and the horizontal red ones
-Metal5, and each signal pin is marked by a white circle on the die's edge.
+setup repair remapped. Tie cells, port buffers, decap and antenna diodes are
+left unfilled. The vertical cyan straps are TopMetal1 and the horizontal red
+ones Metal5, and each signal pin is marked by a white circle on the die's
+edge.
 
 ## Targets and results
 
-Figures are from run 05, the whole sign-off of `make signoff` on a clean
-checkout of commit b754513. Figures marked own check come from the project's
-own checks (`make checks`) on the same layout, which the flow rebuilds byte
-for byte.
+Figures are from run 07, the whole sign-off of `make signoff RECORD=1` on a
+clean checkout of commit 91ff66e. Figures marked own check come from the
+project's own checks (`make checks`), which that target ran next on the same
+layout.
 
 | target | specification | measured |
 |---|---|---|
-| core clock at slow (1.08 V, 125 C) | 7.518 ns, hold at slow and fast | met: setup +0.319 ns, hold +0.045 ns over four modes (sign-off) |
+| core clock at slow (1.08 V, 125 C) | 7.518 ns, hold at slow and fast | met: setup +0.319 ns at slow, hold +0.045 ns at fast, over four modes (sign-off) |
 | cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 (sign-off bench check on the RTL) |
-| placed cells | about 31,000 (estimate; the specification corrects the size to about 74,000) | 73,878 (63,942 synthesized), see the specification's Cells section |
-| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.679 ns with derates (own check); 2.479 ns mean at the registers (sign-off) |
-| clock skew | at most 0.6 ns | 0.564 ns with derates, 0.325 ns without (own check, SRAM pins included); 0.269 ns at the registers (sign-off) |
+| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.679 ns at slow and 1.210 ns at fast with derates (own check); 2.479 ns mean at the registers at slow (sign-off) |
+| clock skew | at most 0.6 ns | 0.564 ns at slow and 0.263 ns at fast with derates, 0.325 and 0.156 ns without (own check, SRAM pins included); 0.269 ns at the registers (sign-off) |
 | idle standard-cell power | at most 15% of full load | 7.2% (own check) |
-| total power at half rate | at most 60% of full load | 48.0% (own check, from the earlier half-rate run) |
+| total power at half rate | at most 60% of full load | 55.5%, the workload's case at 3,552 cycles a pixel (own check) |
 | flops behind clock gates | at least 90% | 93.8%, 7,198 of 7,674 (own check) |
 | power at full load | for the IR drop and the ratios | 79.8 mW (sign-off workload); 84.2 mW at typical, SRAMs 13.7 mW (own check) |
-| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.63% at full load (sign-off) |
+| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.64% on VDD and 0.58% on VSS at full load (sign-off) |
+| die area | at most 3,720,000 um2 | 3,719,802 um2 (sign-off goal) |
 | starting utilization | 53% | 53.06% (own check) |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF OPEN: 28 checks pass, mutants open (run 05) |
+| placed cells | about 31,000 (estimate, corrected in the specification to about 74,000) | 73,878, 63,942 synthesized (sign-off) |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS: 29 checks pass, none open (run 07) |
 
-The design is not signed off.
+The block is signed off at level `ace`: run 07 gave SIGNOFF PASS, and the
+own checks pass on the same layout.
+
+Margins of run 07 against each target, at slow and at fast, with the paths
+and what sets each margin under 50 ps, are in the run's record
+(`runs/07_closing_signoff.rst`). Two margins are under 50 ps: hold at fast
+(45 ps, into ring bank 1's SRAM address, set by the SRAM's hold time) and
+clock skew with derates at slow (36 ps, of which the 5% derates take 0.24
+ns).
 
 ## State
 
 The RTL is frozen at commit 76aa64f, and with it the outline: a die of
 2,347.13 x 1,584.83 um, which 53% utilization of the synthesized cells and
-macros gives, with the ten supply taps listed in the specification's
-Floorplan section. From now on an RTL change needs a reason from a report, a
-review or a failing test, stated in its commit.
+macros gives, with the ten supply taps that the specification's limits hold.
+An RTL change needs a reason from a report, a review or a failing test,
+stated in its commit.
 
-Closed:
+Closed in run 07:
 
 - Function: the testbench's twelve runs compare every record with the
-  reference model and pass in both simulators; coverage and gate-level
-  simulation of the synthesized and final netlists pass. The MBIST run plants
-  stuck cells and bridges between neighbouring bits in the SRAM models and
-  checks that MBIST_STATUS names exactly the faulty SRAMs.
-- Mutants: 26 of 30 caught over all modules (bar 26), control logic 16 of
-  20 (bar 14). The four survivors change nothing at the ports, and the
-  analysis that would set them aside does not finish on this design.
+  reference model and pass in both simulators. Coverage and gate-level
+  simulation of the synthesized and final netlists pass. The MBIST run
+  plants stuck cells and bridges between neighbouring bits in the SRAM
+  models and checks that MBIST_STATUS names exactly the faulty SRAMs. The
+  workload run fails if its cycles per pixel move more than 1% from 1,776,
+  the basis of the half-rate pace.
+- Mutants: 26 of 30 caught over all modules (bar 26), 16 of 20 in control
+  logic (bar 14). The four survivors over all modules change nothing that
+  the interface lets a test see. The specification's Status section gives
+  each with its reason.
 - Timing in all four modes at slow and fast with 5% OCV, clocks (latency,
   slew, port skew), electrical limits, constraints and exceptions.
 - Layout: placement, macros, grid, routing, antennas, static IR drop, LVS,
-  and DRC with the kit's deck (0 violations).
+  and DRC with the kit's deck. 0 violations; the density rules were
+  not checked, since the block has no metal fill.
 - Equivalence of the final netlist with the synthesized one and with the
   RTL, crossings and structure.
+- Decap: 1.50 nF (430 pF/mm2 of core) placed before detailed routing by the
+  drop map, with DRC, LVS and timing clean (runs 06 and 07).
 - The project's own checks on the final netlist: scan shift through all
   eight chains (7,612 flops), a four-state simulation with no unknown
   control output after reset, MBIST through the TAP on all 11 SRAMs with two
-  planted faults reported, clock insertion and skew, gating, power ratios and
-  utilization. Each of them fails on a damaged input (`make check-faults`).
+  planted faults reported, clock insertion and skew at slow and fast,
+  gating, power ratios and utilization. Each of them fails on a damaged
+  input (`make check-faults`, run on the same layout).
 
-Open: the pending list (`signoff/pending`) is empty. Mutants: 26 of 30
-caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
-since the MBIST run plants faults in the SRAM models (sign-off's mutants
-check on the sources).
+The pending list (`signoff/pending`) is empty.
+
+After run 07 the hand-off views of its layout were committed in `views/`:
+the LEF abstract, Liberty at slow, typical and fast, the SDC of each mode as
+the timer writes it, and the checksums of the GDS, netlists and SPEF.
+Sign-off's rebuilt check holds each of them equal to the rebuilt one. It
+passed on the layout of run 07 in a run of that check alone, since run 07
+itself listed no view.
 
 Size: the requirements estimated about 31,000 placed cells, and the layout
 places 73,878 with four lanes, the smallest count that meets 2,048 cycles a
@@ -101,10 +123,6 @@ longer an open item. Area recovery without loss of function is later work.
 
 Weaknesses found and not closed:
 
-- The half-rate figure of 48.0% comes from the earlier half-rate run, with a
-  window of 4, a guard of 2 and one pixel in 4,096 cycles. The run now sends
-  the workload's case at 3,552 cycles a pixel, twice the workload's measured
-  rate, and its power has not been measured again.
 - The testbench checks line and pixel timing against the schedule model only
   within allowances of 64 to 384 cycles, because the model leaves out part of
   the sequencer. A line start that waits for the lanes to go idle costs 8
@@ -114,9 +132,20 @@ Weaknesses found and not closed:
   extraction model's capacitance by 12%.
 - No testbench run shows that the MBIST clock must stay on one cycle after
   its wake falls; the need follows from the synchronizer depths.
-- The MBIST run with planted SRAM faults has passed gate-level simulation
-  on the synthesized netlist only. The final netlist of run 05 was simulated
-  with the earlier run, which expected every MBIST run to pass.
+- An even target word written in the first two `hclk` cycles after `rst_n`
+  falls can get OKAY, since the core reset reaches the register block
+  through a synchronizer. Its odd word gets ERROR, so the library does not
+  change, and the interface says so, but no bench run covers that window.
+- Decap goes where the flow's drop map, with default switching activity,
+  puts it: 65% of it lies in the lanes, the rotation and score units and the
+  ring's read side, and the rest in the other units and the clock tree.
+- The score unit is placed in the south-west corner, under the ring column,
+  not at mid-height in the middle column as the specification's Floorplan
+  section plans. Timing closes with it there.
+- The rtl check proves 25,724 of 26,179 compare points and covers the other
+  455, inside the lane multipliers, by 20,000 random cycles.
+- Power comes from activity simulated without cell delays, so glitch power
+  is left out.
 - The block has no metal fill, and the DRC run left out the kit's density
   rules, which apply after fill. Fill and its density check are left to the
   chip.
@@ -156,11 +185,16 @@ equivalence, their versions and the step each one runs are listed in
   netlists and SPEF. The LEF, Liberty, SDC and checksums are committed in
   `views/`, and sign-off holds them equal to the rebuilt ones.
   `make update-views` copies them there after a change of layout.
-- `make integration-tables RUN_NAME='run 06'` writes the pin, clock, supply
+- `make integration-tables RUN_NAME='run 07'` writes the pin, clock, supply
   and power tables of the integration notes (`doc/integration_tables.rst`)
   from the final DEF, the constraints, a sign-off output (`SIGNOFF_OUT`) and
   the own checks (`CHECK_DIR`). `make integration-tables-fault` shows it
   stopping on a DEF without pins and on an IR file with a line cut out.
+- `make check-faults` runs each own check on a damaged copy of its input
+  and fails unless every one of them fails.
+- `python3 scripts/worst_paths.py SIGNOFF_OUT RUN` lists the worst setup and
+  hold path of each mode at slow and fast from a sign-off run's timing
+  reports (`runs/07_worst_paths.rst`).
 - `make cells` writes the cell breakdown by unit from the final DEF, and
   `make cells-fault` shows it stopping on a damaged instance name.
 - `make picture` draws `doc/layout.png` and `doc/layout_units.png`. The second
