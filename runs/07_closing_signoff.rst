@@ -28,7 +28,7 @@ The verdict was SIGNOFF PASS at level ``ace``: 29 checks pass, and frozen,
 rebuilt, levels, faults and record had nothing to judge (the configuration
 freezes nothing and lists no committed view, no hardened block and no
 planted fault, and the record check wrote 16 figures). The pending list was
-empty. DRC took 4,536 s of the run, and the whole target 152 minutes with the
+empty. DRC took 4,536 s of the run, and the whole target 113 minutes with the
 own checks.
 
 These lines are from the sign-off report::
