@@ -186,14 +186,17 @@ early: $(PLACED)/timing.txt
 # From a clean checkout: the layout to GDS and the hand-off views, the sign-off
 # command with every check in all four modes at both corners, then the
 # project's own checks.
-# RECORD=1 writes the run's figures to runs/signoff.csv.
+# RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
+# the run to the release bars, where nothing may be open.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/ace
 RECORD ?= 0
+RELEASE ?= 0
 
 .PHONY: signoff
 signoff: final views
 	signoff run signoff/ace.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	    $(if $(filter 1,$(RELEASE)),--release) \
 	    | tee $(BUILD)/signoff.log; status=$${PIPESTATUS[0]}; \
 	    $(MAKE) --no-print-directory checks; checks=$$?; \
 	    exit $$(( status != 0 || checks != 0 ))

@@ -1,0 +1,26 @@
+# Change log
+
+## 1.0 (2026-12-23)
+
+First release of the `ace_top` hard macro to chip integration.
+
+- RTL frozen at commit 76aa64f: four lanes, 1,776 cycles a pixel against the
+  limit of 2,048, 11 SRAM macros, memory BIST and an IEEE 1149.1 TAP.
+- Layout on the frozen outline of 2,347.13 x 1,584.83 um with the ten supply
+  taps of the specification's limits, 73,878 placed cells and 1.50 nF of
+  decap placed before detailed routing.
+- Signed off at level `ace` with SIGNOFF PASS (run 07, commit 91ff66e), and
+  the project's own checks pass on the same layout: scan, four-state reset,
+  MBIST through the TAP, clock insertion and skew at slow and fast, gating,
+  power ratios and utilization.
+- Hand-off views in `views/`: the LEF abstract, Liberty at slow, typical and
+  fast, the SDC of each mode, and the checksums of the GDS, the netlists
+  with and without supplies and the SPEF of each corner, all held by
+  sign-off's rebuilt check. `make views` rebuilds them.
+- Integration notes (`doc/integration.rst`) with the pins and their budgets,
+  clock insertion at each corner, the current of each supply tap, power at
+  full load, half rate and idle, the test protocol, the resets and the known
+  limitations.
+- The size is corrected from the requirements' estimate of about 31,000
+  placed cells to the measured 73,878, with the breakdown by unit in the
+  specification's Cells section.
