@@ -58,7 +58,7 @@ own checks pass on the same layout.
 
 Margins of run 07 against each target, at slow and at fast, with the paths
 and what sets each margin under 50 ps, are in the run's record
-(`runs/07_closing_signoff.rst`). Two margins are under 50 ps: hold at fast
+in `runs/` (Closing sign-off of the block). Two margins are under 50 ps: hold at fast
 (45 ps, into ring bank 1's SRAM address, set by the SRAM's hold time) and
 clock skew with derates at slow (36 ps, of which the 5% derates take 0.24
 ns).
@@ -194,7 +194,7 @@ equivalence, their versions and the step each one runs are listed in
   and fails unless every one of them fails.
 - `python3 scripts/worst_paths.py SIGNOFF_OUT RUN` lists the worst setup and
   hold path of each mode at slow and fast from a sign-off run's timing
-  reports (`runs/07_worst_paths.rst`).
+  reports, as in the record of run 07.
 - `make cells` writes the cell breakdown by unit from the final DEF, and
   `make cells-fault` shows it stopping on a damaged instance name.
 - `make picture` draws `doc/layout.png` and `doc/layout_units.png`. The second
