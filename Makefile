@@ -186,8 +186,9 @@ early: $(PLACED)/timing.txt
 # From a clean checkout: the layout to GDS and the hand-off views, the sign-off
 # command with every check in all four modes at both corners, then the
 # project's own checks.
-# RECORD=1 writes the run's figures to runs/signoff.csv, and RELEASE=1 holds
-# the run to the release bars, where nothing may be open.
+# RECORD=1 writes the run's figures to runs/signoff.csv. RELEASE=1 holds the
+# run to the release bars, where nothing may be open, and compares its figures
+# with that record, so the two are never given together.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/ace
 RECORD ?= 0
