@@ -2,7 +2,8 @@
 
 ## 1.0 (2026-12-23)
 
-First release of the `ace_top` hard macro to chip integration.
+First release of the `ace_top` hard macro to chip integration, commit
+b379d62, with SIGNOFF PASS at the release bars (run 08).
 
 - RTL frozen at commit 76aa64f: four lanes, 1,776 cycles a pixel against the
   limit of 2,048, 11 SRAM macros, memory BIST and an IEEE 1149.1 TAP.

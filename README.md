@@ -63,6 +63,17 @@ in `runs/` (Closing sign-off of the block). Two margins are under 50 ps: hold at
 clock skew with derates at slow (36 ps, of which the 5% derates take 0.24
 ns).
 
+## Release
+
+Release 1.0 is commit b379d62 (see `CHANGELOG.md`). Run 08,
+`signoff run signoff/ace.toml --release` on a clean checkout of that commit,
+gave SIGNOFF PASS at level `ace` with 31 checks passing. Its figures equal run
+07's, to which its record check held them within 2%, and its rebuilt check
+held the committed views equal to the rebuilt ones. The own checks passed on
+the same layout. The release run left out the kit's extra DRC rules, as
+sign-off does at a release of over 10,000 cells, and those rules passed in
+run 07 on the same layout.
+
 ## State
 
 The RTL is frozen at commit 76aa64f, and with it the outline: a die of
