@@ -16,7 +16,7 @@ import tomllib
 
 MODES = ("func", "shift", "capture", "bist")
 CLOCKS = ("clk", "hclk", "tck")
-OWN_CORNERS = ("slow", "fast")
+OWN_CORNERS = ("slow", "typ", "fast")
 CORNER_ROLES = (("slow", "slow"), ("typ", "typical"), ("fast", "fast"))
 POWER_RUNS = (("workload", "full load"), ("half_rate", "half rate"), ("idle", "idle"))
 EDGE_ORDER = ("west", "south", "east", "north")
@@ -837,9 +837,9 @@ def read_own_clock(folder):
     tables = {}
     table = None
     for number_, line in enumerate(lines, 1):
-        heading = re.match(r"(slow|fast) corner, functional constraints with their derates", line)
-        nominal = re.match(r"(slow|fast) corner without the derates", line)
-        sram = re.match(r"\| SRAM clock pin \((slow|fast)\) \|", line)
+        heading = re.match(r"(slow|typ|fast) corner, functional constraints with their derates", line)
+        nominal = re.match(r"(slow|typ|fast) corner without the derates", line)
+        sram = re.match(r"\| SRAM clock pin \((slow|typ|fast)\) \|", line)
         if heading or nominal or sram:
             kind = "derated" if heading else "nominal" if nominal else "sram"
             table = tables.setdefault(((heading or nominal or sram).group(1), kind), {})
@@ -924,8 +924,8 @@ def clock_table(runs, checks_folder, modes, run_name):
         f"Clock insertion delay in the functional mode, from {run_name}. The mean arrival at the flops comes from "
         f"the sign-off figures ``clock_arrival_*`` (check clocks: {status}), which count the registers and leave "
         "out the SRAM clock pins. The minimum, maximum and skew come from the own clock check "
-        f"({verdict}) at slow and fast, over every flop and SRAM clock pin of the clock, with the functional "
-        f"derates ({derate}) and without them. The own check does not run at the typical corner.",
+        f"({verdict}) at slow, typical and fast, over every flop and SRAM clock pin of the clock, with the "
+        f"functional derates ({derate}) and without them.",
         "",
     ]
     return text + lines

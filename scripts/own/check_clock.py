@@ -10,7 +10,7 @@ INSERTION_LIMIT_NS = 3.0
 SKEW_LIMIT_NS = 0.6
 CLOCKS = ("clk", "hclk", "tck")
 SRAM_CLOCK_PINS = 30
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typ", "fast")
 
 
 def read_latency(path):
@@ -139,7 +139,7 @@ def main():
     if not present:
         return check.finish("no figure")
     check.note(f"layout {arguments.def_file}, parasitics {arguments.spef}")
-    check.note(f"limits: insertion at most {INSERTION_LIMIT_NS} ns, skew at most {SKEW_LIMIT_NS} ns, at both corners")
+    check.note(f"limits: insertion at most {INSERTION_LIMIT_NS} ns, skew at most {SKEW_LIMIT_NS} ns, at every corner")
     check.note("")
     figures = {}
     for corner in CORNERS:
@@ -147,8 +147,10 @@ def main():
     if any(value is None for value in figures.values()):
         return check.finish("no figure")
     slow = figures["slow"]
+    typical = figures["typ"]
     fast = figures["fast"]
     return check.finish(f"clk_insertion_ns {slow[0]:.3f} clk_skew_ns {slow[1]:.3f} "
+                        f"typ_insertion_ns {typical[0]:.3f} typ_skew_ns {typical[1]:.3f} "
                         f"fast_insertion_ns {fast[0]:.3f} fast_skew_ns {fast[1]:.3f}")
 
 
