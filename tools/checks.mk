@@ -92,7 +92,7 @@ check-extract:
 check-clock: check-extract
 	rm -rf $(CHECK_DIR)/clock
 	mkdir -p $(CHECK_DIR)/clock
-	$(foreach corner,slow fast,mkdir -p $(CHECK_DIR)/clock/$(corner); \
+	$(foreach corner,slow typ fast,mkdir -p $(CHECK_DIR)/clock/$(corner); \
 	    $(call check_step,$(CHECK_DIR)/clock/$(corner)/timing,CHECK_CORNER=$(corner) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CHECK_DIR)/clock/$(corner) $(TIMER) $(OWN)/clock_latency.tcl);)
 	$(CHECK_PYTHON) $(OWN)/check_clock.py --folder $(CHECK_DIR)/clock --def $(CHECK_DEF) --spef $(CHECK_SPEF)
 
