@@ -74,6 +74,10 @@ the same layout. The release run left out the kit's extra DRC rules, as
 sign-off does at a release of over 10,000 cells, and those rules passed in
 run 07 on the same layout.
 
+Open for the release: a second whole `make signoff` on a clean checkout of
+commit b379d62, to show that the released design stays buildable with
+figures within 2% of this README's, has not run yet.
+
 ## State
 
 The RTL is frozen at commit 76aa64f, and with it the outline: a die of
