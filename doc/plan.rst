@@ -1331,7 +1331,9 @@ The table below is the breakdown of the final layout of commit 991b5b4, which
 is the layout of run 05. ``make cells`` wrote it with
 ``scripts/cell_breakdown.py`` from the final DEF and the kit's LEF. Flops are
 the cells ``sg13g2_sdfrbpq`` and ``sg13g2_dfrbpq``, and area is the LEF size
-of each cell.
+of each cell. The layout of runs 07 and 08 places the same 73,878 cells, since
+its decap cells go in only before detailed routing, and holds 44,971 decap
+cells besides, which the count leaves out as it does fill.
 
 - A placed cell is every instance of the DEF except fill, decap and well tap
   cells and the SRAM macros, which is how the sign-off placement figure
