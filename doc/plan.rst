@@ -1652,11 +1652,16 @@ from these runs. Each is repeated by the command or check named with it.
        registers
    * - whole sign-off of the layout of commit 91ff66e (run 07), four modes,
        slow and fast corners, 5% OCV, extracted parasitics
-     - VERDICTPLAN. Setup +0.319 ns at slow, hold +0.045 ns at fast, clock
-       latency 2.479 ns mean and register skew 0.269 ns, static IR drop
-       0.64% at full load, DRC (DRCPLAN with the kit's deck), LVS, antennas,
-       equivalence with the RTL, crossings and gate simulation pass. 73,878
+     - SIGNOFF PASS at level ``ace``. Setup +0.319 ns at slow, hold +0.045
+       ns at fast, clock latency 2.479 ns mean and register skew 0.269 ns,
+       static IR drop 0.64% at full load, DRC (0 violations with the kit's
+       deck), LVS, antennas, equivalence with the RTL, crossings and gate
+       simulation pass. 73,878
        placed cells and 1.50 nF of decap
+   * - second whole sign-off, ``make signoff`` on a clean checkout of the
+       release commit b379d62 (run 09)
+     - SIGNOFF PASS again, with the same layout (byte for byte the same DEF)
+       and the same figures as run 07, and the own checks pass after it
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

@@ -63,5 +63,6 @@ Not run or not checked
 - ``make check-faults`` was not run again on this layout. It ran on the same
   layout after run 07.
 - A second whole ``make signoff`` on a clean checkout of the release commit,
-  to show that the released design stays buildable with its figures, has not
-  run yet.
+  to show that the released design stays buildable with its figures, was
+  not part of this run. It ran later as run 09 (Second sign-off of the
+  release commit).

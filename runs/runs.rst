@@ -89,3 +89,12 @@ unless stated.
      - 0 (router and KLayout main rules, density and extra rules not run)
      - 73,878 placed, 44,971 decap
      - 1,093,553
+   * - 09 second sign-off of release 1.0, commit b379d62
+     - GDS, views and whole sign-off, SIGNOFF PASS
+     - +0.319 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast)
+     - 0 after detailed route
+     - 0 (router and KLayout deck, density not checked)
+     - 73,878 placed, 44,971 decap
+     - 1,093,553

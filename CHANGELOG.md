@@ -14,6 +14,9 @@ b379d62, with SIGNOFF PASS at the release bars (run 08).
   the project's own checks pass on the same layout: scan, four-state reset,
   MBIST through the TAP, clock insertion and skew at slow and fast, gating,
   power ratios and utilization.
+- Rebuilt from a clean checkout of the release commit by `make signoff`
+  (run 09): SIGNOFF PASS with the kit's extra DRC rules, the same layout
+  and the same figures as run 07, and the own checks pass after it.
 - Hand-off views in `views/`: the LEF abstract, Liberty at slow, typical and
   fast, the SDC of each mode, and the checksums of the GDS, the netlists
   with and without supplies and the SPEF of each corner, all held by

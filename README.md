@@ -74,9 +74,15 @@ the same layout. The release run left out the kit's extra DRC rules, as
 sign-off does at a release of over 10,000 cells, and those rules passed in
 run 07 on the same layout.
 
-Open for the release: a second whole `make signoff` on a clean checkout of
-commit b379d62, to show that the released design stays buildable with
-figures within 2% of this README's, has not run yet.
+Run 09, a second whole `make signoff` on a clean checkout of commit
+b379d62 in an empty build folder, rebuilt the design from the RTL to the GDS
+and the views and gave SIGNOFF PASS again, with 31 checks passing, the
+kit's extra DRC rules included, and the own checks passing after it. Its
+record check held the main figures within 2% of run 07's, and every figure
+of this README's table came out equal: the final DEF is byte for byte the
+one of runs 07 and 08, and 129 of the sign-off report's 130 figures equal
+run 07's, the one apart being the RTL simulation's wall time. Nothing is
+open for the release.
 
 ## State
 
