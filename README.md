@@ -121,7 +121,7 @@ Closed in run 07:
   gating, power ratios and utilization. Each of them fails on a damaged
   input (`make check-faults`, run on the same layout).
 
-The pending list (`signoff/pending`) is empty.
+The pending list (`tb/pending`, which now holds the open items) is empty.
 
 After run 07 the hand-off views of its layout were committed in `views/`:
 the LEF abstract, Liberty at slow, typical and fast, the SDC of each mode as
