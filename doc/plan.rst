@@ -1614,6 +1614,142 @@ Scan
 About 5,000 flops in eight chains give about 625 flops a chain, or 25 us for
 one load at 25 MHz (estimate).
 
+Recovery
+========
+
+Release 1.0 places 73,878 cells where the requirements estimated about
+31,000, and its standard cells take 70.5 mW at full load at the typical
+corner. Release 1.1 recovers area and power with the function, the
+schedule, the ports, the pins, the outline of 2,347.13 x 1,584.83 um and
+the ten supply taps unchanged, and with the testbench of release 1.0 held.
+The targets are at most 62,000 placed cells and at most 63.5 mW of
+standard-cell power at full load, with every requirement still met: setup
+slack at slow of at least +0.15 ns in every mode, hold at fast no worse
+than +0.045 ns, clock insertion at most 3.0 ns and skew at most 0.6 ns
+with derates at slow and fast, static IR drop, idle and half-rate ratios,
+gating, scan, MBIST and the TAP as in 1.0.
+
+Causes
+------
+
+The shares below are measured on the layout of release 1.0 (runs 07 to
+09, the table under Cells and the layout logs of run 09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 28 18
+
+   * - cause
+     - measured
+     - fix
+     - saving expected
+   * - six 24x24 multipliers (four lane multipliers, two in the rotation
+       unit)
+     - 23,887 cells, 41% of the units' 57,891. Each adder bit is built of
+       XOR, XNOR and AOI gates, since the kit has no full-adder cell.
+     - Radix-4 recoding of the multiplier, with the partial products summed
+       by a compressor tree of the kit's XOR, XNOR and AOI gates, and the
+       pipeline registers at the same cycles, so that every product leaves
+       its multiplier in the same cycle as in 1.0. Two or more structures
+       are measured on one multiplier alone first, and the one chosen is
+       proved equal to the present multiplier before all six change.
+     - 5,000 to 8,000 cells, to be confirmed on the first multiplier
+   * - buffers kept from timing-driven placement
+     - 7,754 of the 7,759 setup repair buffers (54,042 um2) are the
+       placer's own repair pass, which it keeps at its last timing-driven
+       iteration (run 09's placement log: 45,044 um2 at the first pass).
+       That pass buffers nets for gain, and no limit asks for it: the
+       worst setup slack of 1.0 is +0.319 ns. The 778 remapped gates
+       replace 779 gates that the repair removed, so they are no net
+       growth.
+     - The placer's repair passes are not kept (``GPL_KEEP_OVERFLOW`` = 0).
+       The limits are repaired after global placement, and slack by setup
+       repair after detailed placement, as in 1.0. Whether a buffer is
+       needed is judged at routed sign-off.
+     - about 7,000 cells, less what setup repair then adds, which must
+       stay under about 3,000
+   * - tie cells
+     - 2,440. About 1,359 each drive one constant SRAM pin (bit masks tied
+       to ones and delay selects). The rest drive the reset pins of flops
+       without reset, already up to eight to a cell.
+     - One tie cell for each group of up to 8 neighbouring constant pins of
+       a macro, the kit's fanout limit, placed by its group.
+     - about 1,150 cells
+   * - score unit placement
+     - The score unit sits in the south-west corner under the ring column,
+       away from the FIFO at the north of the middle column and from the
+       east edge that its records leave by.
+     - A region for the score unit in the middle column between the
+       rotation unit and the FIFO, as the Floorplan section plans.
+     - shorter nets and fewer repair buffers between score, rot and the
+       FIFO, and the switching power of those nets
+   * - worst setup path
+     - Lane 2's pivot valid, through the lanes' pivot merge, into an
+       operand register of the rotation unit's second multiplier. Two
+       single-drive gates (``sg13g2_nand2_1``, ``sg13g2_a22oi_1``) driving
+       about 100 fF across the middle column take 2.5 ns of its 6.4 ns.
+     - Fixed at its cause, the distance from the merge to the register or
+       the drive of its source, with no added buffers.
+     - slack for the repairs to give up area
+
+Budget
+------
+
+The cell target follows from the figures of 1.0. The units hold 57,891
+cells, and the cells that the layout must add for the kit's fanout limit,
+the SRAM hold times and the pins come to about 5,000 (clock tree 2,204,
+hold 1,222, slew, capacitance and fanout 1,359, ports, scan and diodes
+225). With about 1,250 tie cells once they are shared this is about
+64,000 before any setup repair, so the units must give up 5,000 to 8,000
+cells and setup repair must stay under about 3,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - release 1.0
+     - release 1.1 (plan)
+   * - units
+     - 57,891
+     - 50,000 to 53,000
+   * - clock tree, hold, limits, ports, scan and diodes
+     - 5,010
+     - about 5,000
+   * - tie cells
+     - 2,440
+     - about 1,250
+   * - setup repair buffers and remapped gates
+     - 8,537
+     - under 3,000
+   * - placed
+     - 73,878
+     - at most 62,000
+
+Of the 70.5 mW of standard-cell power at full load, flops take 39.4 mW,
+the clock tree 17.7 mW and other logic 13.3 mW (run 09, typical corner).
+Fewer cells and shorter nets save mostly in the 13.3 mW of logic, so the
+power target also needs fewer flops clocked at full load or a smaller clock
+tree. The power check gives the figure after each layout.
+
+Each idea is judged at placement first, and each decisive placement run has
+its record under Runs. A target that three different, well-founded attempts
+miss stays open with its best figure and what limits it, and the rest of the
+recovery goes on.
+
+Outline and checks
+------------------
+
+The outline stays 1.0's, which the chip's floorplan reserves. Recovery
+lowers the utilization of that outline, so the own utilization check holds
+that the die is 1.0's and that the utilization of the frozen outline is at
+most 53.5%, and reports it, in place of 53% within 0.5. A smaller outline
+would be a later derivative.
+
+The RTL freeze is reopened only for the multipliers and for the fix of the
+worst path where that needs RTL, each change with its reason in its commit,
+and the recovery ends with a new freeze commit.
+
 Status
 ======
 

@@ -7,8 +7,11 @@ import sys
 import netlist
 from result import Check
 
-TARGET_PCT = 53.0
-TOLERANCE_PCT = 0.5
+# The outline was frozen at 53% with release 1.0, and the chip reserves it.
+# Recovery may only lower the utilization of that outline.
+DIE_UM = (2347.13, 1584.83)
+DIE_TOLERANCE_UM = 0.005
+LIMIT_PCT = 53.5
 
 
 def read_lef_sizes(paths):
@@ -123,9 +126,12 @@ def main():
     check.note(f"| core (um) | {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} |")
     check.note(f"| utilization | {utilization:.2f}% |")
     check.note("")
-    check.note(f"target: {TARGET_PCT:.0f}% within {TOLERANCE_PCT} points")
-    if abs(utilization - TARGET_PCT) > TOLERANCE_PCT:
-        check.fault(f"utilization {utilization:.2f}% is not within {TOLERANCE_PCT} points of {TARGET_PCT:.0f}%")
+    check.note(f"limits: die {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um, utilization at most {LIMIT_PCT}%")
+    width, height = die[2] - die[0], die[3] - die[1]
+    if abs(width - DIE_UM[0]) > DIE_TOLERANCE_UM or abs(height - DIE_UM[1]) > DIE_TOLERANCE_UM:
+        check.fault(f"die {width:.3f} x {height:.3f} um is not the frozen outline {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um")
+    if utilization > LIMIT_PCT:
+        check.fault(f"utilization {utilization:.2f}% is over {LIMIT_PCT}% of the frozen outline")
     return check.finish(f"utilization_pct {utilization:.2f}")
 
 

@@ -114,9 +114,20 @@ def lose_rows(text):
     return "\n".join(kept)
 
 
+def grow_die(text):
+    match = re.search(r"^DIEAREA\s.*$", text, flags=re.M)
+    if not match:
+        fail("no die area found")
+    numbers = [int(value) for value in re.findall(r"-?\d+", match.group(0))]
+    numbers[2] += 1000
+    print(f"damage: die widened by 1000 database units")
+    line = f"DIEAREA ( {numbers[0]} {numbers[1]} ) ( {numbers[2]} {numbers[3]} ) ;"
+    return text[:match.start()] + line + text[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["cut-chain", "drop-reset", "plain-gates", "slow-pin", "lose-rows"])
+    parser.add_argument("kind", choices=["cut-chain", "drop-reset", "plain-gates", "slow-pin", "lose-rows", "grow-die"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--prefix", default="u_regs.")
@@ -134,8 +145,10 @@ def main():
         text = plain_gates(text)
     elif arguments.kind == "slow-pin":
         text = slow_pin(text, arguments.instance, arguments.pin, arguments.factor)
-    else:
+    elif arguments.kind == "lose-rows":
         text = lose_rows(text)
+    else:
+        text = grow_die(text)
     write(arguments.target, text)
 
 
