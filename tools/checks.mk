@@ -148,7 +148,7 @@ checks:
 # Each check must fail on a damaged copy of its input: a cut scan chain,
 # control flops without reset, a faulty SRAM taken for a good one, a slow
 # wire to one SRAM clock pin, plain AND gates in place of clock gates, an idle run with the
-# workload's activity, and a floorplan with half its rows.
+# workload's activity, a floorplan with half its rows, and a die wider than the frozen outline.
 FAULT_DIR = $(CHECK_DIR)/faults
 
 .PHONY: check-faults
@@ -176,4 +176,7 @@ check-faults: check-extract
 	$(CHECK_PYTHON) $(OWN)/damage.py lose-rows $(CHECK_DEF) $(FAULT_DIR)/half_rows.def
 	! $(CHECK_MAKE) check-utilization CHECK_DIR=$(FAULT_DIR)/utilization CHECK_DEF=$(FAULT_DIR)/half_rows.def > $(FAULT_DIR)/utilization.log 2>&1
 	grep -E '^FAULT utilization' $(FAULT_DIR)/utilization/utilization/report.txt
+	$(CHECK_PYTHON) $(OWN)/damage.py grow-die $(CHECK_DEF) $(FAULT_DIR)/wide_die.def
+	! $(CHECK_MAKE) check-utilization CHECK_DIR=$(FAULT_DIR)/outline CHECK_DEF=$(FAULT_DIR)/wide_die.def > $(FAULT_DIR)/outline.log 2>&1
+	grep -E '^FAULT die .* is not the frozen outline' $(FAULT_DIR)/outline/utilization/report.txt
 	@echo "every check failed on its damaged input"
