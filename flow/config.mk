@@ -44,6 +44,7 @@ export PDN_TCL = $(ACE_FLOW_DIR)grid.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW_DIR)scan_stitch.tcl
+export PRE_RESIZE_TCL = $(ACE_FLOW_DIR)ties.tcl
 export PRE_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)channels.tcl
 export POST_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
