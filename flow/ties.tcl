@@ -9,10 +9,20 @@ set micron [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fanout_limit 8 ;# default_max_fanout of the cell library, which the tie cells have
 
-set tie_cell(1) [lindex $::env(TIEHI_CELL_AND_PORT) 0]
-set tie_pin(1) [lindex $::env(TIEHI_CELL_AND_PORT) 1]
-set tie_cell(0) [lindex $::env(TIELO_CELL_AND_PORT) 0]
-set tie_pin(0) [lindex $::env(TIELO_CELL_AND_PORT) 1]
+# TIE CELLS
+# The library's cells whose output is a constant, by value
+foreach cell [get_lib_cells */*] {
+    foreach port [get_lib_pins -of_objects $cell] {
+        set function [get_property $port function]
+        if {[get_property $port direction] eq "output" && $function in {0 1} && ![info exists tie_cell($function)]} {
+            set tie_cell($function) [get_name $cell]
+            set tie_pin($function) [get_name $port]
+        }
+    }
+}
+if {![info exists tie_cell(0)] || ![info exists tie_cell(1)]} {
+    error "ties: the library has no tie cell of each value"
+}
 
 # Value of a constant net, through buffers and inverters back to its tie cell,
 # or empty if the net is not constant
