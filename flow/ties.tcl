@@ -3,6 +3,7 @@
 # constant pins of each macro are therefore grouped here by their place along
 # the macro edge, with one tie cell beside each group, and each group's net and
 # tie are marked dont_touch, which the repair leaves whole.
+global tie_cell tie_pin
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
