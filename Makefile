@@ -128,6 +128,32 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	grep -E '^FAIL hsel is on the north edge' $(BUILD)/check_fault.log
 	grep -E '^FAIL chain [0-9] runs from' $(BUILD)/check_fault.log
 
+# SRAM TIE CELLS
+# Every pin that an SRAM wrapper ties off must sit on the net of one tie cell
+# of its value, shared only with pins of the same macro and within the
+# library's fanout limit. TIES_DEF=$(PLACED)/ace_top.def checks the placement.
+TIES_DEF ?= $(FINAL)/ace_top.def
+TIES_DIR := $(BUILD)/ties
+TIES_ARGUMENTS = --liberty $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --rtl $(RTL_FILES)
+
+.PHONY: check-ties
+check-ties:
+	python3 -B scripts/check_ties.py --def $(TIES_DEF) $(TIES_ARGUMENTS)
+
+# The check must fail on a copy with one pin taken off its tie, one with a
+# ninth pin on a tie, and one with a tie cell of the wrong value.
+.PHONY: check-ties-fault
+check-ties-fault:
+	mkdir -p $(TIES_DIR)
+	for damage in open overload polarity; do \
+	    python3 -B scripts/fault_ties.py $$damage $(TIES_DEF) $(TIES_DIR)/$$damage.def || exit 1; \
+	    ! python3 -B scripts/check_ties.py --def $(TIES_DIR)/$$damage.def $(TIES_ARGUMENTS) > $(TIES_DIR)/$$damage.log 2>&1 || exit 1; \
+	done
+	grep -E '^FAIL .* is not connected' $(TIES_DIR)/open.log
+	grep -E '^FAIL .* drives 9 pins, over the fanout limit of 8' $(TIES_DIR)/overload.log
+	grep -E '^FAIL .* must be 1 and is driven by .*sg13g2_tielo' $(TIES_DIR)/polarity.log
+	rm $(TIES_DIR)/*.def
+
 # CELL BREAKDOWN
 # Cells, flops and area of each unit and of the cells that the layout adds,
 # from the final DEF. CELLS_EXPECT, when given, is the placed count that they
