@@ -98,3 +98,12 @@ unless stated.
      - 0 (router and KLayout deck, density not checked)
      - 73,878 placed, 44,971 decap
      - 1,093,553
+   * - 10 shared tie cells on SRAM pins
+     - GDS, sign-off of electrical only
+     - not signed off (+0.40 by the flow)
+     - 0 by the flow
+     - not signed off
+     - 0 after detailed route
+     - 0 (router)
+     - 72,679 placed, 1,260 tie cells
+     - 1,083,583
