@@ -98,7 +98,7 @@ unless stated.
      - 0 (router and KLayout deck, density not checked)
      - 73,878 placed, 44,971 decap
      - 1,093,553
-   * - 10 shared tie cells on SRAM pins
+   * - 11 shared tie cells on SRAM pins
      - GDS, sign-off of electrical only
      - not signed off (+0.40 by the flow)
      - 0 by the flow

@@ -1,5 +1,5 @@
 ====================================
-Shared tie cells on SRAM pins (10)
+Shared tie cells on SRAM pins (11)
 ====================================
 
 Release 1.0's layout held 2,440 tie cells. 1,359 of them drove one SRAM pin
