@@ -243,3 +243,79 @@ controller's clock was gated off, so a rising clear never reached done and
 fail, and start falling never re-armed the next run. The controller now wakes
 on start and clear as well as the enable, and the bench run ``mbist`` clears
 and restarts with the enable low.
+
+Recovery review
+---------------
+
+The Recovery section of the specification was read for release 1.1 from the
+requirements and that section, for faults in ordinary operation, at limits
+and mode changes, and against the budgets. No fault was found in ordinary
+operation or at mode changes. The five findings below are all on the
+budgets, and each is answered in the Recovery section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 16 30 30 21
+
+   * - #
+     - fault
+     - failing case
+     - fix
+     - covered by
+   * - 17
+     - The buffers kept from timing-driven placement serve the fanout
+       limit, so removing them saves far less than 7,000 cells.
+     - Placement first removes all 2,456 buffers left from synthesis, and its
+       repair pass then buffers for slew, capacitance and fanout. Of the
+       7,754 ``rebuffer`` cells, 6,249 sit under 1,349 nets with more than 8
+       loads. The largest is ``scan_en``, with 3,752 loads under 683 of them.
+       Meeting the limit of 8 on those nets alone takes at least 4,669
+       buffers.
+     - The buffers are budgeted by what each repairs (fanout, slew and
+       capacitance, long wires, setup), and only the last two are counted
+       as recoverable. The placement trial measures the count by class.
+     - placement trials of run 12
+   * - 18
+     - The cell budget did not close at 62,000 even on its own figures.
+     - Before setup repair, 57,891 + 5,010 + 1,250 = 64,151 cells. At the
+       planned lower saving of 5,000 cells and 3,000 of setup repair, the
+       total is 62,151.
+     - The budget is built from measured lines: the multiplier study, the
+       shared tie cells, the synthesis setting and the placement trial.
+       It states at once that 62,000 is out of reach on those figures, and
+       by how much.
+     - the Recovery section's budget, multiplier study and runs 11 and 12
+   * - 19
+     - No fix of the plan reaches 63.5 mW.
+     - Flops take 39.4 mW and the clock tree 17.7 mW of the 70.5 mW, and
+       none of the fixes touches them. Removing 8,000 to 11,000 logic
+       cells saves about 2 mW, which leaves about 68 mW.
+     - Register groups that are clocked on every cycle while their data
+       change rarely get clock gates on their own enables, first the lanes'
+       register files (768 flops, about 4.6 mW). The registers behind each
+       gate have no enable of their own, so the gate's feedback
+       multiplexers go as well.
+     - power breakdown of run 10, and the power check on the 1.1 layout
+   * - 20
+     - Sharing a tie cell among eight SRAM pins puts a long constant net
+       past switching pins.
+     - The bits of the 256x64 macro are 11.24 um apart, so a tie for eight
+       neighbouring constant pins runs about 80 um along the macro edge
+       past its data pins. A bit-mask pin that dips during a write edge
+       would drop one write bit with no error.
+     - The groups keep to one edge of one macro, and the tie sits in the
+       first row below its pins. The placement repair's own estimate of
+       nets into macros that switching neighbours could flip names none of
+       the 179 shared tie nets, the same nets as in 1.0. The largest tie
+       net is 33.2 fF at slow. Sign-off has no crosstalk analysis, so this
+       stays a listed weakness.
+     - run 11 (tie check, electrical sign-off, placement repair log)
+   * - 21
+     - A new freeze breaks the 53% starting utilization.
+     - Removing 5,000 to 8,000 unit cells takes the utilization of the
+       frozen core from 53.06% to about 50%, outside 53% within 0.5.
+     - No change. The outline was fixed by the 53% starting utilization at
+       the freeze of release 1.0, and the chip reserves it. The own check
+       holds the die and a utilization of at most 53.5% of that outline,
+       as the Recovery section says.
+     - own utilization check on each 1.1 layout
