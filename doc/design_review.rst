@@ -304,11 +304,11 @@ budgets, and each is answered in the Recovery section.
        past its data pins. A bit-mask pin that dips during a write edge
        would drop one write bit with no error.
      - The groups keep to one edge of one macro, and the tie sits in the
-       first row below its pins. The placement repair's own estimate of
-       nets into macros that switching neighbours could flip names none of
-       the 179 shared tie nets, the same nets as in 1.0. The largest tie
-       net is 33.2 fF at slow. Sign-off has no crosstalk analysis, so this
-       stays a listed weakness.
+       first row below its pins. The largest tie net is 33.2 fF at slow.
+       The placement repair's estimate of nets into macros that switching
+       neighbours could flip counts 38 at placement, as in 1.0, and 10
+       after global route against 8 in 1.0, without naming them. Sign-off
+       has no crosstalk analysis, so this stays a listed weakness.
      - run 11 (tie check, electrical sign-off, placement repair log)
    * - 21
      - A new freeze breaks the 53% starting utilization.
