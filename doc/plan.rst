@@ -1633,104 +1633,108 @@ Causes
 ------
 
 The shares below are measured on the layout of release 1.0 (runs 07 to
-09, the table under Cells and the layout logs of run 09).
+09, the table under Cells, and the analyses of runs 10 and 12). The review
+of this section (Design review, rows 17 to 21) corrected the first plan
+where it counted on buffers that the fanout limit needs, and added the
+clock gates of the last row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 28 18
+   :widths: 22 32 28 18
 
    * - cause
      - measured
      - fix
-     - saving expected
+     - saving
    * - six 24x24 multipliers (four lane multipliers, two in the rotation
        unit)
      - 23,887 cells, 41% of the units' 57,891. Each adder bit is built of
        XOR, XNOR and AOI gates, since the kit has no full-adder cell.
-     - Radix-4 recoding of the multiplier, with the partial products summed
-       by a compressor tree of the kit's XOR, XNOR and AOI gates, and the
-       pipeline registers at the same cycles, so that every product leaves
-       its multiplier in the same cycle as in 1.0. Two or more structures
-       are measured on one multiplier alone first, and the one chosen is
-       proved equal to the present multiplier before all six change.
-     - 5,000 to 8,000 cells, to be confirmed on the first multiplier
-   * - buffers kept from timing-driven placement
-     - 7,754 of the 7,759 setup repair buffers (54,042 um2) are the
-       placer's own repair pass, which it keeps at its last timing-driven
-       iteration (run 09's placement log: 45,044 um2 at the first pass).
-       That pass buffers nets for gain, and no limit asks for it: the
-       worst setup slack of 1.0 is +0.319 ns. The 778 remapped gates
-       replace 779 gates that the repair removed, so they are no net
-       growth.
-     - The placer's repair passes are not kept (``GPL_KEEP_OVERFLOW`` = 0).
-       The limits are repaired after global placement, and slack by setup
-       repair after detailed placement, as in 1.0. Whether a buffer is
-       needed is judged at routed sign-off.
-     - about 7,000 cells, less what setup repair then adds, which must
-       stay under about 3,000
+       Alone at 7.518 ns a lane multiplier synthesizes to 3,251 cells with
+       188 flops, and a rotation multiplier to 3,011 with 129.
+     - Radix-4 recoding, with the pipeline registers at the same cycles so
+       that every product leaves its multiplier in the same cycle as in
+       1.0. Four structures were measured on one multiplier alone, and the
+       one chosen is checked against the present multiplier before all six
+       change.
+     - about 370 cells and 25 flops a multiplier, about 2,200 cells in all
+       (study, not 5,000 to 8,000)
+   * - buffers of the placement repair
+     - 7,754 ``rebuffer`` cells and 1,359 limit repair buffers. Taken out
+       tree by tree, 6,341 of the 7,754 sit under nets that then break the
+       fanout limit of 8, which alone needs at least 5,204 buffers there,
+       and 749 under nets that break slew or capacitance. 265 repair slack
+       only, and 399 nothing that a limit asks for (run 12).
+     - The placer's repair passes are not kept (``GPL_KEEP_OVERFLOW`` = 0),
+       so the limits are repaired once after global placement and slack
+       after detailed placement. Fewer high-fanout nets, which the clock
+       gates below remove with their enables, are what lowers the count.
+     - about 800 cells at placement, none after routing by itself (run 12)
    * - tie cells
-     - 2,440. About 1,359 each drive one constant SRAM pin (bit masks tied
-       to ones and delay selects). The rest drive the reset pins of flops
-       without reset, already up to eight to a cell.
-     - One tie cell for each group of up to 8 neighbouring constant pins of
-       a macro, the kit's fanout limit, placed by its group.
-     - about 1,150 cells
+     - 2,440. 1,359 each drive one constant SRAM pin (bit masks tied to
+       ones and delay selects), since the placement repair gives every
+       macro pin its own tie. The rest drive the reset pins of flops
+       without reset, about six to a cell.
+     - One tie cell for each group of up to 8 neighbouring constant pins
+       along one macro edge, the kit's fanout limit, placed in the first
+       row below its pins and kept whole through the later repairs.
+     - 1,180 cells (run 11)
+   * - register groups clocked on every cycle
+     - At full load every unit clock gate is open on every cycle. 6,500
+       flops are clocked on every cycle and their clock pins draw 31.2 mW.
+       The lanes' register files (768 flops) are written in under 1% of
+       cycles, and the score unit's accumulator ring, the ring banks' and
+       lane stores' read registers, the sequencer's hold register and the
+       rotation unit's slot values change as rarely (run 10). Each of
+       these flops also has a feedback multiplexer for its enable, since
+       the kit has no flop with an enable pin.
+     - A clock gate of the kit on each group's own enable, with the
+       registers behind it written with no enable of their own.
+     - about 9 mW of clock pins and clock tree, and one multiplexer a flop
+       with the buffers of its enable net (2,075 cells at synthesis for the
+       lanes' register files alone)
+   * - synthesis effort
+     - Synthesis of the frozen RTL at high effort gives 62,560 cells against
+       63,953 at the default effort.
+     - High effort.
+     - about 1,400 cells
    * - score unit placement
      - The score unit sits in the south-west corner under the ring column,
        away from the FIFO at the north of the middle column and from the
        east edge that its records leave by.
-     - A region for the score unit in the middle column between the
+     - A region for the score unit's registers under the FIFO, between the
        rotation unit and the FIFO, as the Floorplan section plans.
-     - shorter nets and fewer repair buffers between score, rot and the
-       FIFO, and the switching power of those nets
+     - shorter nets between score, rot and the FIFO (run 12)
    * - worst setup path
      - Lane 2's pivot valid, through the lanes' pivot merge, into an
        operand register of the rotation unit's second multiplier. Two
        single-drive gates (``sg13g2_nand2_1``, ``sg13g2_a22oi_1``) driving
        about 100 fF across the middle column take 2.5 ns of its 6.4 ns.
-     - Fixed at its cause, the distance from the merge to the register or
-       the drive of its source, with no added buffers.
-     - slack for the repairs to give up area
+     - The gates of paths within 1.3 ns of the clock are sized on the
+       global routes, with no buffer added.
+     - +0.559 ns of setup slack at sign-off on the layout of 1.0's RTL
+       (run 12)
 
 Budget
 ------
 
-The cell target follows from the figures of 1.0. The units hold 57,891
-cells, and the cells that the layout must add for the kit's fanout limit,
-the SRAM hold times and the pins come to about 5,000 (clock tree 2,204,
-hold 1,222, slew, capacitance and fanout 1,359, ports, scan and diodes
-225). With about 1,250 tie cells once they are shared this is about
-64,000 before any setup repair, so the units must give up 5,000 to 8,000
-cells and setup repair must stay under about 3,000.
+The budget is built from the measured lines above. Placed counts of the
+layout of 1.0's RTL are 73,878, and the shared tie cells take 1,180 off.
+The multipliers, the synthesis effort and the clock gates take off what
+their synthesis gives, and the layout adds about the same per synthesized
+cell as in 1.0. On the first measured figures (multipliers about 2,200,
+synthesis effort about 1,400, the lanes' register files about 2,000) the
+placed count comes to about 67,000. 62,000 is therefore out of reach
+unless the further clock gates remove about 5,000 more cells with their
+multiplexers and enable buffers, which their flop count (about 1,500)
+does not promise. We go on with every fix, and the cell target stays open
+with its best figure if three attempts miss it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - part
-     - release 1.0
-     - release 1.1 (plan)
-   * - units
-     - 57,891
-     - 50,000 to 53,000
-   * - clock tree, hold, limits, ports, scan and diodes
-     - 5,010
-     - about 5,000
-   * - tie cells
-     - 2,440
-     - about 1,250
-   * - setup repair buffers and remapped gates
-     - 8,537
-     - under 3,000
-   * - placed
-     - 73,878
-     - at most 62,000
-
-Of the 70.5 mW of standard-cell power at full load, flops take 39.4 mW,
-the clock tree 17.7 mW and other logic 13.3 mW (run 09, typical corner).
-Fewer cells and shorter nets save mostly in the 13.3 mW of logic, so the
-power target also needs fewer flops clocked at full load or a smaller clock
-tree. The power check gives the figure after each layout.
+Power follows the clock gates. Of the 70.5 mW, the flops' clock pins draw
+32.7 mW and the clock tree 17.6 mW, and the groups above carry about 11 mW
+of it. The multipliers and the removed buffers save about 2 to 3 mW more
+(run 10), so 63.5 mW is within reach if the gates hold what the analysis
+gives.
 
 Each idea is judged at placement first, and each decisive placement run has
 its record under Runs. A target that three different, well-founded attempts
@@ -1746,9 +1750,9 @@ that the die is 1.0's and that the utilization of the frozen outline is at
 most 53.5%, and reports it, in place of 53% within 0.5. A smaller outline
 would be a later derivative.
 
-The RTL freeze is reopened only for the multipliers and for the fix of the
-worst path where that needs RTL, each change with its reason in its commit,
-and the recovery ends with a new freeze commit.
+The RTL freeze is reopened only for the multipliers and the clock gates of
+the register groups above, each change with its reason in its commit, and
+the recovery ends with a new freeze commit.
 
 Status
 ======
