@@ -366,6 +366,7 @@ module ace_top #(
                 .clk(clk_lane[i]),
                 .rst_n(core_rst_n),
                 .bist_rst_n(clk_rst_n),
+                .scan_en(scan_en),
                 .bist_en(bist_en),
                 .bist_men(bist_men),
                 .bist_wen(bist_wen),

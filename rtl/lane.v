@@ -6,6 +6,7 @@ module lane #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         bist_rst_n,
+    input  wire         scan_en,
 
     // BIST bus
     input  wire         bist_en,
@@ -831,10 +832,27 @@ module lane #(
     reg  [23:0] old_4;
     reg         solve_4;
 
-    always @(posedge clk) begin
-        if (valid_3 && regfile_3) begin
-            regfile[row_3] <= saturated_rotation;
+    // REGISTER FILE ROWS
+    // Each row is clocked only by its own write.
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : regfile_rows
+            localparam [2:0] ROW = g;
+            wire row_clock;
+
+            ace_clock_gate u_gate (
+                .clk(clk),
+                .enable(valid_3 && regfile_3 && (row_3 == ROW)),
+                .scan_en(scan_en),
+                .gclk(row_clock)
+            );
+
+            always @(posedge row_clock) begin
+                regfile[g] <= saturated_rotation;
+            end
         end
+    endgenerate
+
+    always @(posedge clk) begin
         if (valid_3 && final_3) begin
             value_4 <= stage_value;
             old_4 <= b_dout[23:0];
