@@ -514,6 +514,7 @@ module ace_top #(
     score u_score (
         .clk(clk_score),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .busy(score_busy),
         .pixel_go(pixel_go),
         .do_solve(do_solve),

@@ -2,6 +2,7 @@
 module score (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     output wire         busy,
 
     input  wire         pixel_go,
@@ -172,15 +173,23 @@ module score (
         end
     end
 
-    always @(posedge clk) begin
-        if (add_valid | rotate) begin
-            for (position = 0; position < 8; position = position + 1) begin
-                ring_value[position] <= ring_value[position + 1];
-                ring_exponent[position] <= ring_exponent[position + 1];
-            end
-            ring_value[8] <= add_valid ? new_value : ring_value[0];
-            ring_exponent[8] <= add_valid ? add_exponent : ring_exponent[0];
+    // The ring is clocked only when it turns.
+    wire ring_clock;
+
+    ace_clock_gate u_gate_ring (
+        .clk(clk),
+        .enable(add_valid | rotate),
+        .scan_en(scan_en),
+        .gclk(ring_clock)
+    );
+
+    always @(posedge ring_clock) begin
+        for (position = 0; position < 8; position = position + 1) begin
+            ring_value[position] <= ring_value[position + 1];
+            ring_exponent[position] <= ring_exponent[position + 1];
         end
+        ring_value[8] <= add_valid ? new_value : ring_value[0];
+        ring_exponent[8] <= add_valid ? add_exponent : ring_exponent[0];
     end
 
     // NORMALIZATION
