@@ -2,6 +2,7 @@
 module ace_sram_1p_256x64 (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // Functional port
     input  wire        men,
@@ -81,8 +82,9 @@ module ace_sram_1p_256x64 (
     );
 
     // READ REGISTER
-    // Loads only after a read so that synthesis can gate its clock.
-    reg fetch;
+    // Clocked only in the cycle after a read.
+    reg  fetch;
+    wire read_clock;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -94,10 +96,15 @@ module ace_sram_1p_256x64 (
         end
     end
 
-    always @(posedge clk) begin
-        if (fetch) begin
-            dout <= macro_dout;
-        end
+    ace_clock_gate u_gate_read (
+        .clk(clk),
+        .enable(fetch),
+        .scan_en(scan_en),
+        .gclk(read_clock)
+    );
+
+    always @(posedge read_clock) begin
+        dout <= macro_dout;
     end
 
 endmodule

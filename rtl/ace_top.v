@@ -304,6 +304,7 @@ module ace_top #(
         .clk_read(clk_ring),
         .rst_n(core_rst_n),
         .bist_rst_n(clk_rst_n),
+        .scan_en(scan_en),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tvalid(s_axis_tvalid),
         .s_axis_tlast(s_axis_tlast),

@@ -4,6 +4,7 @@ module ring (
     input  wire        clk_read,
     input  wire        rst_n,
     input  wire        bist_rst_n,
+    input  wire        scan_en,
 
     input  wire [63:0] s_axis_tdata,
     input  wire        s_axis_tvalid,
@@ -340,6 +341,7 @@ module ring (
             ace_sram_1p_256x64 u_sram (
                 .clk          (clk_read),
                 .rst_n        (bist_rst_n),
+                .scan_en      (scan_en),
                 .men          (read_hit | write_hit),
                 .wen          (write_hit),
                 .ren          (read_hit),
