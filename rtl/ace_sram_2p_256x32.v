@@ -2,6 +2,7 @@
 module ace_sram_2p_256x32 (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // Port A
     input  wire        a_men,
@@ -109,9 +110,10 @@ module ace_sram_2p_256x32 (
     );
 
     // READ REGISTERS
-    // Each loads only after a read on its port so that synthesis can gate its clock.
-    reg a_fetch;
-    reg b_fetch;
+    // Each loads only after a read on its port. Port A's is clocked only then.
+    reg  a_fetch;
+    reg  b_fetch;
+    wire a_read_clock;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -126,10 +128,15 @@ module ace_sram_2p_256x32 (
         end
     end
 
-    always @(posedge clk) begin
-        if (a_fetch) begin
-            a_dout <= macro_a_dout;
-        end
+    ace_clock_gate u_gate_a_read (
+        .clk(clk),
+        .enable(a_fetch),
+        .scan_en(scan_en),
+        .gclk(a_read_clock)
+    );
+
+    always @(posedge a_read_clock) begin
+        a_dout <= macro_a_dout;
     end
 
     always @(posedge clk) begin

@@ -245,6 +245,7 @@ module lane #(
     ace_sram_2p_256x32 u_store (
         .clk(clk),
         .rst_n(bist_rst_n),
+        .scan_en(scan_en),
         .a_men(a_men),
         .a_wen(a_wen),
         .a_ren(a_ren),
