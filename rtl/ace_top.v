@@ -566,6 +566,7 @@ module ace_top #(
     ) u_seq (
         .clk(clk_seq),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .desc_valid(desc_valid),
         .desc_slot(desc_slot),
         .desc_first(desc_first),

@@ -4,6 +4,7 @@ module seq #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
 
     // Ring
     input  wire                 desc_valid,
@@ -669,9 +670,22 @@ module seq #(
         end
         if (take_f) begin
             hold_col[14:10] <= bc_col;
-            hold_f_y <= bc_data;
-            hold_f_k <= bc_shift;
         end
+    end
+
+    // The solve words are clocked only by their broadcast.
+    wire hold_f_clock;
+
+    ace_clock_gate u_gate_hold_f (
+        .clk(clk),
+        .enable(take_f),
+        .scan_en(scan_en),
+        .gclk(hold_f_clock)
+    );
+
+    always @(posedge hold_f_clock) begin
+        hold_f_y <= bc_data;
+        hold_f_k <= bc_shift;
     end
 
     reg [2:0] lanes_free;
