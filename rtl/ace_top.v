@@ -471,6 +471,7 @@ module ace_top #(
     rot u_rot (
         .clk(clk_rot),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .busy(rot_busy),
         .pixel_go(pixel_go),
         .do_update(do_update),

@@ -2,6 +2,7 @@
 module rot (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     output wire         busy,
 
     input  wire         pixel_go,
@@ -769,6 +770,29 @@ module rot (
         end
     end
 
+    // F SLOT VALUES
+    // Each slot is clocked only when a beat or a returning product fills it.
+    genvar f_slot;
+
+    generate
+        for (f_slot = 0; f_slot < 5; f_slot = f_slot + 1) begin : f_slots
+            localparam [2:0] SLOT = f_slot;
+            wire slot_arrive = arrive_f & (f_count == SLOT);
+            wire slot_clock;
+
+            ace_clock_gate u_gate (
+                .clk(clk),
+                .enable(slot_arrive | (f_return & (f_return_slot == SLOT))),
+                .scan_en(scan_en),
+                .gclk(slot_clock)
+            );
+
+            always @(posedge slot_clock) begin
+                f_value[f_slot] <= slot_arrive ? piv_f_data : f_product[45:22];
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (arrive_f) begin
             f_col <= piv_f_col;
@@ -776,10 +800,7 @@ module rot (
 
         // A beat and a returning product never meet on one slot.
         for (position = 0; position < 5; position = position + 1) begin
-            if (arrive_f & (f_count == position[2:0])) begin
-                f_value[position] <= piv_f_data;
-            end else if (f_return & (f_return_slot == position[2:0])) begin
-                f_value[position] <= f_product[45:22];
+            if (f_return & (f_return_slot == position[2:0])) begin
                 f_exponent[position] <= f_return_exponent;
             end
         end
@@ -984,6 +1005,7 @@ module rot (
             assert (!(arrive_u & u_busy));
             assert (!(arrive_d & d_busy));
             assert (!(arrive_f & (f_count == 3'd0) & (|f_full)));
+            assert (!(arrive_f & f_return & (f_count == f_return_slot)));
             assert (!(arrive_f & f_posted & (f_count == 3'd3) & ((term_count < 4'd6) | ((term_count == 4'd6) & ~t_go))));
             assert (!(arrive_f & f_posted & (f_count == 3'd4) & ~((term_count == 4'd8) & t_go)));
             assert (!(adopt_u & ~pending_valid));
