@@ -890,11 +890,21 @@ module lane #(
         if (v_capture[1]) begin
             vector_operand <= b_dout[23:0];
         end
-        if (d_capture[1]) begin
-            pivot_diag <= fetch_fresh ? line_diag : b_dout[23:0];
-        end else if (in_element && product == 3'd1 && current_kind == KIND_U && current_column == 6'd0) begin
-            pivot_diag <= factor_operand;
-        end
+    end
+
+    // The pivot diagonal is clocked only by its fetch or by the pseudo column's first product.
+    wire pivot_from_factor = in_element && product == 3'd1 && current_kind == KIND_U && current_column == 6'd0;
+    wire pivot_clock;
+
+    ace_clock_gate u_gate_pivot (
+        .clk(clk),
+        .enable(d_capture[1] || pivot_from_factor),
+        .scan_en(scan_en),
+        .gclk(pivot_clock)
+    );
+
+    always @(posedge pivot_clock) begin
+        pivot_diag <= d_capture[1] ? (fetch_fresh ? line_diag : b_dout[23:0]) : factor_operand;
     end
 
     // DIAGONAL WRITE-BACK
@@ -939,11 +949,19 @@ module lane #(
         end
     end
 
-    always @(posedge clk) begin
-        if (take_diag) begin
-            diag_address <= diagonal_table[local_of({1'b0, diag_row})];
-            diag_word <= diag_value;
-        end
+    // The write-back word is clocked only when the lane takes a diagonal.
+    wire diag_clock;
+
+    ace_clock_gate u_gate_diag (
+        .clk(clk),
+        .enable(take_diag),
+        .scan_en(scan_en),
+        .gclk(diag_clock)
+    );
+
+    always @(posedge diag_clock) begin
+        diag_address <= diagonal_table[local_of({1'b0, diag_row})];
+        diag_word <= diag_value;
     end
 
     assign count_after_pop = vector_count - {1'b0, write_vector};
