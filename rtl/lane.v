@@ -977,17 +977,21 @@ module lane #(
     end
 
     // A second entry exists only where a beat can carry two of the lane's rows.
+    wire        head_load;
+    wire [23:0] head_next;
+    wire        head_clock;
+
     generate
         if (VECTOR_DEPTH == 2) begin : two_entries
-            reg [23:0] vector_tail;
+            reg  [23:0] vector_tail;
+            wire        head_from_beat = vector_arrive && arrive_count != 2'd0 && count_after_pop == 2'd0;
+
+            assign head_load = (write_vector && vector_count == 2'd2) || head_from_beat;
+            assign head_next = head_from_beat ? first_entry : vector_tail;
 
             always @(posedge clk) begin
-                if (write_vector && vector_count == 2'd2) begin
-                    vector_head <= vector_tail;
-                end
                 if (vector_arrive && arrive_count != 2'd0) begin
                     if (count_after_pop == 2'd0) begin
-                        vector_head <= first_entry;
                         vector_tail <= second_entry;
                     end else begin
                         vector_tail <= first_entry;
@@ -995,13 +999,22 @@ module lane #(
                 end
             end
         end else begin : one_entry
-            always @(posedge clk) begin
-                if (vector_arrive && arrive_count != 2'd0) begin
-                    vector_head <= first_entry;
-                end
-            end
+            assign head_load = vector_arrive && arrive_count != 2'd0;
+            assign head_next = first_entry;
         end
     endgenerate
+
+    // The head entry is clocked only when it loads.
+    ace_clock_gate u_gate_head (
+        .clk(clk),
+        .enable(head_load),
+        .scan_en(scan_en),
+        .gclk(head_clock)
+    );
+
+    always @(posedge head_clock) begin
+        vector_head <= head_next;
+    end
 
     // PORT A
     always @(*) begin
