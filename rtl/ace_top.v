@@ -654,6 +654,7 @@ module ace_top #(
         .hresp(hresp),
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .cfg_valid(cfg_valid),
         .cfg_update(cfg_update),
         .cfg_enable(cfg_enable),

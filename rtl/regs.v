@@ -17,6 +17,7 @@ module regs (
     // Core side
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     output reg         cfg_valid,
     output reg         cfg_update,
     output reg         cfg_enable,
@@ -438,11 +439,19 @@ module regs (
         end
     end
 
-    always @(posedge clk) begin
-        if (target_take) begin
-            tlib_waddr <= target_hold[69:64];
-            tlib_wdata <= target_hold[63:0];
-        end
+    // The held word is clocked only when the core takes it.
+    wire target_clock;
+
+    ace_clock_gate u_gate_target (
+        .clk(clk),
+        .enable(target_take),
+        .scan_en(scan_en),
+        .gclk(target_clock)
+    );
+
+    always @(posedge target_clock) begin
+        tlib_waddr <= target_hold[69:64];
+        tlib_wdata <= target_hold[63:0];
     end
 
 endmodule
