@@ -183,27 +183,45 @@ module ring (
 
     // Entry 1 moves to the head on a drain, and a new beat fills the first free entry.
     // A dropped beat may fill a free entry too, which keeps tuser off the load enables.
-    always @(posedge clk) begin
-        if (drain) begin
+    // Each entry is clocked only when it loads.
+    wire fill_0 = push & (count_after_drain == 2'd0);
+    wire fill_1 = push & (count_after_drain == 2'd1);
+    wire entry_clock_0;
+    wire entry_clock_1;
+
+    ace_clock_gate u_gate_entry_0 (
+        .clk(clk),
+        .enable(drain | fill_0),
+        .scan_en(scan_en),
+        .gclk(entry_clock_0)
+    );
+
+    ace_clock_gate u_gate_entry_1 (
+        .clk(clk),
+        .enable(fill_1),
+        .scan_en(scan_en),
+        .gclk(entry_clock_1)
+    );
+
+    always @(posedge entry_clock_0) begin
+        if (fill_0) begin
+            buffer_data_0 <= s_axis_tdata;
+            buffer_bank_0 <= assembly_bank;
+            buffer_word_0 <= {assembly_row, beat};
+            buffer_flags_0 <= push_flags;
+        end else begin
             buffer_data_0 <= buffer_data_1;
             buffer_bank_0 <= buffer_bank_1;
             buffer_word_0 <= buffer_word_1;
             buffer_flags_0 <= buffer_flags_1;
         end
+    end
 
-        if (push & (count_after_drain == 2'd0)) begin
-            buffer_data_0 <= s_axis_tdata;
-            buffer_bank_0 <= assembly_bank;
-            buffer_word_0 <= {assembly_row, beat};
-            buffer_flags_0 <= push_flags;
-        end
-
-        if (push & (count_after_drain == 2'd1)) begin
-            buffer_data_1 <= s_axis_tdata;
-            buffer_bank_1 <= assembly_bank;
-            buffer_word_1 <= {assembly_row, beat};
-            buffer_flags_1 <= push_flags;
-        end
+    always @(posedge entry_clock_1) begin
+        buffer_data_1 <= s_axis_tdata;
+        buffer_bank_1 <= assembly_bank;
+        buffer_word_1 <= {assembly_row, beat};
+        buffer_flags_1 <= push_flags;
     end
 
     // TAIL FROM THE SEQUENCER
