@@ -304,6 +304,7 @@ module ace_top #(
         .clk_read(clk_ring),
         .rst_n(core_rst_n),
         .bist_rst_n(clk_rst_n),
+        .scan_en(scan_en),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tvalid(s_axis_tvalid),
         .s_axis_tlast(s_axis_tlast),
@@ -366,6 +367,7 @@ module ace_top #(
                 .clk(clk_lane[i]),
                 .rst_n(core_rst_n),
                 .bist_rst_n(clk_rst_n),
+                .scan_en(scan_en),
                 .bist_en(bist_en),
                 .bist_men(bist_men),
                 .bist_wen(bist_wen),
@@ -469,6 +471,7 @@ module ace_top #(
     rot u_rot (
         .clk(clk_rot),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .busy(rot_busy),
         .pixel_go(pixel_go),
         .do_update(do_update),
@@ -513,6 +516,7 @@ module ace_top #(
     score u_score (
         .clk(clk_score),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .busy(score_busy),
         .pixel_go(pixel_go),
         .do_solve(do_solve),
@@ -563,6 +567,7 @@ module ace_top #(
     ) u_seq (
         .clk(clk_seq),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .desc_valid(desc_valid),
         .desc_slot(desc_slot),
         .desc_first(desc_first),
@@ -649,6 +654,7 @@ module ace_top #(
         .hresp(hresp),
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .cfg_valid(cfg_valid),
         .cfg_update(cfg_update),
         .cfg_enable(cfg_enable),

@@ -6,6 +6,7 @@ module lane #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         bist_rst_n,
+    input  wire         scan_en,
 
     // BIST bus
     input  wire         bist_en,
@@ -244,6 +245,7 @@ module lane #(
     ace_sram_2p_256x32 u_store (
         .clk(clk),
         .rst_n(bist_rst_n),
+        .scan_en(scan_en),
         .a_men(a_men),
         .a_wen(a_wen),
         .a_ren(a_ren),
@@ -831,10 +833,27 @@ module lane #(
     reg  [23:0] old_4;
     reg         solve_4;
 
-    always @(posedge clk) begin
-        if (valid_3 && regfile_3) begin
-            regfile[row_3] <= saturated_rotation;
+    // REGISTER FILE ROWS
+    // Each row is clocked only by its own write.
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : regfile_rows
+            localparam [2:0] ROW = g;
+            wire row_clock;
+
+            ace_clock_gate u_gate (
+                .clk(clk),
+                .enable(valid_3 && regfile_3 && (row_3 == ROW)),
+                .scan_en(scan_en),
+                .gclk(row_clock)
+            );
+
+            always @(posedge row_clock) begin
+                regfile[g] <= saturated_rotation;
+            end
         end
+    endgenerate
+
+    always @(posedge clk) begin
         if (valid_3 && final_3) begin
             value_4 <= stage_value;
             old_4 <= b_dout[23:0];
@@ -871,11 +890,21 @@ module lane #(
         if (v_capture[1]) begin
             vector_operand <= b_dout[23:0];
         end
-        if (d_capture[1]) begin
-            pivot_diag <= fetch_fresh ? line_diag : b_dout[23:0];
-        end else if (in_element && product == 3'd1 && current_kind == KIND_U && current_column == 6'd0) begin
-            pivot_diag <= factor_operand;
-        end
+    end
+
+    // The pivot diagonal is clocked only by its fetch or by the pseudo column's first product.
+    wire pivot_from_factor = in_element && product == 3'd1 && current_kind == KIND_U && current_column == 6'd0;
+    wire pivot_clock;
+
+    ace_clock_gate u_gate_pivot (
+        .clk(clk),
+        .enable(d_capture[1] || pivot_from_factor),
+        .scan_en(scan_en),
+        .gclk(pivot_clock)
+    );
+
+    always @(posedge pivot_clock) begin
+        pivot_diag <= d_capture[1] ? (fetch_fresh ? line_diag : b_dout[23:0]) : factor_operand;
     end
 
     // DIAGONAL WRITE-BACK
@@ -920,11 +949,19 @@ module lane #(
         end
     end
 
-    always @(posedge clk) begin
-        if (take_diag) begin
-            diag_address <= diagonal_table[local_of({1'b0, diag_row})];
-            diag_word <= diag_value;
-        end
+    // The write-back word is clocked only when the lane takes a diagonal.
+    wire diag_clock;
+
+    ace_clock_gate u_gate_diag (
+        .clk(clk),
+        .enable(take_diag),
+        .scan_en(scan_en),
+        .gclk(diag_clock)
+    );
+
+    always @(posedge diag_clock) begin
+        diag_address <= diagonal_table[local_of({1'b0, diag_row})];
+        diag_word <= diag_value;
     end
 
     assign count_after_pop = vector_count - {1'b0, write_vector};
@@ -940,17 +977,21 @@ module lane #(
     end
 
     // A second entry exists only where a beat can carry two of the lane's rows.
+    wire        head_load;
+    wire [23:0] head_next;
+    wire        head_clock;
+
     generate
         if (VECTOR_DEPTH == 2) begin : two_entries
-            reg [23:0] vector_tail;
+            reg  [23:0] vector_tail;
+            wire        head_from_beat = vector_arrive && arrive_count != 2'd0 && count_after_pop == 2'd0;
+
+            assign head_load = (write_vector && vector_count == 2'd2) || head_from_beat;
+            assign head_next = head_from_beat ? first_entry : vector_tail;
 
             always @(posedge clk) begin
-                if (write_vector && vector_count == 2'd2) begin
-                    vector_head <= vector_tail;
-                end
                 if (vector_arrive && arrive_count != 2'd0) begin
                     if (count_after_pop == 2'd0) begin
-                        vector_head <= first_entry;
                         vector_tail <= second_entry;
                     end else begin
                         vector_tail <= first_entry;
@@ -958,13 +999,22 @@ module lane #(
                 end
             end
         end else begin : one_entry
-            always @(posedge clk) begin
-                if (vector_arrive && arrive_count != 2'd0) begin
-                    vector_head <= first_entry;
-                end
-            end
+            assign head_load = vector_arrive && arrive_count != 2'd0;
+            assign head_next = first_entry;
         end
     endgenerate
+
+    // The head entry is clocked only when it loads.
+    ace_clock_gate u_gate_head (
+        .clk(clk),
+        .enable(head_load),
+        .scan_en(scan_en),
+        .gclk(head_clock)
+    );
+
+    always @(posedge head_clock) begin
+        vector_head <= head_next;
+    end
 
     // PORT A
     always @(*) begin
