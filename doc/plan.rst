@@ -1171,6 +1171,18 @@ synchronizers.
 At least 90% of the flops must sit behind a clock gate, counted on the final
 netlist. SRAM enables drop when a unit is idle.
 
+At full load every unit gate is open on every cycle, so register groups that
+load rarely have gates of their own on their own enables, one level below
+the unit gates (see Recovery): each row of a lane's register file, the
+lane's diagonal word, pivot diagonal, vector head and store read register,
+the score unit's accumulator ring, each ring bank's read register, the
+ring's two input buffer entries, the sequencer's forward-solve hold
+register, each forward-solve slot of the rotation unit and the target
+library's write word in the register block. The registers behind these gates
+have no enable of their own, so a gate that opened on a wrong cycle would
+load a wrong value where the bench compares it, and the feedback
+multiplexers of their enables are gone.
+
 Power grid
 ==========
 
