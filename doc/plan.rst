@@ -1179,9 +1179,11 @@ the score unit's accumulator ring, each ring bank's read register, the
 ring's two input buffer entries, the sequencer's forward-solve hold
 register, each forward-solve slot of the rotation unit and the target
 library's write word in the register block. The registers behind these gates
-have no enable of their own, so a gate that opened on a wrong cycle would
-load a wrong value where the bench compares it, and the feedback
-multiplexers of their enables are gone.
+have no enable of their own, so the feedback multiplexers of their enables
+are gone. For five of these groups a gate that stays open loads the value
+that the register already holds, because its source holds its output while
+the enable is off (the SRAM read data, the rotation unit's diagonal, the bus
+side's target word), so the bench cannot see a gate stuck open there.
 
 Power grid
 ==========
