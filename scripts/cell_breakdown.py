@@ -256,14 +256,31 @@ def assign_connected(components, kinds, masters, nets):
         else:
             backward.append(name)
 
-    # Cells that drive only ports or scan pins take the unit of their drivers.
+    # Cells that drive only ports or scan pins take the unit of their drivers,
+    # looking up through the cells that the layout added (a remapped gate can
+    # drive such a cone).
+    def sources_of(name):
+        found = []
+        stack = list(drivers[name])
+        seen = set(stack)
+        while stack:
+            source = stack.pop()
+            if kinds[source][0] == "layout":
+                for upper in drivers[source]:
+                    if upper not in seen:
+                        seen.add(upper)
+                        stack.append(upper)
+            else:
+                found.append(source)
+        return found
+
     from_drivers = 0
     changed = True
     while backward and changed:
         changed = False
         for name in list(backward):
             units = collections.Counter()
-            for source in drivers[name]:
+            for source in sources_of(name):
                 if source in assigned:
                     units[assigned[source]] += 1
                 elif kinds[source][0] == "named":
