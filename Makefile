@@ -152,6 +152,24 @@ cells-fault: $(FINAL)/ace_top.gds
 	grep -E '^ERROR instance u_rotor\.chain_floor.* matches no unit' $(CELLS_DIR)/fault.log
 	rm $(CELLS_DIR)/damaged.def
 
+# REPAIR BUFFERS
+# The buffer trees that repair added, each taken out again in a copy to see
+# what the net of its source then breaks: fanout, slew or capacitance with the
+# flow's margins, or setup slack at placement estimates. REPAIR_DEF and
+# REPAIR_SDC name another layout, such as an earlier release's.
+REPAIR_DIR := $(BUILD)/repair
+REPAIR_DEF ?= $(FINAL)/ace_top.def
+REPAIR_SDC ?= $(FINAL)/ace_top.sdc
+
+.PHONY: repair-buffers
+repair-buffers:
+	mkdir -p $(REPAIR_DIR)
+	LAYOUT_DEF=$(REPAIR_DEF) LAYOUT_SDC=$(REPAIR_SDC) REPORT_FILE=$(REPAIR_DIR)/trees.tsv \
+	    $(PNR) scripts/repair_buffers.tcl > $(REPAIR_DIR)/trees.log 2>&1 || (tail -5 $(REPAIR_DIR)/trees.log; exit 1)
+	tail -1 $(REPAIR_DIR)/trees.log
+	python3 -B scripts/repair_table.py --def $(REPAIR_DEF) $(addprefix --lef ,$(CELLS_LEFS)) \
+	    --trees $(REPAIR_DIR)/trees.tsv | tee $(REPAIR_DIR)/table.rst
+
 # LAYOUT PICTURES
 # The second picture colours the standard cells by unit, which needs the
 # viewer's highlights and so its window, drawn off screen. The time-out stops
