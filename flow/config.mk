@@ -43,6 +43,11 @@ export PDN_TCL = $(ACE_FLOW_DIR)grid.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Timing-driven placement weights nets but keeps none of its own repair
+# passes. Kept, the pass at 0.3 overflow buffered a half-spread placement and
+# placement ended 0.22 ns short; left out, the repair after placement buffers
+# for the limits alone and placement meets with 0.82 ns to spare.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW_DIR)scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)channels.tcl
 export POST_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)place_repair.tcl
