@@ -90,9 +90,9 @@ proc fence {name members box} {
         }
     }
     if {$count == 0} {
-        error "no cell for the channel $name"
+        error "no cell for the fence $name"
     }
-    puts "channel $name holds $count cells"
+    puts "fence $name holds $count cells"
 }
 set index 0
 foreach inst $banks {
@@ -115,6 +115,18 @@ create_blockage -region [list $core_west $column_south [expr {$core_west + $west
 set middle_west [expr {$core_west + $west_gap + $ring_width + 100.0}]
 lassign [size_of $fifo] fifo_width fifo_height
 put $fifo [expr {ceil(($middle_west - $core_west) / $site_width) * $site_width + $core_west}] [expr {$core_north - $fifo_height}]
+
+# SCORE UNIT
+# The score unit's registers are fenced under the FIFO, between the rotation
+# unit that feeds them and the FIFO that takes their records. Left free, the
+# placer moved them to the empty south-west corner under the ring column.
+# Their logic follows them. The fence holds for placement alone, like the
+# register channels'.
+set fifo_box [$fifo getBBox]
+set score_height 300.0
+fence score {u_score.*} [list [expr {[$fifo_box xMin] / double($micron)}] \
+    [expr {[$fifo_box yMin] / double($micron) - 3.78 - $score_height}] \
+    [expr {[$fifo_box xMax] / double($micron)}] [expr {[$fifo_box yMin] / double($micron) - 3.78}]]
 
 # EAST COLUMN
 # Lanes 0 to 3 from the north edge down, flush with the east edge, each SRAM at

@@ -110,6 +110,36 @@ set corridor_west [[[lindex $banks 0] getBBox] xMax]
 set corridor_gap [um [expr {[$fifo_box xMin] - $corridor_west}]]
 result [expr {$corridor_gap >= 99.5}] "the corridor between the ring column and the middle column is [format %.1f $corridor_gap] um, at least 100"
 
+# SCORE UNIT
+# Its registers stand in the middle column between the rotation unit and the
+# FIFO: under the FIFO's span, above the rotation unit's middle register row.
+set score_flops {}
+set rot_rows {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set y [um [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]]
+    if {[string match u_score.* $name]} {
+        lappend score_flops [list [um [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]] $y]
+    } elseif {[string match u_rot.* $name]} {
+        lappend rot_rows $y
+    }
+}
+if {![llength $score_flops] || ![llength $rot_rows]} {
+    result 0 "the score unit and the rotation unit have registers ([llength $score_flops], [llength $rot_rows])"
+} else {
+    set rot_middle [lindex [lsort -real $rot_rows] [expr {[llength $rot_rows] / 2}]]
+    set inside 0
+    foreach point $score_flops {
+        lassign $point x y
+        if {$x >= [um [$fifo_box xMin]] && $x <= [um [$fifo_box xMax]] && $y >= $rot_middle && $y <= [um [$fifo_box yMin]]} {
+            incr inside
+        }
+    }
+    set share [expr {100.0 * $inside / [llength $score_flops]}]
+    result [expr {$share >= 90.0}] "[format %.0f $share]% of the score unit's [llength $score_flops] registers stand under the FIFO and above the rotation unit's middle ([format %.0f $rot_middle] um), 90% required"
+}
+
 # KEEP-OUTS
 # No cell stands within 6 um beside or 3.78 um above or below a macro.
 set intruders 0

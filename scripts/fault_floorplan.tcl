@@ -30,4 +30,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The score unit's registers moved to the south-west corner
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {[string match u_score.* [string map {\\ {}} [$inst getName]]] && [$inst findITerm CLK] ne "NULL"} {
+        $inst setLocation [expr {[$core xMin] + 100 * $micron}] [expr {[$core yMin] + 100 * $micron}]
+    }
+}
+
 write_db $::env(FAULT_ODB)
