@@ -184,12 +184,16 @@ dict for {root members} $trees {
 # The source net alone against the limits, with the flow's margins, and the
 # slack at its source
 estimate_parasitics -placement
+# A driver without a fanout limit, such as an SRAM output, gets no report.
 proc limit_check {net kind} {
     with_output_to_variable report { report_check_types -net $net $kind -digits 4 }
     foreach line [split $report "\n"] {
         if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> pin limit value slack]} {
             return [list $limit $value]
         }
+    }
+    if {$kind eq "-max_fanout" && [string trim $report] eq ""} {
+        return {}
     }
     error "no $kind check read for [get_full_name $net]"
 }

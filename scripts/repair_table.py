@@ -159,8 +159,9 @@ def main():
             entry["setup"] = sum(1 for name in members if SETUP.match(name))
             entry["other"] = len(members) - entry["setup"]
             entry["reason"] = reason_of(row["reason"].split(","))
-            limit = int(row["fanout_limit"]) if row["fanout_limit"] else 8
-            entry["bound"] = fanout_bound(int(row["fanout"]), limit)
+            # A net whose driver has no fanout limit needs no buffer for fanout
+            limit = int(row["fanout_limit"]) if row["fanout_limit"] else None
+            entry["bound"] = fanout_bound(int(row["fanout"]), limit) if limit else 0
             trees.append(entry)
     except (TableError, breakdown.BreakdownError, OSError, ValueError, KeyError, csv.Error) as error:
         print(f"repair_table: {error}", file=sys.stderr)
