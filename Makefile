@@ -50,7 +50,7 @@ INPUTS_floorplan := $(LAYOUT_SETTINGS) flow/ace.sdc flow/tracks.tcl flow/pins.tc
     flow/macros.tcl flow/rows.tcl flow/grid.tcl
 INPUTS_place := $(LAYOUT_SETTINGS) flow/scan_stitch.tcl flow/channels.tcl flow/place_repair.tcl
 INPUTS_cts := $(LAYOUT_SETTINGS) flow/ace.sdc flow/lift_fences.tcl flow/cts_repair.tcl
-INPUTS_route := $(LAYOUT_SETTINGS) flow/routing.tcl flow/decap.tcl
+INPUTS_route := $(LAYOUT_SETTINGS) flow/routing.tcl flow/decap.tcl flow/route_sizing.tcl
 
 .PHONY: floorplan place cts route gds
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -61,6 +61,7 @@ export SLEW_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(ACE_FLOW_DIR)routing.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ACE_FLOW_DIR)route_sizing.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ACE_FLOW_DIR)decap.tcl
 
 # CLOCK TREE
