@@ -98,3 +98,30 @@ unless stated.
      - 0 (router and KLayout deck, density not checked)
      - 73,878 placed, 44,971 decap
      - 1,093,553
+   * - 10 B, placer keeps no repair pass (GPL_KEEP_OVERFLOW = 0)
+     - GDS, sign-off of slack and electrical
+     - -0.106 (sign-off); +0.823 placed
+     - -0.169 (sign-off); 0 placed
+     - +0.051 (sign-off)
+     - 37 at placement (12 in the corridor)
+     - not kept
+     - 74,119 placed
+     - 1,096,097
+   * - 10 C, B with the score unit fenced under the FIFO
+     - GDS, sign-off of slack and electrical
+     - +0.414 (sign-off); +0.282 placed
+     - 0
+     - +0.058 (sign-off)
+     - 31 at placement (3 in the corridor)
+     - 0 (router)
+     - 74,098 placed
+     - 1,096,395
+   * - 10 C with sizing on the global routes, commit afc69b2
+     - GDS, sign-off of slack and electrical
+     - +0.416 (sign-off); +0.282 placed
+     - 0
+     - +0.059 (sign-off)
+     - 31 at placement (3 in the corridor)
+     - 0 (router)
+     - 74,099 placed
+     - 1,096,652
