@@ -179,6 +179,13 @@ Trials at placement
      - +0.568
      - 0
      - 1,565 (0)
+   * - G: A and the score unit fenced
+     - 71,177
+     - 8,249
+     - 1,457
+     - -0.073
+     - -0.187
+     - 64 (15)
 
 ``help global_placement`` says that ``-keep_resize_below_overflow`` keeps the
 repair passes at overflow 0.3 and 0.18 at or below its value, and that 0
@@ -231,10 +238,26 @@ rules, and the paths that keep under 1 ns get larger gates and swapped pins,
 a few cells at a time, with no buffer added and no cell moved. It changed 70
 cells (65 larger) and swapped 28 pins. At sign-off the pivot paths into
 ``u_rot.multiplier_2`` went from +0.439 to +0.554 ns and the worst rotation
-path from +0.414 to +0.761 ns, and 15 endpoints keep under 0.8 ns where 46 did.
-The pivot merge itself still has its ``sg13g2_nand2_1`` on 118 fF, because
-the sizing reads that path at over 1 ns. The distance, about 700 um from each
-lane to the rotation unit in one cycle, is the plan's.
+path from +0.414 to +0.761 ns, and 15 endpoints keep under 0.8 ns where 46
+did. The worst path became one inside lane 3 (+0.416 ns). Commit fd765b9
+raises the bound to 1.3 ns, which changed 252 cells (237 larger, 15 smaller)
+and swapped 114 pins. Sign-off then reads +0.559 ns as the worst setup
+slack, in functional, capture and MBIST mode, on the same path inside lane 3
+(``in_element`` to its multiplier's ``multiplicand_1[0]``), and the pivot
+paths follow at +0.566 ns::
+
+   3  134.57  0.6964  0.8538  3.1987 v g_lane[0].u_lane.pivot_diag[22]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+   1  115.99  1.5089  1.5084  4.7071 ^ _077647_/Y (sg13g2_a22oi_1)
+   3  100.64  1.1213  1.4826  6.1897 v _077648_/Y (sg13g2_nand2_1)
+                                        0.5657   slack (MET)
+
+The global-route estimates read this path at +1.15 ns and the worst at +1.07
+ns, 0.6 and 0.5 ns above sign-off. The merge gate stays ``sg13g2_nand2_1``,
+because the lane's ``sg13g2_a22oi_1`` before it has no larger size and a
+larger merge gate would load it more. The distance, about 700 um from each
+lane to the rotation unit in one cycle, is the plan's, so the rest of this
+path can only be won by a repeater or by registering the lanes' pivots before
+the merge.
 
 Routed layouts
 ==============
@@ -278,7 +301,7 @@ Routed layouts
      - 2,243
      - +0.414
      - +0.058
-   * - C and sizing on the global routes
+   * - C and sizing on the global routes under 1 ns
      - 74,099
      - 3,609
      - 5,227
@@ -287,16 +310,61 @@ Routed layouts
      - 2,243
      - +0.416
      - +0.059
+   * - C and sizing under 1.3 ns (commit fd765b9)
+     - 74,099
+     - 3,609
+     - 5,227
+     - 946
+     - 995
+     - 2,243
+     - +0.559
+     - +0.063
+   * - G and sizing under 1.3 ns
+     - 73,900
+     - 7,810
+     - 1,292
+     - 893
+     - 1,050
+     - 2,177
+     - +0.209
+     - +0.052
 
 Setup and hold are sign-off's worst over the four modes, at slow and fast.
-Electrical passed in every run (37 of 37 items). For the last layout the own
-clock check gives an insertion delay of 2.378 ns and a skew of 0.551 ns at
-slow (release 1.0: 2.679 and 0.564 ns), the global route at placement 31
-tracks of overflow, 3 of them in the corridor, and ``make cells
-CELLS_EXPECT=74099`` passes. Units hold 58,457 cells and the layout adds
-15,642, of them 2,398 tie cells.
+Electrical passed in every run (37 of 37 items). For layout C with sizing
+under 1.3 ns, the one we keep, the own clock check (``make check-clock``)
+gives these figures, against the targets of 3.0 ns and 0.6 ns:
 
-On this last layout the repair-buffer table gives 8,831 repair buffers, of
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (ns)
+     - skew (ns)
+     - release 1.0 (ns)
+   * - slow
+     - 2.384
+     - 0.555
+     - 2.679 and 0.564
+   * - typical
+     - 1.530
+     - 0.349
+     - not recorded here
+   * - fast
+     - 1.050
+     - 0.241
+     - 1.210 and 0.263
+
+Its global route at placement has 31 tracks of overflow, 3 of them in the
+corridor, and the router ends with no violation. ``make cells
+CELLS_EXPECT=74099`` passes: units hold 58,457 cells and the layout adds
+15,642, of them 2,398 tie cells, 2,243 clock tree buffers and 995 hold
+buffers. Standard-cell area is 1,097,603 um2 (release 1.0: 1,093,553).
+
+Layout G shows what keeping none of the placer's passes does on its own:
+199 more placed cells, 0.35 ns more setup slack at sign-off, and half the
+overflow at placement.
+
+On the layout of the 1 ns sizing the repair-buffer table gives 8,831 repair buffers, of
 which 4,861 is the least that fanout asks for, 892 are in trees that slew or
 capacitance asks for, 257 in trees for slack alone and 916 in trees that ask
 for nothing. The fanout trees hold about 1,900 buffers over their least. Of
@@ -309,20 +377,23 @@ Outcome
 =======
 
 The cause named in the order is real but recovers no placed cell: without the
-placer's passes the same fanout trees come from the limits' repair. The
-placement gains 1.0 ns of slack, the score unit stands where the plan puts it,
-and the worst routed slack is +0.416 ns with hold at +0.059 ns, against the
-targets of +0.15 and +0.045 ns. The cell count stays at 74,099. The
-recovery of placed cells has to come from the netlist: fewer or smaller
-high-fanout nets, such as ``scan_en`` (7,685 loads, at least 1,097 buffers
-alone), and the multipliers.
+placer's passes the same fanout trees come from the limits' repair, and the
+routed layout has 199 cells more than with them (C against G). We keep it
+for its slack: the placement gains 1.0 ns, and with the score unit where the
+plan puts it and the sizing on the global routes the worst routed slack is
++0.559 ns with hold at +0.063 ns, against the targets of +0.15 and +0.045
+ns. The cell count stays at 74,099. The recovery of placed cells has to come
+from the netlist: fewer or smaller high-fanout nets, such as ``scan_en``
+(7,685 loads, at least 1,097 buffers alone), and the multipliers.
 
 Not run or not checked:
 
-- Power. ``repair_timing -recover_power`` with a setup margin of 0.75 ns on
-  the global routes of the last layout downsized 2,248 cells and kept 0.75 ns at its estimates, in a separate
-  session only. Without a setup margin it removed 1,200 cells net but left
-  0.12 ns at its estimates, which sign-off would read as a miss.
+- Power recovery. In a separate session on the global routes of layout C
+  with sizing under 1 ns, ``repair_timing -recover_power`` with a setup
+  margin of 0.75 ns made 2,248 cells smaller and removed none, and kept
+  0.85 ns at its estimates. Without a margin it removed 1,177 cells net but
+  left 0.12 ns, which sign-off would read as a miss. Neither went into the
+  flow.
 - The whole sign-off, and the clocks check of sign-off. Only slack and
   electrical ran.
 - The tree table's slack test uses placement estimates, and takes all trees

@@ -116,7 +116,7 @@ unless stated.
      - 0 (router)
      - 74,098 placed
      - 1,096,395
-   * - 10 C with sizing on the global routes, commit afc69b2
+   * - 10 C with sizing on the global routes under 1 ns, commit afc69b2
      - GDS, sign-off of slack and electrical
      - +0.416 (sign-off); +0.282 placed
      - 0
@@ -125,3 +125,21 @@ unless stated.
      - 0 (router)
      - 74,099 placed
      - 1,096,652
+   * - 10 C with sizing under 1.3 ns, commit fd765b9
+     - GDS, sign-off of slack and electrical
+     - +0.559 (sign-off); +0.282 placed
+     - 0
+     - +0.063 (sign-off)
+     - 31 at placement (3 in the corridor)
+     - 0 (router)
+     - 74,099 placed
+     - 1,097,603
+   * - 10 G, release 1.0's placement with the score fence and sizing under 1.3 ns
+     - GDS, sign-off of slack and electrical
+     - +0.209 (sign-off); -0.073 placed
+     - 0 (sign-off); -0.187 placed
+     - +0.052 (sign-off)
+     - 64 at placement (15 in the corridor)
+     - not kept
+     - 73,900 placed
+     - 1,093,557
