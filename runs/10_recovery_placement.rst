@@ -186,6 +186,13 @@ Trials at placement
      - -0.073
      - -0.187
      - 64 (15)
+   * - H: C with synthesis' buffers removed at the floorplan
+     - 70,322
+     - 2,284
+     - 6,030
+     - +0.665
+     - 0
+     - 1,669 (1)
 
 ``help global_placement`` says that ``-keep_resize_below_overflow`` keeps the
 repair passes at overflow 0.3 and 0.18 at or below its value, and that 0
@@ -207,11 +214,20 @@ holds the place: 100% of the score unit's registers stand under the FIFO and
 above the rotation unit's median register row. ``make check-floorplan-fault``
 moves them to the south-west corner, where the check fails with 0%.
 
-D, E and F were taken back. Without timing-driven placement the synthesized
-buffers stay but congestion rises to 418 tracks. At density 0.70 the limits'
-repair adds 1,800 more buffers and congestion rises to 948. Fencing the
-multiplier operand registers beside lanes 1 and 2 pushed lane 2 below its band
-and lane 3 into the middle column (1,565 tracks).
+D, E, F and H were taken back. Without timing-driven placement the
+synthesized buffers stay but congestion rises to 418 tracks. At density 0.70
+the limits' repair adds 1,800 more buffers and congestion rises to 948.
+Fencing the multiplier operand registers beside lanes 1 and 2 pushed lane 2
+below its band and lane 3 into the middle column (1,565 tracks).
+
+Trial H looked at the stock flow's setup repair at the floorplan, which runs
+before any cell is placed, on the library's wire load model (``EST-0027``),
+and reads a WNS of -12.7 ns. It removes 2,073 of synthesis' buffers and
+inserts 1,799 cells, 1,673 of them inverters, and 1,184 of these are still in
+the final layout of C among its 3,604 ``rebuffer`` cells. With
+``REMOVE_ABC_BUFFERS = 1`` the flow removes all 4,207 buffers there instead:
+the limits' repair after placement then inserts 8,180 buffers, and the global
+route overflows by 1,669 tracks, so the placed count does not drop.
 
 Worst path
 ==========
