@@ -344,6 +344,15 @@ Routed layouts
      - 2,177
      - +0.209
      - +0.052
+   * - A and sizing under 1.3 ns
+     - 73,875
+     - not split
+     - not split
+     - not split
+     - not split
+     - not split
+     - +0.304
+     - +0.026
 
 Setup and hold are sign-off's worst over the four modes, at slow and fast.
 Electrical passed in every run (37 of 37 items). For layout C with sizing
@@ -378,7 +387,59 @@ buffers. Standard-cell area is 1,097,603 um2 (release 1.0: 1,093,553).
 
 Layout G shows what keeping none of the placer's passes does on its own:
 199 more placed cells, 0.35 ns more setup slack at sign-off, and half the
-overflow at placement.
+overflow at placement. On release 1.0's placement (A) the sizing left hold at
++0.026 ns, at lane 2's SRAM input ``B_DIN[19]``: sized for setup, the drivers
+into the SRAMs' data and address pins take hold slack that the repair before
+had added there. A hold repair after the sizing, with the flow's margin, put
+149 hold buffers into layout C, took setup to +0.462 ns and left a
+``load_slew`` buffer driving 303.5 fF against its 300 fF limit, so it was taken
+back. The sizing therefore needs sign-off's hold check on every new netlist.
+
+Power at the typical corner (``make check-power``, the workload run of the
+bench on the final netlist) rises with the global-route wire length at
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - wire at placement (m)
+     - total (mW)
+     - sequential (mW)
+     - combinational (mW)
+     - clock (mW)
+   * - release 1.0 (run 09)
+     - 5.58
+     - 84.2
+     - 39.4
+     - 13.3
+     - 17.7
+   * - A and sizing under 1.3 ns
+     - 5.58
+     - 84.2
+     - 39.4
+     - 13.4
+     - 17.7
+   * - G and sizing under 1.3 ns
+     - 6.00
+     - 84.7
+     - 39.8
+     - 13.7
+     - 17.6
+   * - C and sizing under 1.3 ns
+     - 6.24
+     - 85.0
+     - 40.1
+     - 13.9
+     - 17.3
+
+The SRAMs take 13.7 mW in each. For layout C the whole check gives 85.00 mW
+at full load, idle standard cells at 6.7% of full load and half rate at 55.3%
+(release 1.0: 84.20 mW, 7.2% and 55.5%). The score unit's fence costs 0.4 m
+of wire (A to G) and keeping none of the placer's passes 0.24 m more (G to
+C). The plan's place for the score unit is thus longer in wire than the
+south-west corner the placer chose; its gain is the routed slack with the
+placer's passes left out (B to C).
 
 On the layout of the 1 ns sizing the repair-buffer table gives 8,831 repair buffers, of
 which 4,861 is the least that fanout asks for, 892 are in trees that slew or
@@ -394,16 +455,19 @@ Outcome
 
 The cause named in the order is real but recovers no placed cell: without the
 placer's passes the same fanout trees come from the limits' repair, and the
-routed layout has 199 cells more than with them (C against G). We keep it
-for its slack: the placement gains 1.0 ns, and with the score unit where the
-plan puts it and the sizing on the global routes the worst routed slack is
-+0.559 ns with hold at +0.063 ns, against the targets of +0.15 and +0.045
-ns. The cell count stays at 74,099. The recovery of placed cells has to come
-from the netlist: fewer or smaller high-fanout nets, such as ``scan_en``
-(7,685 loads, at least 1,097 buffers alone), and the multipliers.
+routed layout has 199 cells more than with them (C against G). We keep C
+with the sizing for its margins: the placement gains 1.0 ns, and the worst
+routed slack is +0.559 ns with hold at +0.063 ns, against the targets of
++0.15 and +0.045 ns, where release 1.0 had +0.319 and +0.045 ns. It costs 221
+placed cells and 0.8 mW (1%) over release 1.0. The recovery of placed cells
+and power has to come from the netlist: fewer or smaller high-fanout nets,
+such as ``scan_en`` (7,685 loads, at least 1,097 buffers alone), and the
+multipliers, for which the extra slack leaves room.
 
 Not run or not checked:
 
+- Power of layouts B and C without the sizing, and the half-rate and idle
+  runs of A and G (stopped after the workload run).
 - Power recovery. In a separate session on the global routes of layout C
   with sizing under 1 ns, ``repair_timing -recover_power`` with a setup
   margin of 0.75 ns made 2,248 cells smaller and removed none, and kept

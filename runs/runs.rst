@@ -143,3 +143,12 @@ unless stated.
      - not kept
      - 73,900 placed
      - 1,093,557
+   * - 10 A, release 1.0's placement with sizing under 1.3 ns
+     - GDS, sign-off of slack and electrical
+     - +0.304 (sign-off); -0.222 placed
+     - 0 (sign-off); -0.747 placed
+     - +0.026 (sign-off), under the 0.045 target
+     - 12 at placement (0 in the corridor)
+     - not kept
+     - 73,875 placed
+     - 1,093,677
