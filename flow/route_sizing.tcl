@@ -15,5 +15,9 @@ set_extraction_rules_file -flow $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 1.3 -sequence {size swap} -few_cells
+
+# Faster drivers into the SRAMs' data and address pins take hold slack there
+# (+0.026 ns left on release 1.0's placement). A hold repair here cost 149
+# buffers and a capacitance miss, so sign-off's hold check decides instead.
 detailed_placement
 global_route -end_incremental
