@@ -50,7 +50,7 @@ INPUTS_floorplan := $(LAYOUT_SETTINGS) flow/ace.sdc flow/tracks.tcl flow/pins.tc
     flow/macros.tcl flow/rows.tcl flow/grid.tcl
 INPUTS_place := $(LAYOUT_SETTINGS) flow/scan_stitch.tcl flow/channels.tcl flow/place_repair.tcl flow/ties.tcl
 INPUTS_cts := $(LAYOUT_SETTINGS) flow/ace.sdc flow/lift_fences.tcl flow/cts_repair.tcl
-INPUTS_route := $(LAYOUT_SETTINGS) flow/routing.tcl flow/decap.tcl
+INPUTS_route := $(LAYOUT_SETTINGS) flow/routing.tcl flow/decap.tcl flow/route_sizing.tcl
 
 .PHONY: floorplan place cts route gds
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -119,7 +119,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 	PLACED_ODB=$(RESULTS)/3_place.odb $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -v '^PASS'
 
 # The floorplan check must fail on a damaged copy: a turned SRAM, a pin on the
-# wrong edge and a cut chain.
+# wrong edge, a cut chain and the score unit's registers out of their place.
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(RESULTS)/3_place.odb
 	PLACED_ODB=$(RESULTS)/3_place.odb FAULT_ODB=$(BUILD)/fault.odb $(PNR) scripts/fault_floorplan.tcl > $(BUILD)/fault.log 2>&1
@@ -127,6 +127,7 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	grep -E '^FAIL .* is in R90' $(BUILD)/check_fault.log
 	grep -E '^FAIL hsel is on the north edge' $(BUILD)/check_fault.log
 	grep -E '^FAIL chain [0-9] runs from' $(BUILD)/check_fault.log
+	grep -E "^FAIL [0-9]+% of the score unit's" $(BUILD)/check_fault.log
 
 # SRAM TIE CELLS
 # Every pin that an SRAM wrapper ties off must sit on the net of one tie cell
@@ -177,6 +178,24 @@ cells-fault: $(FINAL)/ace_top.gds
 	! python3 -B scripts/cell_breakdown.py --def $(CELLS_DIR)/damaged.def $(CELLS_ARGUMENTS) > $(CELLS_DIR)/fault.log 2>&1
 	grep -E '^ERROR instance u_rotor\.chain_floor.* matches no unit' $(CELLS_DIR)/fault.log
 	rm $(CELLS_DIR)/damaged.def
+
+# REPAIR BUFFERS
+# The buffer trees that repair added, each taken out again in a copy to see
+# what the net of its source then breaks: fanout, slew or capacitance with the
+# flow's margins, or setup slack at placement estimates. REPAIR_DEF and
+# REPAIR_SDC name another layout, such as an earlier release's.
+REPAIR_DIR := $(BUILD)/repair
+REPAIR_DEF ?= $(FINAL)/ace_top.def
+REPAIR_SDC ?= $(FINAL)/ace_top.sdc
+
+.PHONY: repair-buffers
+repair-buffers:
+	mkdir -p $(REPAIR_DIR)
+	LAYOUT_DEF=$(REPAIR_DEF) LAYOUT_SDC=$(REPAIR_SDC) REPORT_FILE=$(REPAIR_DIR)/trees.tsv \
+	    $(PNR) scripts/repair_buffers.tcl > $(REPAIR_DIR)/trees.log 2>&1 || (tail -5 $(REPAIR_DIR)/trees.log; exit 1)
+	tail -1 $(REPAIR_DIR)/trees.log
+	python3 -B scripts/repair_table.py --def $(REPAIR_DEF) $(addprefix --lef ,$(CELLS_LEFS)) \
+	    --trees $(REPAIR_DIR)/trees.tsv | tee $(REPAIR_DIR)/table.rst
 
 # LAYOUT PICTURES
 # The second picture colours the standard cells by unit, which needs the

@@ -107,3 +107,57 @@ unless stated.
      - 0 (router)
      - 72,679 placed, 1,260 tie cells
      - 1,083,583
+   * - 12 B, placer keeps no repair pass (GPL_KEEP_OVERFLOW = 0)
+     - GDS, sign-off of slack and electrical
+     - -0.106 (sign-off); +0.823 placed
+     - -0.169 (sign-off); 0 placed
+     - +0.051 (sign-off)
+     - 37 at placement (12 in the corridor)
+     - not kept
+     - 74,119 placed
+     - 1,096,097
+   * - 12 C, B with the score unit fenced under the FIFO
+     - GDS, sign-off of slack and electrical
+     - +0.414 (sign-off); +0.282 placed
+     - 0
+     - +0.058 (sign-off)
+     - 31 at placement (3 in the corridor)
+     - 0 (router)
+     - 74,098 placed
+     - 1,096,395
+   * - 12 C with sizing on the global routes under 1 ns, commit afc69b2
+     - GDS, sign-off of slack and electrical
+     - +0.416 (sign-off); +0.282 placed
+     - 0
+     - +0.059 (sign-off)
+     - 31 at placement (3 in the corridor)
+     - 0 (router)
+     - 74,099 placed
+     - 1,096,652
+   * - 12 C with sizing under 1.3 ns, commit fd765b9
+     - GDS, sign-off of slack and electrical
+     - +0.559 (sign-off); +0.282 placed
+     - 0
+     - +0.063 (sign-off)
+     - 31 at placement (3 in the corridor)
+     - 0 (router)
+     - 74,099 placed
+     - 1,097,603
+   * - 12 G, release 1.0's placement with the score fence and sizing under 1.3 ns
+     - GDS, sign-off of slack and electrical
+     - +0.209 (sign-off); -0.073 placed
+     - 0 (sign-off); -0.187 placed
+     - +0.052 (sign-off)
+     - 64 at placement (15 in the corridor)
+     - not kept
+     - 73,900 placed
+     - 1,093,557
+   * - 12 A, release 1.0's placement with sizing under 1.3 ns
+     - GDS, sign-off of slack and electrical
+     - +0.304 (sign-off); -0.222 placed
+     - 0 (sign-off); -0.747 placed
+     - +0.026 (sign-off), under the 0.045 target
+     - 12 at placement (0 in the corridor)
+     - not kept
+     - 73,875 placed
+     - 1,093,677
