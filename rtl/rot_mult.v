@@ -1,4 +1,4 @@
-// Signed 24x24 multiplier with operand registers, a power-of-two addend and a registered half-product stage.
+// Signed 24x24 multiplier with radix-4 digits, a power-of-two addend and a registered product.
 module rot_mult (
     input  wire               clk,
     input  wire               rst_n,
@@ -11,6 +11,10 @@ module rot_mult (
     input  wire        [5:0]  bias_shift,
     output wire signed [47:0] product
 );
+
+    // The rows of the digits carry each sign bit inverted, which adds 2^24 a row.
+    // This constant takes the twelve of them back, modulo 2^48.
+    localparam [47:0] SIGN_OFFSET = 48'haaaaab000000;
 
     // OPERANDS
     reg signed [23:0] a;
@@ -42,23 +46,46 @@ module rot_mult (
         end
     end
 
-    // HALF PRODUCTS
-    reg signed [36:0] low_part;
-    reg        [35:0] high_part;
+    // RADIX-4 DIGITS
+    wire [24:0] window = {b, 1'b0};
+    wire [24:0] single = {a[23], a};
+    wire [24:0] double = {a, 1'b0};
+    wire [11:0] digit_one;
+    wire [11:0] digit_two;
+    wire [11:0] digit_minus;
+    wire [47:0] term [0:13];
+    wire [47:0] minus_bits;
 
-    wire signed [12:0] b_low = {1'b0, b[11:0]};
-    wire signed [11:0] b_high = b[23:12];
-    wire signed [35:0] high_product = a * b_high;
-    wire        [47:0] bias = {47'd0, bias_enable} << bias_position;
+    genvar i;
+    generate
+        for (i = 0; i < 12; i = i + 1) begin : g_digit
+            wire [24:0] row;
+            assign digit_one[i] = window[2*i+1] ^ window[2*i];
+            assign digit_two[i] = (window[2*i+2] ^ window[2*i+1]) & ~digit_one[i];
+            assign digit_minus[i] = window[2*i+2];
+            assign row = (({25{digit_one[i]}} & single) | ({25{digit_two[i]}} & double)) ^ {25{digit_minus[i]}};
+            assign term[i] = {23'd0, ~row[24], row[23:0]} << (2 * i);
+            assign minus_bits[2*i] = digit_minus[i];
+            assign minus_bits[2*i+1] = 1'b0;
+        end
+    endgenerate
+
+    // A negative digit's row is the inverted multiple; its +1 enters at the row's lowest bit.
+    assign minus_bits[47:24] = 24'd0;
+    assign term[12] = SIGN_OFFSET | minus_bits;
+    assign term[13] = {47'd0, bias_enable} << bias_position;
+
+    // PRODUCT REGISTER
+    reg [47:0] product_2;
+
+    wire [47:0] product_next = term[0] + term[1] + term[2] + term[3] + term[4] + term[5] + term[6] + term[7] + term[8] + term[9] + term[10] + term[11] + term[12] + term[13];
 
     always @(posedge clk) begin
         if (active) begin
-            low_part <= a * b_low + $signed({25'd0, bias[11:0]});
-            high_part <= high_product + bias[47:12];
+            product_2 <= product_next;
         end
     end
 
-    // FINAL ADD
-    assign product = {{11{low_part[36]}}, low_part} + {high_part, 12'd0};
+    assign product = product_2;
 
 endmodule
