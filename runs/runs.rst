@@ -161,3 +161,12 @@ unless stated.
      - not kept
      - 73,875 placed
      - 1,093,677
+   * - 13 multiplier study, one multiplier alone
+     - synthesis
+     - not timed in layout
+     - not timed in layout
+     - not timed
+     - not placed
+     - not routed
+     - 16,830 synthesized for six multipliers against 19,026
+     - 217,841 with scan flops against 240,436
