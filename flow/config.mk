@@ -53,6 +53,9 @@ export PRE_RESIZE_TCL = $(ACE_FLOW_DIR)ties.tcl
 export PRE_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)channels.tcl
 export POST_DETAIL_PLACE_TCL = $(ACE_FLOW_DIR)place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off reads the routed paths about 0.4 ns slower than the repair, so
+# setup repair keeps 0.2 ns in hand.
+export SETUP_SLACK_MARGIN = 0.2
 # Routed wires load the FIFO SRAM's outputs up to 7% above the estimate of
 # placement, over the macro's 64 fF limit at slow, so repair keeps 20% in hand.
 export CAP_MARGIN = 20
@@ -72,7 +75,7 @@ export PRE_DETAIL_ROUTE_TCL = $(ACE_FLOW_DIR)decap.tcl
 # first, since they would push the tree's buffers out of the channels. The
 # repair after the tree runs in cts_repair.tcl, after the constraints are read
 # again.
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.25 -max_sink_slew 0.2
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.20 -max_sink_slew 0.2
 export PRE_CTS_TCL = $(ACE_FLOW_DIR)lift_fences.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW_DIR)cts_repair.tcl
