@@ -1,5 +1,20 @@
 # Change log
 
+## 1.1 (open)
+
+Area and power recovery on release 1.0's outline, pins and taps, with the
+testbench of 1.0 held. Not released: see the README's Release 1.1 section
+and `tb/pending`.
+
+- Multipliers with radix-4 digits and a registered 48-bit product (run 13).
+- Clock gates on the own enables of register groups that load rarely.
+- Shared tie cells on SRAM constant pins, 2,440 to 1,260 tie cells (run 11).
+- Placement keeps none of its own repair passes, the score unit is fenced
+  under the FIFO, and gates are sized on the global routes (run 12).
+- Trial layout (run 15): 65,347 placed cells against 73,878, 58.4 mW of
+  standard-cell power against 70.5 mW, setup +0.476 ns and hold +0.046 ns,
+  clock skew 0.654 ns with derates against 0.6 ns (open).
+
 ## 1.0 (2026-12-23)
 
 First release of the `ace_top` hard macro to chip integration, commit

@@ -63,6 +63,35 @@ in `runs/` (Closing sign-off of the block). Two margins are under 50 ps: hold at
 clock skew with derates at slow (36 ps, of which the 5% derates take 0.24
 ns).
 
+## Release 1.1 (area and power recovery, open)
+
+Release 1.1 recovers area and power on release 1.0's outline, pins and
+taps, with the testbench of release 1.0 held. The specification's Recovery
+section gives the causes, fixes and budget. Figures below come from trial
+layouts of commit 5a1ffb9's RTL and flow (run 15, sign-off `--only
+slack,electrical` and the own clock and power checks), not from a whole
+sign-off.
+
+| target | release 1.0 | 1.1 candidate |
+|---|---|---|
+| placed cells | 73,878 | 65,347 (limit 62,000, open) |
+| standard-cell power at full load, typical | 70.5 mW | 58.4 mW (target 63.5 mW); idle 5.3%, half rate 52.4% |
+| setup at slow / hold at fast (sign-off) | +0.319 / +0.045 ns | +0.476 / +0.046 ns |
+| clock insertion / skew with derates at slow (own check) | 2.679 / 0.564 ns | 2.738 / 0.654 ns (skew open) |
+| tie cells | 2,440 | 1,260 |
+
+Changes: the six multipliers use radix-4 digits with a registered product,
+the register groups that load rarely have clock gates on their own enables,
+each SRAM's constant pins share one tie cell per eight pins, placement keeps
+none of its own repair passes, the score unit is fenced under the FIFO, and
+gates are sized on the global routes. The open items are listed in
+`tb/pending`: the mutant bar (25 of 30 against 26, one new survivor whose
+catching case in `tests/proposed/` waits for the held bench), the cell
+target and the clock skew. Gating every register enable in synthesis gave
+59,732 to 61,210 placed cells but clock insertion of 2.94 to 3.18 ns and
+skew of 0.77 to 0.89 ns, so it was not kept. No whole sign-off of 1.1 has
+run yet, and release 1.0 below stays the released design.
+
 ## Release
 
 Release 1.0 is commit b379d62 (see `CHANGELOG.md`). Run 08,
