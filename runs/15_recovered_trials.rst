@@ -1,6 +1,6 @@
-=====================================
+==========================================
 Trial layouts of the recovered design (15)
-=====================================
+==========================================
 
 The RTL with the radix-4 multipliers and the register-group clock gates, the
 shared tie cells and the placement settings of run 12 was laid out at eight

@@ -170,3 +170,12 @@ unless stated.
      - not routed
      - 16,830 synthesized for six multipliers against 19,026
      - 217,841 with scan flops against 240,436
+   * - 15 recovered design, skew bound 0.20 ns, setup margin 0.2 ns
+     - GDS, sign-off of slack and electrical, own clock check
+     - +0.476 (sign-off)
+     - 0
+     - +0.046 (sign-off)
+     - not recorded
+     - not run
+     - 65,347 placed (first trial layout)
+     - not counted
