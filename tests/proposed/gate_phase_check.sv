@@ -7,28 +7,18 @@ module gate_phase_check (
     input wire tck
 );
 
-    // CLOCKS ONE STEP BEFORE
-    // Copies 1 ps late hold each clock's value from before the current time step, so a
-    // rise of the gated clock can be matched with a rise of a bench clock in the same step
-    // without racing the bench's own clock processes.
-    wire clk_before;
-    wire hclk_before;
-    wire tck_before;
-
-    assign #0.001 clk_before = clk;
-    assign #0.001 hclk_before = hclk;
-    assign #0.001 tck_before = tck;
-
     // RISE ONLY WITH A ROOT CLOCK'S EDGE
-    // The gate's own clock is not known here, since synthesis adds gates on every clock,
-    // so a rise of clk or hclk in the same step is accepted, and either edge of tck, because
-    // the TAP's falling-edge registers get gates on the inverted tck. The core and fabric
-    // clocks have no falling-edge register. Before the copies are known nothing is compared.
+    // $sampled gives each bench clock's value from before the current time step, so a
+    // rise of the gated clock is matched with a clock edge in the same step without racing
+    // the bench's clock processes. The gate's own clock is not known here, since synthesis
+    // adds gates on every clock, so a rise of clk or hclk is accepted, and either edge of
+    // tck, because the TAP's falling-edge registers get gates on the inverted tck. The core
+    // and fabric clocks have no falling-edge register.
     always @(posedge gclk) begin
-        if (clk_before !== 1'bx && hclk_before !== 1'bx && tck_before !== 1'bx
-                && !(clk === 1'b1 && clk_before === 1'b0)
-                && !(hclk === 1'b1 && hclk_before === 1'b0)
-                && tck === tck_before)
+        if (!$isunknown({$sampled(clk), $sampled(hclk), $sampled(tck)})
+                && !(clk === 1'b1 && $sampled(clk) === 1'b0)
+                && !(hclk === 1'b1 && $sampled(hclk) === 1'b0)
+                && tck === $sampled(tck))
             $error("gated clock rose at %0.3f ns with no rising edge of clk or hclk and no edge of tck: clk %b, hclk %b, tck %b",
                    $realtime, clk, hclk, tck);
     end
