@@ -85,8 +85,9 @@ the register groups that load rarely have clock gates on their own enables,
 each SRAM's constant pins share one tie cell per eight pins, placement keeps
 none of its own repair passes, the score unit is fenced under the FIFO, and
 gates are sized on the global routes. The open items are listed in
-`tb/pending`: the mutant bar (25 of 30 against 26, one new survivor whose
-catching case in `tests/proposed/` waits for the held bench), the cell
+`tb/pending`: the mutant bar (25 of 30 against 26, one new survivor that no
+port shows; the checkers in `tests/proposed/` catch it but bind into the
+design, which sign-off's design check refuses, run 14), the cell
 target and the clock skew. Gating every register enable in synthesis gave
 59,732 to 61,210 placed cells but clock insertion of 2.94 to 3.18 ns and
 skew of 0.77 to 0.89 ns, so it was not kept. No whole sign-off of 1.1 has
