@@ -35,6 +35,7 @@ UNIT_RULES = [
 # CELLS THAT THE LAYOUT ADDS
 LAYOUT_RULES = [
     (r"^clkbuf_", "clock tree buffers"),
+    (r"^sram_clock_delay\d+$", "clock tree buffers"),
     (r"^hold\d+$", "hold repair buffers"),
     (r"^(rebuffer|split|wire)\d+$", "setup repair buffers"),
     (r"^_\d+__\d+$", "setup repair buffers"),
@@ -52,7 +53,7 @@ UNITS = ["lane 0", "lane 1", "lane 2", "lane 3", "ring", "rot", "score", "seq", 
          "tlib", "mbist and collars", "tap", "top-level glue"]
 LAYOUT = ["clock tree buffers", "hold repair buffers", "setup repair buffers",
           "logic remapped by setup repair", "slew, capacitance and fanout repair buffers",
-          "port buffers", "scan port cells", "tie cells", "antenna diodes"]
+          "port buffers", "scan port cells", "tie cells", "antenna diodes", "cells that drive nothing"]
 
 # Scan pins join registers of different units, so they do not decide a unit.
 SCAN_PINS = {"SCD", "SCE"}
@@ -193,6 +194,7 @@ def assign_connected(components, kinds, masters, nets):
     # to the first named cell.
     loads = collections.defaultdict(list)
     drivers = collections.defaultdict(list)
+    driving = set()
     for net in nets:
         for instance, _pin in net:
             if instance != "PIN" and instance not in components:
@@ -202,6 +204,8 @@ def assign_connected(components, kinds, masters, nets):
         sinks = [(instance, pin) for instance, pin in net
                  if instance != "PIN" and pin not in masters[components[instance]]["outputs"]]
         for source in sources:
+            if sinks:
+                driving.add(source)
             for sink, pin in sinks:
                 if pin not in SCAN_PINS:
                     loads[source].append(sink)
@@ -274,6 +278,11 @@ def assign_connected(components, kinds, masters, nets):
                 found.append(source)
         return found
 
+    # Cells whose outputs reach no pin at all, as repair can leave behind, are
+    # counted apart.
+    unloaded = {name for name in backward if name not in driving}
+    backward = [name for name in backward if name not in unloaded]
+
     from_drivers = 0
     changed = True
     while backward and changed:
@@ -293,7 +302,7 @@ def assign_connected(components, kinds, masters, nets):
     if backward:
         raise BreakdownError(f"{len(backward)} cells reach no unit through their loads or drivers, "
                              f"such as {backward[0]}")
-    return assigned, ties, from_drivers
+    return assigned, ties, from_drivers, unloaded
 
 
 # TABLE
@@ -326,7 +335,7 @@ def main():
             raise BreakdownError(f"cells in no LEF: {' '.join(missing)}")
         kinds = {name: classify(name, master, masters[master]["class"])
                  for name, master in components.items()}
-        assigned, ties, from_drivers = assign_connected(components, kinds, masters, nets)
+        assigned, ties, from_drivers, unloaded = assign_connected(components, kinds, masters, nets)
     except (BreakdownError, OSError, ValueError, IndexError) as error:
         print(f"ERROR {error}", file=sys.stderr)
         return 1
@@ -339,7 +348,9 @@ def main():
     paths = collections.Counter()
     for name, master in components.items():
         kind, group = kinds[name]
-        if kind == "connected":
+        if name in unloaded:
+            group = "cells that drive nothing"
+        elif kind == "connected":
             group = unit_of(assigned[name] + ".")
             paths[re.sub(r"\[\d+\]", "[*]", assigned[name])] += 1
         elif kind == "named":
