@@ -6,6 +6,8 @@ Area and power recovery on release 1.0's outline, pins and taps, with the
 testbench of 1.0 held. Not released: see the README's Release 1.1 section
 and `tb/pending`.
 
+- RTL frozen again after the recovery changes, the last of them commit
+  9ccc7ff; ports, registers and records unchanged.
 - Multipliers with radix-4 digits and a registered 48-bit product (run 13).
 - Clock gates on the own enables of register groups that load rarely.
 - Shared tie cells on SRAM constant pins, 2,440 to 1,260 tie cells (run 11).

@@ -116,7 +116,11 @@ open for the release.
 
 ## State
 
-The RTL is frozen at commit 76aa64f, and with it the outline: a die of
+The RTL of release 1.1 is frozen again: release 1.1 reopened release 1.0's
+freeze (commit 76aa64f) only for the changes that the specification's Recovery
+section names, the last of which is commit 9ccc7ff (the multipliers), and the
+commit "Freeze the RTL of release 1.1" closes it. The outline stays release
+1.0's: a die of
 2,347.13 x 1,584.83 um, which 53% utilization of the synthesized cells and
 macros gives, with the ten supply taps that the specification's limits hold.
 An RTL change needs a reason from a report, a review or a failing test,
