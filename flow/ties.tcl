@@ -100,7 +100,9 @@ foreach macro [$block getInsts] {
         for {set index 0} {$index < $groups} {incr index} {
             set members [lrange $sorted [expr {$index * $count / $groups}] [expr {($index + 1) * $count / $groups - 1}]]
             set name "[$macro getName]_tie_${value}_${edge}_$index"
-            set net [odb::dbNet_create $block $name]
+            # The net takes a name of its own: a netlist may not give an
+            # instance and a net one name, and readers of it stop there.
+            set net [odb::dbNet_create $block ${name}_net]
             set tie [odb::dbInst_create $block [$db findMaster $tie_cell($value)] $name]
             [$tie findITerm $tie_pin($value)] connect $net
             set sum_x 0
