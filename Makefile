@@ -180,6 +180,27 @@ cells-fault: $(FINAL)/ace_top.gds
 	grep -E '^ERROR instance u_rotor\.chain_floor.* matches no unit' $(CELLS_DIR)/fault.log
 	rm $(CELLS_DIR)/damaged.def
 
+# BREAKDOWN AGAINST RELEASE 1.0
+# The breakdown of this layout beside that of a base layout, such as release
+# 1.0's: CELLS_BASE names the build/flow folder of a clean checkout of the
+# base commit after 'make final' (it reads final/ace_top.def and
+# synth/ace_top.v there). Writes doc/cell_breakdown.rst.
+CELLS_BASE ?=
+CELLS_BASE_NAME ?= 1.0
+CELLS_CURRENT_NAME ?= 1.1
+CELLS_RUN ?=
+
+.PHONY: cells-compare
+cells-compare: cells
+	test -n "$(CELLS_BASE)" || (echo "cells-compare: give CELLS_BASE, the build/flow folder of the base commit"; exit 1)
+	test -n "$(CELLS_RUN)" || (echo "cells-compare: give CELLS_RUN, naming the run and commit of this layout"; exit 1)
+	python3 -B scripts/cell_breakdown.py --def $(CELLS_BASE)/final/ace_top.def $(addprefix --lef ,$(CELLS_LEFS)) \
+	    --synth $(CELLS_BASE)/synth/ace_top.v > $(CELLS_DIR)/base.txt
+	python3 -B scripts/cells_compare.py --base $(CELLS_DIR)/base.txt --current $(CELLS_DIR)/breakdown.txt \
+	    --base-name $(CELLS_BASE_NAME) --current-name $(CELLS_CURRENT_NAME) \
+	    --title "Cell breakdown of releases $(CELLS_BASE_NAME) and $(CELLS_CURRENT_NAME)" \
+	    --note "$(CELLS_RUN)" --out doc/cell_breakdown.rst
+
 # REPAIR BUFFERS
 # The buffer trees that repair added, each taken out again in a copy to see
 # what the net of its source then breaks: fanout, slew or capacitance with the
