@@ -179,3 +179,12 @@ unless stated.
      - not run
      - 65,347 placed (first trial layout)
      - not counted
+   * - 16 recovered design, a buffer ahead of each SRAM's clock pins
+     - GDS, sign-off of slack, electrical and clocks, own clock check
+     - +0.217 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - not recorded
+     - not run
+     - 66,016 placed
+     - 1,032,011 placed, with scan flops
