@@ -1160,9 +1160,16 @@ would spend skew on timing. The register channels under the ring banks are
 fenced regions during placement. The fences are lifted before the tree,
 because the legalizer keeps every cell outside a region's group out of it and
 would push the tree's buffers hundreds of microns away from the channel's
-registers. On the routed layout the project's clock check measures 2.115 to
-2.679 ns at slow with derates over every flop and SRAM clock pin of ``clk``,
-a skew of 0.564 ns (0.325 ns without the derates).
+registers. On release 1.0's routed layout the project's clock check
+measures 2.115 to 2.679 ns at slow with derates over every flop and SRAM
+clock pin of ``clk``, a skew of 0.564 ns (0.325 ns without the derates).
+
+Release 1.1 bounds the tree's skew at 0.20 ns. Behind the register-group
+gates the SRAM clock pins came out earliest by up to 0.15 ns (run 16), so
+after the tree and ahead of the repair each SRAM's clock pins get one
+buffer (``sg13g2_buf_2``) of their own, which the repairs keep. On run 17's
+layout the clock check measures up to 2.737 ns with a skew of 0.561 ns at
+slow with derates.
 
 ``hclk`` and ``tck`` enter on the south edge beside the register block and
 the TAP and drive only those units and the receiving side of their
@@ -1754,6 +1761,79 @@ Each idea is judged at placement first, and each decisive placement run has
 its record under Runs. A target that three different, well-founded attempts
 miss stays open with its best figure and what limits it, and the rest of the
 recovery goes on.
+
+Results
+-------
+
+Run 17, the whole sign-off of commit 0bffef0 with the project's own checks
+on the same layout, gives these figures against release 1.0's (run 07).
+The cell breakdown of both layouts, unit by unit, is in the document Cell
+breakdown of releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - target
+     - limit
+     - release 1.0
+     - release 1.1
+   * - placed cells
+     - at most 62,000
+     - 73,878
+     - 66,016 (missed)
+   * - standard-cell power at full load, typical
+     - at most 63.5 mW
+     - 70.5 mW
+     - 57.3 mW
+   * - setup at slow, every mode
+     - at least +0.15 ns
+     - +0.319 ns
+     - +0.217 ns
+   * - hold at fast, every mode
+     - no worse than +0.045 ns
+     - +0.045 ns
+     - +0.049 ns
+   * - clock insertion / skew with derates at slow
+     - 3.0 / 0.6 ns
+     - 2.679 / 0.564 ns
+     - 2.737 / 0.561 ns
+   * - idle / half rate over full load
+     - 15% / 60%
+     - 7.2% / 55.5%
+     - 4.8% / 52.3%
+   * - flops behind clock gates
+     - at least 90%
+     - 93.8%
+     - 97.0%
+   * - utilization of the frozen outline
+     - at most 53.5%
+     - 53.06%
+     - 51.15%
+
+Where the savings came from, by the breakdown: the units hold 6,316 cells
+fewer (the multipliers and the feedback multiplexers that the register-group
+gates remove), tie cells 1,293 fewer, and the setup and limit buffers
+together 561 fewer. The layout adds 14,441 cells against 15,987, of which
+6,066 buffer nets for slew, capacitance and the fanout limit of 8 and 2,491
+repair setup with 747 remapped gates.
+
+The cell target was missed after three attempts. The recovered RTL with the
+shared ties placed 65,347 to 66,016 cells; the placement settings of run 12
+saved about 800 cells at placement and none after routing by themselves;
+and gating every register enable in synthesis placed 59,732 to 61,210 cells
+but took clock insertion to 2.94 to 3.18 ns and skew to 0.77 to 0.89 ns
+(run 15). The high synthesis effort named above was not laid out. What
+limits the count is the fanout limit of 8 on the nets of the remaining
+enables and operands, and the setup repair that the 0.2 ns margin asks for
+(run 16).
+
+The new register-group gates put a second gate level into the lanes, whose
+registers spread wide, and the SRAM clock pins came out earliest: skew with
+derates rose to 0.654 ns (run 15). A buffer of its own ahead of each SRAM's
+clock pins after the tree took it back to 0.561 ns (run 16); tree estimates
+from the kit's extraction rules and the router's own clock repair on the
+detailed routes did not help.
 
 Outline and checks
 ------------------
