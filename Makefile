@@ -263,10 +263,11 @@ RELEASE ?= 0
 
 .PHONY: signoff
 signoff: final views
+	status=0; checks=0; \
 	signoff run signoff/ace.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
 	    $(if $(filter 1,$(RELEASE)),--release) \
-	    | tee $(BUILD)/signoff.log; status=$${PIPESTATUS[0]}; \
-	    $(MAKE) --no-print-directory checks; checks=$$?; \
+	    | tee $(BUILD)/signoff.log || status=$$?; \
+	    $(MAKE) --no-print-directory checks || checks=$$?; \
 	    exit $$(( status != 0 || checks != 0 ))
 
 # INTEGRATION TABLES
