@@ -188,3 +188,12 @@ unless stated.
      - not run
      - 66,016 placed
      - 1,032,011 placed, with scan flops
+   * - 17 whole sign-off of the recovered design, commit 0bffef0
+     - GDS, whole sign-off (FAIL on the record of 1.0's figures, mutants open), own checks on a byte-equal layout
+     - +0.217 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - not recorded
+     - 0
+     - 66,016 placed, 56,195 synthesized
+     - 1,032,011 placed, with scan flops
