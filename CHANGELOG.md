@@ -1,21 +1,44 @@
 # Change log
 
-## 1.1 (open)
+## 1.1 (not released: waits for a bench case)
 
 Area and power recovery on release 1.0's outline, pins and taps, with the
-testbench of 1.0 held. Not released: see the README's Release 1.1 section
-and `tb/pending`.
+testbench of 1.0 held. Figures from run 17, the whole sign-off of commit
+0bffef0 with the own checks on the same layout, beside release 1.0's from
+run 07. Not released: the mutant bar waits for a bench case (see the
+README's Release 1.1 section and `tb/pending`), and the cell target is
+missed.
+
+| figure | 1.0 | 1.1 |
+|---|---|---|
+| placed cells (target at most 62,000) | 73,878 | 66,016 (missed) |
+| synthesized cells | 63,942 | 56,195 |
+| standard-cell power at full load, typical (target at most 63.5 mW) | 70.5 mW | 57.3 mW |
+| total power at full load, typical | 84.2 mW | 71.0 mW |
+| idle / half rate over full load | 7.2% / 55.5% | 4.8% / 52.3% |
+| setup at slow / hold at fast | +0.319 / +0.045 ns | +0.217 / +0.049 ns |
+| clock insertion / skew with derates at slow | 2.679 / 0.564 ns | 2.737 / 0.561 ns |
+| flops behind clock gates | 93.8% | 97.0% |
+| static IR drop at full load, VDD | 0.64% | 0.57% |
+| utilization of the frozen outline | 53.06% | 51.15% |
+| tie cells | 2,440 | 1,147 |
+| mutants over all modules (bar 26 of 30) | 26 | 25 (open) |
 
 - RTL frozen again after the recovery changes, the last of them commit
-  9ccc7ff; ports, registers and records unchanged.
+  9ccc7ff; ports, registers, records and the schedule unchanged, 1,776
+  cycles a pixel.
 - Multipliers with radix-4 digits and a registered 48-bit product (run 13).
 - Clock gates on the own enables of register groups that load rarely.
-- Shared tie cells on SRAM constant pins, 2,440 to 1,260 tie cells (run 11).
+- Shared tie cells on SRAM constant pins, up to eight pins a cell (run 11);
+  each tie cell's net is named apart from the cell.
 - Placement keeps none of its own repair passes, the score unit is fenced
   under the FIFO, and gates are sized on the global routes (run 12).
-- Trial layout (run 15): 65,347 placed cells against 73,878, 58.4 mW of
-  standard-cell power against 70.5 mW, setup +0.476 ns and hold +0.046 ns,
-  clock skew 0.654 ns with derates against 0.6 ns (open).
+- Setup repair keeps 0.2 ns in hand, the tree's skew bound is 0.20 ns, and
+  each SRAM's clock pins have a buffer of their own after the tree (runs 15
+  and 16).
+- Hand-off views, layout pictures, integration notes and the cell breakdown
+  (against 1.0) regenerated from the 1.1 layout.
+- `make signoff` runs the own checks after a failing sign-off too.
 
 ## 1.0 (2026-12-23)
 
