@@ -11,20 +11,24 @@ estimate_parasitics -placement
 # The tree reaches the SRAMs' clock pins first: on run 15's routed layout they
 # were the eleven earliest sinks at the slow corner, 0.05 to 0.15 ns ahead of
 # the earliest flop on the falling edge, which set the skew with derates. Each
-# SRAM's clock pins get one buffer of their own, which the repairs keep, ahead
-# of the repair, so that hold into the SRAMs is repaired with it.
+# leaf net that reaches an SRAM's clock pins gets a buffer ahead of those
+# pins, which the repairs keep, before the repair, so that hold into the SRAMs
+# is repaired with it. The tree may put one SRAM's clock pins on different
+# leaf nets, and then each of them gets its own.
 set sram_clock_buffers 0
 foreach inst [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
-    set pins {}
+    set nets {}
     foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
         if {[string match *CLK [get_property $pin name]]} {
-            lappend pins $pin
+            dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
         }
     }
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay]
-    set_dont_touch $buffer
-    incr sram_clock_buffers
+    dict for {net pins} $nets {
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+            -buffer_name sram_clock_delay -net_name sram_clock_delay]
+        set_dont_touch $buffer
+        incr sram_clock_buffers
+    }
 }
 puts "sram clock: $sram_clock_buffers buffers"
 estimate_parasitics -placement
