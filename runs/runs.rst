@@ -197,3 +197,12 @@ unless stated.
      - 0
      - 66,016 placed, 56,195 synthesized
      - 1,032,011 placed, with scan flops
+   * - 19 high synthesis effort
+     - GDS, sign-off of size, slack and electrical, own clock check
+     - +0.533 (sign-off)
+     - 0
+     - -0.0001 (sign-off, one SRAM input)
+     - not recorded
+     - not run
+     - 64,367 placed, 54,824 synthesized
+     - not counted
