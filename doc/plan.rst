@@ -1823,7 +1823,9 @@ shared ties placed 65,347 to 66,016 cells; the placement settings of run 12
 saved about 800 cells at placement and none after routing by themselves;
 and gating every register enable in synthesis placed 59,732 to 61,210 cells
 but took clock insertion to 2.94 to 3.18 ns and skew to 0.77 to 0.89 ns
-(run 15). The high synthesis effort named above was not laid out. What
+(run 15). The high synthesis effort named above, laid out once, placed
+64,367 cells but missed hold by 0.1 ps at one SRAM input, and was not
+adopted (run 19). What
 limits the count is the fanout limit of 8 on the nets of the remaining
 enables and operands, and the setup repair that the 0.2 ns margin asks for
 (run 16).

@@ -93,7 +93,9 @@ Open, as listed in `tb/pending`:
   every enable in synthesis, which reached 59,732 to 61,210 cells but broke
   clock insertion and skew, run 15). The layout adds 14,441 cells, 6,066 of
   them for slew, capacitance and the fanout limit of 8. High synthesis
-  effort, which the plan names for about 1,400 cells, was not laid out.
+  effort, laid out once (run 19), places 64,367 cells, still 2,367 over the
+  target, and misses hold by 0.1 ps at one SRAM input, so it is not
+  adopted.
 
 Every other target of release 1.1 is met in run 17.
 
