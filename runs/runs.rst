@@ -206,3 +206,12 @@ unless stated.
      - not run
      - 64,367 placed, 54,824 synthesized
      - not counted
+   * - 18 record run of the recovered design, commit 54b594d
+     - GDS, whole sign-off with --record (SIGNOFF OPEN, mutants open), own checks
+     - +0.217 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - not recorded
+     - 0
+     - 66,016 placed, 56,195 synthesized
+     - 1,032,011 placed, with scan flops

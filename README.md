@@ -36,8 +36,10 @@ by a white circle on the die's edge.
 ## Targets and results
 
 Release 1.1's figures are from run 17, the whole `make signoff` on a clean
-checkout of commit 0bffef0: the sign-off command with every check, then the
-project's own checks (`make checks`) on the same layout. Release 1.0's are
+checkout of commit 0bffef0, with the project's own checks (`make checks`) on
+a byte-equal build of the same layout. Run 18, the record run on commit
+54b594d, rebuilt the same layout byte for byte and gave the same sign-off
+figures. Release 1.0's are
 from run 07 (commit 91ff66e, the layout of release commit b379d62).
 
 | target | specification | release 1.0 (run 07) | release 1.1 (run 17) |
@@ -54,7 +56,7 @@ from run 07 (commit 91ff66e, the layout of release commit b379d62).
 | die area | at most 3,720,000 um2 | 3,719,802 um2 | the same outline (sign-off goal) |
 | utilization of the frozen outline | 53% at 1.0's freeze; at most 53.5% for 1.1 | 53.06% | 51.15% (own check) |
 | placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | 73,878, 63,942 synthesized | 66,016, 56,195 synthesized (sign-off and `make cells`): target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS, 29 checks | not signed off: run 17 passed 29 checks, failed the record check on the three figures that the recovery moved from 1.0's record, and left mutants open; @R18@ |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS, 29 checks | not signed off: run 17 passed 29 checks, failed the record check on the three figures that the recovery moved from 1.0's record, and left mutants open; run 18, `make signoff RECORD=1` on a clean checkout of commit 54b594d with the same layout, gave SIGNOFF OPEN: 29 checks pass and only the mutant bar is open |
 
 Margins under 50 ps in run 17: hold at fast (49 ps, into ring bank 3's SRAM, set by the SRAM's hold time) and clock skew with
 derates at slow (39 ps, lane 1's head-entry register against the register
@@ -86,8 +88,10 @@ Open, as listed in `tb/pending`:
   proposed-case-fault`, run 14), and wait for the held bench; they reach
   inside the design by bind, which sign-off's design check refuses, so the
   bench would need a case of another form. Release 1.1 is therefore not
-  released: the record and release runs (`make signoff RECORD=1`, then
-  `RELEASE=1`) are not run.
+  released. Run 18, `make signoff RECORD=1` on a clean checkout of commit
+  54b594d, gave SIGNOFF OPEN with only the mutant bar open and renewed
+  `runs/signoff.csv`; the release run (`make signoff RELEASE=1`) is not
+  run, since nothing may be open at a release.
 - Placed cells: 66,016 against at most 62,000, after three attempts (the
   recovered RTL with shared ties; the placement settings of run 12; gating
   every enable in synthesis, which reached 59,732 to 61,210 cells but broke
