@@ -39,6 +39,7 @@ Release 1.1's figures are from run 17, the whole `make signoff` on a clean
 checkout of commit 0bffef0, with the project's own checks (`make checks`) on
 a byte-equal build of the same layout. Run 18, the record run on commit
 54b594d, rebuilt the same layout byte for byte and gave the same sign-off
+figures, and the own checks passed after it on that layout with the same
 figures. Release 1.0's are
 from run 07 (commit 91ff66e, the layout of release commit b379d62).
 
