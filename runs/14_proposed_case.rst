@@ -126,3 +126,12 @@ Failed and not checked
 - From random starts (``+verilator+rand+reset+2``) the RTL fails before reset
   on an assertion in ``rtl/rot.v``, with or without the checkers. Sign-off
   does not run the RTL that way.
+
+Withdrawn
+=========
+
+The bench may not reach inside the design, so neither checker can ever join
+it. Release 1.1 therefore withdraws both, with their make targets. This
+record stays as the analysis of survivor 17, and the checkers can be read in
+the history at commit aacb7ac (``tests/proposed/``). The survivor is listed
+with its reason in the specification's Status section.
