@@ -538,36 +538,6 @@ def run_case(lanes, pixels, order, rot_ud, rot_f, ready_delay, depth, interlock=
     return schedule, total, period
 
 
-# LINE TIMING FOR THE BENCH
-# Eight pixels with a line start at pixel 4, each timed by its F_31 broadcast, which
-# ends its solve. Pixel 0 starts its loads in cycle 0 at an idle block.
-def line_timing(args):
-    pixels = 8
-    schedule = Schedule(4, pixels, args.order, args.rot_ud, args.rot_f, args.ready_delay, 1)
-    schedule.rot_spacing = args.rot_spacing
-    schedule.pixel_gate = KIND.index(args.pixel_gate)
-    schedule.credit_return = args.credit_return
-    schedule.line_starts = {0, 4}
-    schedule.run(pixels * 4000)
-    solved = [schedule.broadcast[(F, p, ROWS - 1)] for p in range(pixels)]
-    figures = [
-        ("first pixel of a line at an idle block, from the start of its loads to its F_31 broadcast",
-         solved[0]),
-        ("steady state, between the F_31 broadcasts of pixels 2 and 3", solved[3] - solved[2]),
-        ("line start, between the F_31 broadcasts of a line's last pixel and the next line's first",
-         solved[4] - solved[3]),
-    ]
-    return figures, schedule.errors
-
-
-def write_timing(path, args, figures):
-    with open(path, "w") as handle:
-        handle.write("// written by model/schedule.py --timing (four lanes, --rot-f %d, one vector word a lane,"
-                     " credit back %d cycles after the lane's write)\n" % (args.rot_f, args.credit_return))
-        for text, value in figures:
-            handle.write("%08x  // %d cycles, %s\n" % (value, value, text))
-
-
 def lane_elements(lane, lanes):
     return sum(r for r in lane_rows(lane, lanes))
 
@@ -585,21 +555,7 @@ def main():
     parser.add_argument("--no-interlock", action="store_true")
     parser.add_argument("--rot-spacing", type=int, default=10)
     parser.add_argument("--pixel-gate", choices=("U", "D", "F"), default="F")
-    parser.add_argument("--credit-return", type=int, default=2,
-                        help="cycles from a lane's vector write to the sequencer's next beat for it")
-    parser.add_argument("--timing", metavar="FILE", help="write the line timing figures for the bench")
     args = parser.parse_args()
-
-    if args.timing:
-        figures, errors = line_timing(args)
-        for text, value in figures:
-            print("%6d  %s" % (value, text))
-        for message in errors[:10]:
-            print("  ERROR", message)
-        if errors:
-            sys.exit(1)
-        write_timing(args.timing, args, figures)
-        sys.exit(0)
 
     failed = False
     print("| lanes | heaviest lane elements | products | cycles per pixel | stalls (broadcast, operand, port) | rot multiplier use | words | errors |")
