@@ -261,6 +261,80 @@ loss. A stalled output holds back new pixels through the window ring once
 the FIFO cannot take five more records, and then ``s_axis_tready`` falls when
 the ring is full.
 
+Record timing
+-------------
+
+Record timing is exact while ``m_axis_tready`` stays high and the line has
+no clamp (line-end record bit 29 clear). Register and TAP accesses do not
+move it, since library writes wait for vector reads and settings apply at a
+line start. MBIST and the resets stop the stream. Times are in ``clk``
+cycles. A pixel's result cycle ``R`` is internal, and every record of the
+pixel leaves ``R`` plus a fixed offset after it. The offset depends only on
+which of the pixel's five record steps write a record (the detections of
+slots 0 to 3 in slot order, then the line end):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - steps that write a record
+     - offsets of their records
+   * - slot 0
+     - 6
+   * - slots 0, 2 and 3
+     - 6, 9, 10
+   * - slots 0 to 3
+     - 9, 10, 13, 14
+   * - slots 0 to 3 and the line end
+     - 10, 11, 14, 15, 18
+   * - the line end alone
+     - 10
+
+``tests/cases/records.hex`` holds the offsets of all 32 patterns. The result
+cycles follow these figures, where a beat's cycle is the cycle of its
+handshake and "in time" is the stated condition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - interval
+     - cycles
+     - condition
+   * - last beat of a line's pixel 0 at an idle block to its result
+     - 2,279
+     - pixel 1's last beat at most 452 cycles after pixel 0's
+   * - the same without a pixel behind it
+     - 2,277
+     - no further pixel taken before that result
+   * - result to result of two full-window pixels of a line (pixel index at
+       least ``N + G + 2``)
+     - 1,776
+     - each pixel's last beat at least 66 cycles before the result of the
+       pixel two ahead of it, for this pixel and the next
+   * - the same where the later pixel ends its line
+     - 1,774
+     - as above
+   * - result of the line ahead's last pixel to the result of a line's
+       pixel 0
+     - 2,207
+     - pixel 0's last beat at least 72 cycles before that result, and pixel
+       1's at most 380 cycles after it
+   * - the same for a line of one pixel
+     - 2,205
+     - pixel 0's last beat as above
+
+The block is idle when the line ahead's end record has been taken. For
+example, when the line ahead's last pixel writes only the line end and the
+new line's pixel 0 detects slot 0 only, the first record of the new line
+leaves 2,207 + 6 - 10 = 2,203 cycles after the end record. Two pixels in
+steady state with the same detections follow each other by 1,776 cycles at
+every record.
+
+A pixel that misses its condition waits for its input, and its figures are
+then lower bounds. While the sink stalls, and in a line with a clamp, record
+timing is free. Records then still keep their order and none is lost.
+
 AHB-Lite registers
 ==================
 

@@ -910,8 +910,8 @@ both ends.
 Throughput
 ----------
 
-The schedule model runs this schedule cycle by cycle for all lanes and
-checks each read against the version it must see in program order, and each
+A lane-count study (``model/schedule.py``) runs this schedule cycle by
+cycle for all lanes and checks each read against the version it must see in program order, and each
 cycle against the two ports of a lane memory meeting on one word. With the
 lane interlock switched off it reports errors, so the check is seen to fail.
 Its run with the rotation unit as built (``python3 model/schedule.py
@@ -957,67 +957,161 @@ The testbench prints ``FIGURE cycles_per_pixel`` from the sustained workload
 targets). It is measured over full-window pixels in steady state, because
 warm-up pixels do less work and would hide a miss. The limit is 2,048.
 The sign-off bench check of the RTL gives 1,776 cycles, over pixels 76 to 99
-of the 100-pixel workload line. That is 45 cycles above the schedule model
-and 272 cycles (13%) below the limit. The half-rate pace rests on this
+of the 100-pixel workload line. That is the schedule model's figure under
+Record timing, 45 cycles above this lane study, which leaves out part of
+the pipeline, and 272 cycles (13%) below the limit. The half-rate pace rests on this
 figure, so the workload run fails when it moves more than 1% from 1,776.
 
-Line timing
------------
+Record timing
+-------------
 
-The schedule model also times lines. A line's first pixel starts its vector
-loads only after the ``D_31`` broadcast of the pixel before it, because that
-pixel can still call for a rebuild of the old line. The lane takes one vector
-word for each beat at four lanes, and the sequencer sends a lane's next beat
-2 cycles after the lane has written the last one. The model times each pixel
-by its ``F_31`` broadcast, which ends its solve. Its run
-``python3 model/schedule.py --rot-f 6 --timing tests/cases/timing.hex``
-writes three figures, which the testbench reads:
+The schedule model (``python3 model/pipeline.py``) runs every stage from the
+input port to the output port cycle by cycle, with the control of each unit
+as built and no arithmetic. It leaves out clamps with their rebuilds, line
+aborts and resets. Its stages are these, for four lanes.
 
-- a line's first pixel at an idle block, from the start of its loads to its
-  ``F_31`` broadcast,
-- the steady-state interval between two pixels,
-- the line start, from the last pixel of a line to the first pixel of the
-  next line queued behind it.
+- **Ring input.** A beat taken in cycle ``h`` waits in a two-entry buffer
+  and is written into its bank in cycle ``h+1``, unless a vector read of the
+  same bank takes that cycle. The pixel's descriptor is valid two cycles
+  after its last beat is written, so at an idle block the sequencer takes
+  the pixel 3 cycles after the handshake of its last beat.
+- **Accept.** The sequencer takes a pixel when it is idle and no lane holds
+  two pixels. A line's first pixel also waits until the ``D_31`` broadcast
+  of the pixel ahead has been seen, because that pixel can still call for a
+  rebuild of the old line. When the pixel ahead was itself the first pixel
+  of its line, the new line also waits until the lanes are idle, because
+  a line's first pixel reads DIAG from the sequencer while it is in the
+  lanes and the new line may bring another DIAG.
+- **Prepare.** One cycle works out the window slots and the update and
+  downdate flags.
+- **Loads.** The 56 beats (seven vectors of eight beats) are requested one a
+  cycle while every lane has room for its words of the beat. At four lanes a
+  lane takes one word of each beat and holds one. A beat reaches the lanes
+  5 cycles after its request, and the lane writes it on port B one cycle
+  later at the earliest, after solve reads, operand fetches and diagonal
+  write-backs. The sequencer sees the room again 2 cycles after the write.
+  With idle lanes a beat takes 8 cycles and the requests span 441 cycles.
+  Behind a running pixel they take about 785.
+- **Go.** After the last word is written the pixel starts (``pixel_go``)
+  once the ``D_31`` broadcast of the pixel ahead has been seen and the FIFO
+  has room for five records. At an idle block that is 451 cycles after the
+  accept.
+- **Lanes.** ``pixel_go`` queues the pixel in each lane a cycle later. The
+  fetch walker and the issue walker take it when they have finished the
+  pixel ahead. Each walker steps through 105 positions a pixel (steps 0 to
+  34, each with its U, F and D sweep), and a position that holds no sweep of
+  the lane costs one cycle. The fetch walker, which reads operands ahead,
+  also steps over the F sweeps. It reads ``v`` on port B at least 3 cycles
+  before the issue, ``L`` on port A at least 1 cycle before, and a pivot's
+  diagonal on port B at least 3 cycles before, after ``v``. A read waits
+  while a write to its word is in multiplier stages 1 to 4 or in the
+  diagonal write-back register. An element issues when its broadcast is in
+  the hold register (the cycle after the broadcast), its operands are ready
+  and the multiplier is free (4 products for U and D, 5 for F). An F
+  element also waits while a D product of its row is in stages 1 to 3.
+  Lane 0 issues the pseudo U of a pixel 2 cycles after the ``F_31``
+  broadcast of the pixel ahead, once the hold register has taken it. A pivot
+  leaves the lane in stage 4, 5 cycles after its product. A lane releases a
+  chain's broadcast when it issues the last product of the sweep that uses
+  it, and the rotation unit may send that chain's next broadcast 2 cycles
+  later. A lane reports its pixel done 10 cycles after its issue walker
+  finishes.
+- **Rotation unit.** One U or D op enters the R pipeline at a time, at
+  least 11 cycles after the one before, while the result register is free
+  and while no F broadcast still has score terms to issue. A waiting U goes
+  first, then a waiting D whose ``r1`` exists, then a new U, then a new D.
+  A pivot that arrives starts in its own cycle only if no F, term or compare
+  product took a multiplier in that cycle. The broadcast of a U or D op
+  comes 11 cycles after its start at the earliest, and is held while a lane
+  still uses the chain's previous broadcast. An identity U (a pixel without
+  update) skips the R pipeline and is broadcast the cycle after its start. A
+  D op starts 12 cycles after its U op at the earliest, because ``r1`` is
+  written in R stage 10, or 1 cycle after an identity U. The diagonal of a D
+  op returns 12 cycles after its start. The R pipeline takes both
+  multipliers when it starts a waiting op and in its stages 3, 4 and 7, and
+  in stage 8 one for a U op and both for a D op. Each ``b`` value of an F
+  pivot issues in order on a free multiplier from the cycle after it
+  arrives, once ``G`` of the same column exists, and its ``y`` returns 3
+  cycles later. The F broadcast follows when all five ``y`` are back and
+  five score terms have issued, 6 cycles after the last value at the
+  earliest and 8 in steady state.
+- **Score compare.** The last four score terms of a pixel issue first after
+  its ``F_31`` broadcast, the last one 5 cycles after it. The compare then
+  takes 55 cycles to the result: 1 to sum the terms, 13 for each of the four
+  slots and 2 to decide, plus one cycle for each compare product that finds
+  both multipliers taken by the R pipeline. With a pixel behind it, that
+  pixel's ``D_0`` op takes them twice, and the result comes 62 cycles after
+  the ``F_31`` broadcast. Without one it comes after 60.
+- **Record write.** The record of writer step ``k`` is written into the
+  FIFO in cycle ``R + 2 + k``, where ``R`` is the cycle of the result, steps
+  0 to 3 are the detections in slot order and step 4 is the line end. A step
+  without a record takes its cycle as well.
+- **FIFO.** A write takes the memory first. A read issues in a cycle with
+  no write while fewer than two records are in the read path, and its record
+  is at the port 3 cycles later. With the sink ready and the FIFO empty, the
+  record of step ``k`` therefore leaves at ``R`` plus an offset that depends
+  only on which steps write a record. Slot 0 alone leaves at ``R + 6``, four
+  detections at 9, 10, 13 and 14, and a line end alone at 10.
 
-The testbench times a pixel by its first record. It measures the interval
-between the first records of pixels 76 to 99 in the workload run. It also
-times each line of the workload and swap runs by its first record, which
-must come from its pixel 0. A line queued behind another counts from that
-line's end record, and a line that arrives at an idle block counts from the
-arrival of the last beat of its pixel 0. Each figure must lie between the
-model's and the model's plus an allowance.
+The model gives these figures, with the sink always ready. Its run
+``python3 model/pipeline.py --timing tests/cases/timing.hex --records
+tests/cases/records.hex`` writes them, and the offsets of all 32 patterns
+of written steps, for the testbench. It prints the figures for ``N`` = 64,
+``G`` = 8 and for ``N`` = 6, ``G`` = 1, which are the same, and writes the
+first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 18 14 20
+   :widths: 58 14 28
 
    * - figure
-     - model
-     - RTL (run)
-     - allowance
-     - what the model leaves out
-   * - steady-state interval
-     - 1,731
-     - 1,775 to 1,776 (workload)
-     - 64
-     - sequencer states between pixels, loads waiting for free lane ports
-   * - line start behind a line
-     - 2,001
-     - 2,203 (swap, lines 1 and 2)
-     - 256
-     - as above, and the first pixel's loads on the critical path
-   * - line from arrival at an idle block
-     - 2,005
-     - 2,287 (workload), 2,284 (swap)
-     - 384
-     - as above, and the ring write before the loads and the score compare
-       and record write after the solve
+     - cycles
+     - condition
+   * - result of a line's first pixel at an idle block, after the
+       handshake of its last beat
+     - 2,279
+     - pixel 1's last beat at most 452 cycles after pixel 0's
+   * - the same without a pixel behind it
+     - 2,277
+     - no pixel taken before that result
+   * - result interval of two full-window pixels in a line
+     - 1,776
+     - each pixel's last beat at least 66 cycles before the result two
+       pixels ahead of it, and the same for the next pixel
+   * - the same where the later pixel ends its line
+     - 1,774
+     - as above
+   * - result of a line's first pixel after the result of the last pixel of
+       the line ahead
+     - 2,207
+     - pixel 0's last beat at least 72 cycles before that result, and pixel
+       1's at most 380 cycles after it
+   * - the same for a line of one pixel
+     - 2,205
+     - pixel 0 as above
 
-The allowances hold the model's known shortfall with some margin, so the
-check finds a lost overlap of pixels or of loads and a serialized line start.
-It cannot find a change of a few cycles. A line start that waits for the
-lanes to go idle, instead of only for the ``D_31`` broadcast, costs 8 cycles
-(2,211 in the swap run) and passes.
+The figures hold the stages above and nothing else. Where a condition fails,
+the pixel waits for its input and the figure is a lower bound. The
+testbench takes each pixel's result cycle from its first record and the
+offsets, and checks every record's offset and every figure whose condition
+holds exactly, in every run and line with the sink ready and no line clamp.
+
+The earlier schedule model of the lanes (``model/schedule.py``, kept for the
+lane-count study under Throughput) times a pixel by its ``F_31`` broadcast
+and left out the accept, the loads before ``pixel_go``, the walkers'
+empty positions, the 3-cycle lead of a pivot's diagonal, the hold
+register's cycle before the pseudo U, the rotation unit's wait for score
+terms and its 11-cycle spacing (it used 10), the score compare, the record
+write and the FIFO. It gave 1,731, 2,001 and 2,005 cycles where the RTL
+gives 1,776, 2,203 and 2,284 to 2,287 at the records, and the testbench
+allowed 64, 256 and 384 cycles above it. The stages that Per pixel and
+Column loop did not give (the accept rules, the load credits, the walkers'
+positions, the rotation unit's start rules and the compare) are written
+above as the design's schedule. The rules that those sections do give,
+which the model uses, hold in the RTL as written, and the schedule model
+gives the RTL's figures exactly. With ``last_go_fresh`` stuck at 1, every line start
+waits for idle lanes and the model gives 2,215 instead of 2,207 (``python3
+model/pipeline.py --no-fresh-wait``).
 
 Floorplan
 =========
@@ -1237,9 +1331,9 @@ The requirements allow at most 2,048 core cycles for each pixel with four
 targets and four lanes. At 7.518 ns that is 15.4 us a pixel, or about 64,900
 pixels/s. At four lanes each lane holds 124 off-diagonal elements, so each
 lane issues 124 x 4 products for the update, 124 x 4 for the downdate and 124
-x 5 for the forward solves, 1,612 in all. The schedule model gives 1,731
-cycles with the stalls and the testbench measures 1,776, which leaves 272
-cycles (13%) to the limit.
+x 5 for the forward solves, 1,612 in all. The schedule model gives 1,776
+cycles with every stage, as the testbench measures, which leaves 272 cycles
+(13%) to the limit.
 
 Lane count
 ----------
@@ -1862,13 +1956,14 @@ from these runs. Each is repeated by the command or check named with it.
 
    * - run
      - result
-   * - schedule model (``python3 model/schedule.py --rot-f 6``)
+   * - lane-count study (``python3 model/schedule.py --rot-f 6``)
      - 1,731, 1,611 and 1,446 cycles a pixel at 4, 5 and 6 lanes, no port or
        order error
-   * - line timing of the schedule model (``python3 model/schedule.py
-       --rot-f 6 --timing tests/cases/timing.hex``)
-     - 2,005 cycles for a line at an idle block, 1,731 between pixels and
-       2,001 at a line start, the table under Line timing
+   * - schedule model (``python3 model/pipeline.py --timing
+       tests/cases/timing.hex --records tests/cases/records.hex``)
+     - the table under Record timing: 2,279 cycles from an idle block's last
+       beat, 1,776 between pixels and 2,207 at a line start, result to
+       result, and the record offsets
    * - rsqrt study (``python3 model/study_rsqrt.py``)
      - the table under Reciprocal square root
    * - test cases (``python3 model/make_cases.py --check``)
@@ -1880,9 +1975,11 @@ from these runs. Each is repeated by the command or check named with it.
        MBIST enable in mid-run and clears and restarts with the enable low.
        The run ``mbist`` plants faults in the SRAM models for single BIST
        sessions, and each MBIST run must report exactly the faulty SRAMs.
-       Coverage passes. Mutants: 26 of 30 caught against a bar of 26, and
-       16 of 20 in control logic against 14. The four survivors cannot be
-       seen at the ports.
+       The bench checks every record's cycle against the schedule model
+       where the sink is ready (Record timing). Coverage passes. Mutants of
+       release 1.1's bench (run 20): 26 of 30 caught against a bar of 26,
+       and 16 of 20 in control logic against 14. The eight survivors are
+       listed below.
    * - synthesis of the frozen RTL, slow corner
      - 63,942 cells by sign-off's count (63,953 by synthesis' own) and 7,674
        registers
@@ -1915,25 +2012,42 @@ from these runs. Each is repeated by the command or check named with it.
      - full load 84.2 mW (SRAMs 13.7 mW), idle standard cells 7.2% of full
        load, half rate 46.7 mW, 55.5% of full load
 
-Four of the 30 mutants over all modules survive the testbench. None of them
-changes what the interface lets a test see:
+Four of the 30 mutants over all modules survive the testbench of release
+1.1. None of them changes what the interface lets a test see:
 
 - ``rtl/tlib.v``, the target library's SRAM read enable never reset. The
   register reloads 0 from its own logic at the first clock edge in reset,
   so it holds the reset value before any read.
+- ``rtl/ace_clock_gate.v`` at the sequencer's forward-solve hold gate
+  (``u_seq.u_gate_hold_f``), its clock pin inverted. The hold registers then
+  load half a cycle early with the value they would load at the edge, and
+  nothing reads them in between, so no port differs. Run 14 shows this with
+  checkers bound into the design, which the bench may not hold.
 - ``rtl/lane.v``, the row interlock of lane 2 (``solve_ready`` stuck at 1)
-  and of lane 1 (a bit of ``local_row`` stuck at 1). At LANES = 4 the
-  rotation unit's fixed delays keep each solve three or more cycles behind
-  the write of the row it reads, so the interlocks never act.
-- ``rtl/seq.v``, the line-start wait with ``last_go_fresh`` stuck at 1. The
-  first pixel of a line then also waits for the lanes to go idle, 8 cycles
-  later than the specified start (2,211 against 2,203 cycles behind the
-  previous line's end record, measured once on a mutated copy). The
-  interface leaves record timing free, and the line-timing check under
-  Line timing allows 256 cycles above the schedule model at a line start,
-  because the model leaves out part of the sequencer's load path. An exact
-  bound would be the frozen RTL's own figure, not one the specification
-  derives.
+  and of lane 1 (a bit of ``local_row`` stuck at 1 in ``regfile_busy``). At
+  LANES = 4 the rotation unit's fixed delays keep each solve three or more
+  cycles behind the write of the row it reads, so the interlocks never act.
+
+Four of the 20 mutants in control logic survive, for these reasons:
+
+- ``rtl/seq.v``, ``state == STATE_LOAD`` stuck at 0 in ``loading``. The
+  ring's and the library's clock gates are also opened by their own read
+  requests and read pipelines, which cover every load, so only power
+  changes.
+- ``rtl/regs.v``, ``config_take`` inverted where it loads ``cfg_lib``. The
+  library bit then follows the held snapshot a few cycles before the
+  synchronized request takes it. The interface leaves the order of a
+  configuration change and a line start free, so a test that keeps to it
+  cannot see the earlier bit.
+- ``rtl/fifo.v``, ``used != 0`` stuck at 1 in the FIFO's busy output. The
+  FIFO's clock gate then stays open while the FIFO is empty, which changes
+  power only.
+- ``rtl/score.v``, ``middle_ready`` never reset. The compare clears it when
+  it enters the multiply state, before anything reads it.
+
+The line-start wait with ``last_go_fresh`` stuck at 1, a survivor of release
+1.0's bench, is caught by the exact line-start check (2,215 against 2,207
+cycles, ``make timing-case-fault``).
 
 The SRAM timing comes from the kit's Liberty. The fast-corner timing of the
 standard cells is at -40 C, since the kit has no standard-cell Liberty at
