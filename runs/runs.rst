@@ -215,3 +215,12 @@ unless stated.
      - 0
      - 66,016 placed, 56,195 synthesized
      - 1,032,011 placed, with scan flops
+   * - 20 exact record timing, no layout
+     - testbench with the schedule model's figures, sign-off of sources, bench, mutants and coverage
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 26 of 30 and 16 of 20
+     - not counted

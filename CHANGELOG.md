@@ -1,12 +1,11 @@
 # Change log
 
-## 1.1 (not released: waits for a bench case)
+## 1.1 (not released yet)
 
 Area and power recovery on release 1.0's outline, pins and taps, with the
-testbench of 1.0 held. Figures from run 17, the whole sign-off of commit
-0bffef0 with the own checks on the same layout, beside release 1.0's from
-run 07. Not released: the mutant bar waits for a bench case (see the
-README's Release 1.1 section and `tb/pending`), and the cell target is
+stimulus and cases of 1.0's testbench. Figures from run 17, the whole
+sign-off of commit 0bffef0 with the own checks on the same layout, beside
+release 1.0's from run 07, and the mutants from run 20. The cell target is
 missed.
 
 | figure | 1.0 | 1.1 |
@@ -22,7 +21,7 @@ missed.
 | static IR drop at full load, VDD | 0.64% | 0.57% |
 | utilization of the frozen outline | 53.06% | 51.15% |
 | tie cells | 2,440 | 1,147 |
-| mutants over all modules (bar 26 of 30) | 26 | 25 (open) |
+| mutants over all modules (bar 26 of 30) / in control logic (bar 14 of 20) | 26 / 16 | 26 / 16 (run 20) |
 
 - RTL frozen again after the recovery changes, the last of them commit
   9ccc7ff; ports, registers, records and the schedule unchanged, 1,776
@@ -39,6 +38,11 @@ missed.
 - Hand-off views, layout pictures, integration notes and the cell breakdown
   (against 1.0) regenerated from the 1.1 layout.
 - `make signoff` runs the own checks after a failing sign-off too.
+- Record timing specified and checked exactly: the schedule model runs every
+  stage from port to port (`model/pipeline.py`), the interface states the
+  figures, and the testbench checks every record's cycle where the sink is
+  ready, in place of allowances of 64 to 384 cycles (run 20). The bound
+  checkers of run 14 are withdrawn.
 
 ## 1.0 (2026-12-23)
 
