@@ -1995,6 +1995,11 @@ from these runs. Each is repeated by the command or check named with it.
        release commit b379d62 (run 09)
      - SIGNOFF PASS again, with the same layout (byte for byte the same DEF)
        and the same figures as run 07, and the own checks pass after it
+   * - release run of release 1.1, ``make signoff RELEASE=1`` on a clean
+       checkout of commit b9c3bf2 (run 21)
+     - SIGNOFF PASS at the release bars, 31 checks, with the layout of runs
+       17 and 18 byte for byte and the figures of the Recovery section's
+       Results, and the own checks pass after it
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

@@ -224,3 +224,12 @@ unless stated.
      - not run
      - mutants 26 of 30 and 16 of 20
      - not counted
+   * - 21 release run of release 1.1, commit b9c3bf2
+     - GDS, whole sign-off with --release (SIGNOFF PASS), own checks
+     - +0.217 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - not recorded
+     - 0
+     - 66,016 placed, 56,195 synthesized
+     - 1,032,011 placed, with scan flops

@@ -1,12 +1,13 @@
 # Change log
 
-## 1.1 (not released yet)
+## 1.1 (2026-12-23)
 
-Area and power recovery on release 1.0's outline, pins and taps, with the
-stimulus and cases of 1.0's testbench. Figures from run 17, the whole
-sign-off of commit 0bffef0 with the own checks on the same layout, beside
-release 1.0's from run 07, and the mutants from run 20. The cell target is
-missed.
+Second release of the `ace_top` hard macro, commit b9c3bf2, with SIGNOFF
+PASS at the release bars and the own checks passing on the same layout (run
+21). It recovers area and power on release 1.0's outline, pins and taps,
+with the stimulus and cases of 1.0's testbench. Figures from run 21, which
+repeats run 17's layout byte for byte, beside release 1.0's from run 07.
+The cell target is missed.
 
 | figure | 1.0 | 1.1 |
 |---|---|---|
@@ -21,7 +22,8 @@ missed.
 | static IR drop at full load, VDD | 0.64% | 0.57% |
 | utilization of the frozen outline | 53.06% | 51.15% |
 | tie cells | 2,440 | 1,147 |
-| mutants over all modules (bar 26 of 30) / in control logic (bar 14 of 20) | 26 / 16 | 26 / 16 (run 20) |
+| mutants over all modules (bar 26 of 30) / in control logic (bar 14 of 20) | 26 / 16 | 26 / 16 |
+| sign-off at the release bars | SIGNOFF PASS, 31 checks (run 08) | SIGNOFF PASS, 31 checks (run 21) |
 
 - RTL frozen again after the recovery changes, the last of them commit
   9ccc7ff; ports, registers, records and the schedule unchanged, 1,776

@@ -9,15 +9,17 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.0 (commit b379d62) places 73,878 cells and is the released
-design. Release 1.1, which recovers area and power on the same outline,
-places 66,016, and since run 20 its testbench checks every record's cycle
-and meets the mutant bar (see Release 1.1 below).
+um. Release 1.1 (commit b9c3bf2) is the released design: it recovers area
+and power on release 1.0's outline, places 66,016 cells, and was signed off
+with SIGNOFF PASS at the release bars in run 21. Its testbench checks every
+record's cycle against the schedule model. Release 1.0 (commit b379d62),
+which places 73,878 cells, is the release before it.
 
-![Layout of commit 0bffef0 (release 1.1 candidate): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, and the clock tree's wires](doc/layout.png)
+![Layout of release 1.1 (commit b9c3bf2, byte for byte the layout of commit 0bffef0): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, and the clock tree's wires](doc/layout.png)
 
-The picture shows the routed layout of commit 0bffef0, the layout of run 17,
-drawn by `make picture` with only the macros and the clock tree's wires.
+The picture shows the routed layout of commit 0bffef0 (run 17), drawn by
+`make picture` with only the macros and the clock tree's wires. Release
+1.1's commit b9c3bf2 rebuilds that layout byte for byte (run 21).
 
 ![Standard cells of the same layout coloured by unit, with the supply straps and the pins](doc/layout_units.png)
 
@@ -35,18 +37,17 @@ by a white circle on the die's edge.
 
 ## Targets and results
 
-Release 1.1's figures are from run 17, the whole `make signoff` on a clean
-checkout of commit 0bffef0, with the project's own checks (`make checks`) on
-a byte-equal build of the same layout. Run 18, the record run on commit
-54b594d, rebuilt the same layout byte for byte and gave the same sign-off
-figures, and the own checks passed after it on that layout with the same
-figures. Release 1.0's are
-from run 07 (commit 91ff66e, the layout of release commit b379d62).
+Release 1.1's figures are from run 21, `make signoff RELEASE=1` on a clean
+checkout of the release commit b9c3bf2, with the project's own checks
+(`make checks`) on the same layout. Runs 17 (commit 0bffef0) and 18 (the
+record run, commit 54b594d) built the same final DEF byte for byte and gave
+the same figures. Release 1.0's are from run 07 (commit 91ff66e, the layout
+of release commit b379d62).
 
-| target | specification | release 1.0 (run 07) | release 1.1 (run 17) |
+| target | specification | release 1.0 (run 07) | release 1.1 (run 21) |
 |---|---|---|---|
 | core clock at slow (1.08 V, 125 C) | 7.518 ns, hold at slow and fast | setup +0.319 ns, hold +0.045 ns | setup +0.217 ns at slow, hold +0.049 ns at fast, over four modes (sign-off; 1.1 target: setup at least +0.15, hold no worse than +0.045) |
-| cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 | 1,776 (sign-off bench check on the RTL, held bench) |
+| cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 | 1,776 (sign-off bench check on the RTL) |
 | clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.679 ns at slow, 1.210 ns at fast | 2.737 ns at slow, 1.177 ns at fast, with derates (own check) |
 | clock skew | at most 0.6 ns | 0.564 ns at slow, 0.263 ns at fast | 0.561 ns at slow, 0.247 ns at fast, with derates, SRAM pins included (own check) |
 | standard-cell power at full load, typical | 1.1 target at most 63.5 mW | 70.5 mW | 57.3 mW; SRAMs 13.7 mW, total 71.0 mW (own check) |
@@ -57,14 +58,14 @@ from run 07 (commit 91ff66e, the layout of release commit b379d62).
 | die area | at most 3,720,000 um2 | 3,719,802 um2 | the same outline (sign-off goal) |
 | utilization of the frozen outline | 53% at 1.0's freeze; at most 53.5% for 1.1 | 53.06% | 51.15% (own check) |
 | placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | 73,878, 63,942 synthesized | 66,016, 56,195 synthesized (sign-off and `make cells`): target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS, 29 checks | not signed off: run 17 passed 29 checks, failed the record check on the three figures that the recovery moved from 1.0's record, and left mutants open; run 18, `make signoff RECORD=1` on a clean checkout of commit 54b594d with the same layout, gave SIGNOFF OPEN: 29 checks pass and only the mutant bar is open; run 20, with the exact record timing checks, meets the mutant bar (26 of 30, 16 of 20) |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS, 29 checks (31 at the release run, run 08) | SIGNOFF PASS at the release bars, 31 checks (run 21) |
 
-Margins under 50 ps in run 17: hold at fast (49 ps, into ring bank 3's SRAM, set by the SRAM's hold time) and clock skew with
+Margins under 50 ps in runs 17 and 21: hold at fast (49 ps, into ring bank 3's SRAM, set by the SRAM's hold time) and clock skew with
 derates at slow (39 ps, lane 1's head-entry register against the register
 block's threshold flops). Run 17's record in `runs/` gives the worst paths
 of each mode at slow and fast.
 
-## Release 1.1 (area and power recovery)
+## Release 1.1 (released, commit b9c3bf2)
 
 Release 1.1 recovers area and power on release 1.0's outline, pins and
 taps, with the stimulus and cases of release 1.0's testbench. The specification's Recovery
@@ -105,12 +106,18 @@ Open, as listed in `tb/pending`:
   target, and misses hold by 0.1 ps at one SRAM input, so it is not
   adopted.
 
-Every other target of release 1.1 is met in run 17.
+Every other target of release 1.1 is met (runs 17 and 21). Run 21, `make
+signoff RELEASE=1` on a clean checkout of b9c3bf2, gave SIGNOFF PASS with 31
+checks passing and frozen, levels and faults not applicable, the own checks
+all passed on the same layout, and the final DEF is byte for byte run 18's.
+
+To rebuild release 1.1: `git checkout b9c3bf2`, link `build/` to an empty
+folder, and run `make signoff RELEASE=1` (about one hour on eight threads).
 
 ## Release 1.0
 
 Release 1.0 is commit b379d62 (see `CHANGELOG.md`), the released design
-until 1.1 is released. Run 08, `signoff run signoff/ace.toml --release` on
+until release 1.1. Run 08, `signoff run signoff/ace.toml --release` on
 a clean checkout of that commit, gave SIGNOFF PASS at level `ace` with 31
 checks passing, and the own checks passed on the same layout. Run 09, a
 second whole `make signoff` on a clean checkout of b379d62 in an empty
@@ -133,8 +140,8 @@ macros gives, with the ten supply taps that the specification's limits hold.
 An RTL change needs a reason from a report, a review or a failing test,
 stated in its commit.
 
-Closed in run 17 for release 1.1, as in release 1.0's run 07, except where
-an item says otherwise:
+Closed in run 21 for release 1.1, with the figures of run 17, as in release
+1.0's run 07, except where an item says otherwise:
 
 - Function: the testbench's twelve runs compare every record with the
   reference model and pass in both simulators. Coverage and gate-level
@@ -142,8 +149,9 @@ an item says otherwise:
   plants stuck cells and bridges between neighbouring bits in the SRAM
   models and checks that MBIST_STATUS names exactly the faulty SRAMs. The
   workload run fails if its cycles per pixel move more than 1% from 1,776,
-  the basis of the half-rate pace.
-- Mutants: met in run 20 with the exact record timing checks, 26 of 30
+  the basis of the half-rate pace. Every record's cycle is checked against
+  the schedule model wherever the sink is ready (run 20).
+- Mutants: met in runs 20 and 21 with the exact record timing checks, 26 of 30
   caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
   as in release 1.0. None of the eight survivors changes what the interface
   lets a test see; the specification's Status section gives each reason.
@@ -171,7 +179,7 @@ The hand-off views of the 1.1 layout are committed in `views/` (commit
 8f43500): the LEF abstract, Liberty at slow, typical and fast, the SDC of
 each mode as the timer writes it, and the checksums of the GDS, netlists
 and SPEF. Sign-off's rebuilt check held each of them equal to the rebuilt
-one in run 17. The LEF abstract keeps 1.0's outline, pins and supply
+one in runs 17 and 21. The LEF abstract keeps 1.0's outline, pins and supply
 straps.
 
 Size: the requirements estimated about 31,000 placed cells, and release
@@ -218,9 +226,6 @@ Weaknesses found and not closed:
   67 ps to spare (run 17).
 - The repair leaves ten inverters on the 1.1 layout that drive nothing; the
   cell breakdown counts them apart.
-- The own checks of run 17 ran on a second build of the same commit, whose
-  final DEF and netlist are byte for byte run 17's, since the signoff recipe
-  then stopped after a failing sign-off (fixed since).
 - Power comes from activity simulated without cell delays, so glitch power
   is left out.
 - The block has no metal fill, and the DRC run left out the kit's density
@@ -265,7 +270,7 @@ equivalence, their versions and the step each one runs are listed in
   netlists and SPEF. The LEF, Liberty, SDC and checksums are committed in
   `views/`, and sign-off holds them equal to the rebuilt ones.
   `make update-views` copies them there after a change of layout.
-- `make integration-tables RUN_NAME='run 17'` writes the pin, clock, supply
+- `make integration-tables RUN_NAME='run 21'` writes the pin, clock, supply
   and power tables of the integration notes (`doc/integration_tables.rst`)
   from the final DEF, the constraints, a sign-off output (`SIGNOFF_OUT`) and
   the own checks (`CHECK_DIR`). `make integration-tables-fault` shows it
