@@ -114,6 +114,25 @@ All 12 runs pass in the simulator. The sign-off bench check passes, 17 of
     BENCH FAIL: line 2 start after the last pixel of line 1: 2215 cycles, expected 2207 (at 494364.1 ns, clk cycle 65757)
     timing case failed on the mutant
 
+The other new checks were each run once on a damaged copy of a timing file,
+in an exported tree of commit 90d7245, with the workload run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - first message
+   * - steady figure 1,775 for 1,776
+     - ``BENCH FAIL: line 0 pixel 74 after pixel 73: 1776 cycles, expected 1775``
+   * - idle figure 2,280 for 2,279
+     - ``BENCH FAIL: line 0 from the last beat of its pixel 0 at an idle block: 2279 cycles, expected 2280``
+   * - pattern 0f, slot 1 offset 11 for 10
+     - ``BENCH FAIL: line 0 pixel 0: record 2 (detection pixel 0 slot 1 half 1 partial 1) 10 cycles after the result, expected 11``
+   * - timing file cut after its seventh figure
+     - ``BENCH FAIL: tests/cases/timing.hex: fewer than 10 figures``
+
+Each of these runs ended with exit status 1.
+
 Mutants
 -------
 
