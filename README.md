@@ -205,9 +205,9 @@ Weaknesses found and not closed:
 - A pixel that writes no record shows no result cycle at the port, so the
   bench leaves untimed a steady interval whose pixel two ahead writes none.
 - The interface states that register and TAP accesses do not move record
-  timing. The bench holds the swap, MBIST and reset runs, which have such
-  accesses during their streams, to the exact figures, but no run sweeps
-  every register against every stage.
+  timing. The bench holds the swap, MBIST and reset runs, which make such
+  accesses, to the exact figures, but no run sweeps every register access
+  against every stage of the pipeline.
 - The fast-corner views use the kit's cells at -40 C, since the kit has no
   standard-cell Liberty at -55 C, and maximum and minimum RC scale the one
   extraction model's capacitance by 12%.
