@@ -1317,6 +1317,161 @@ cells' own current, so most go to the lanes, the rotation and score units and
 the ring's read registers. The router then keeps its wires clear of their
 Metal1, and the remaining sites take plain fill.
 
+Spare cells
+===========
+
+From release 1.2 the base layers carry clusters of spare cells, so that a
+logic fix found after the base masks are made can be built in the metal and
+via layers alone. The flow places the clusters ahead of global placement
+(``flow/spares.tcl``), fixed and marked dont_touch, and every spare instance
+is named ``spare_cNN_ROLE`` after its cluster ``NN``. The spares switch
+nothing and are counted apart from the design's cells.
+
+Mix
+---
+
+A late fix most often adds a term to an enable or a compare, inverts a
+select, adds a register to a path or a bit to a counter, or holds a
+response until a flag is set. Every cluster holds the same mix, enough for
+one such fix, so that any part of the die can take any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 44
+
+   * - role
+     - cell
+     - count
+     - use
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_2``
+     - 2
+     - inverting a select or an enable, or a pair that drives a net again
+   * - ``buf0``, ``buf1``
+     - ``sg13g2_buf_2``
+     - 2
+     - driving a new load far from its source, or delay for hold
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a term added to an enable or a compare, in either polarity
+   * - ``and0``, ``or0``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - a term added without a change of polarity
+   * - ``aoi0``, ``oai0``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a qualified term, such as an enable and a flag, in one gate
+   * - ``mux0``
+     - ``sg13g2_mux2_1``
+     - 1
+     - holding a register or a response, or a bypass
+   * - ``xor0``
+     - ``sg13g2_xor2_1``
+     - 1
+     - a compare bit or a counter bit
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register on a path, a counter bit or a sticky flag, with the
+       asynchronous reset and scan pins of the design's registers
+   * - ``gate0``
+     - ``sg13g2_slgcp_1``
+     - 1
+     - a clock gate for added registers with an enable of their own
+   * - ``tielo0`` to ``tielo4``, ``tiehi0``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6
+     - the cluster's ties
+
+Every cluster keeps a clock gate. More than 90% of the design's flops sit
+behind gates, most of them one level below the unit gates and close to
+their registers, so a fix that adds a register group with its own enable
+needs a gate near that group in any unit. A gate taken from a distant
+cluster would hang a long net under the tree's leaves and spend the skew
+margin.
+
+Placement
+---------
+
+Every placed standard cell of the design's logic must lie within 150 um, in
+a straight line, of the centre of a cluster that holds the whole mix. The
+clusters go where the floorplan puts logic: the register channel under each
+ring bank and under the target library (the ring's read side), the pixel
+interface and ring write control under the ring column, the corridor and
+middle column (sequencer, rotation and score units, register block, TAP and
+MBIST controller on the south edge), and the four lane bands. Each of these
+regions is cut into a grid of equal cells, as few as keep every point of a
+cell within 140 um of its centre, and a cluster goes at each centre. The
+remaining 10 um of the bar covers the cluster's own width and the small
+moves below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - region
+     - grid
+     - clusters
+   * - register channels, 785 x 80 um each, six
+     - 3 x 1
+     - 18
+   * - pixel interface and ring write control, 824 x 374 um
+     - 4 x 2
+     - 8
+   * - corridor and middle column, 759 x 1,523 um
+     - 4 x 8
+     - 32
+   * - lane 0 and lane 3 bands, 703 x 241 and 703 x 242 um
+     - 5 x 1
+     - 10
+   * - lane 1 and lane 2 bands, 703 x 245 um
+     - 3 x 2
+     - 12
+
+Clusters keep clear of the routing the floorplan needs. A centre whose
+cluster would overlap a keep-off moves to the nearest point clear of it.
+The keep-offs are each macro with its row cut, a band of 20 um under each
+SRAM's pin edge for pin access, the wire-only gap west of the ring column,
+and a strip 30 um wide on each side of the clock trunk from the ``clk`` pin
+to the core centre. Four middle-column clusters move 19 um west off the
+trunk, and three move off the FIFO by 24 to 54 um. Each cluster fills two
+rows of about 44 um, with its widest cells shared out first.
+
+Tie-off
+-------
+
+Every spare input is tied through the cluster's own tie cells, at most 8
+pins on a tie, which is the library's fanout limit. The flops' ``RESET_B``
+pins sit on the tie-high, so the reset is inactive, and every other input,
+the clock pins of the flops and of the clock gate included, sits on a
+tie-low. Outputs are left open, so the spares switch nothing and load no
+net of the design. The spare flops are on no scan chain and the spare gate
+and flops on no clock net.
+
+The 80 clusters hold 1,840 cells and 26,563 um2, 0.76% of the core
+area, and leak 0.33 uW at the typical corner. Utilization of the frozen
+outline and the power of release 1.2 are given with the spares included.
+
+Metal-only changes
+------------------
+
+An ECO that uses the spares changes only the routing layers ``Metal1`` to
+``Metal5`` and the vias ``Via1`` to ``Via4`` between them. The base layers
+up to the contacts, the placement, the pins, the outline and the power grid
+stay as they are. A
+used spare's input is taken off its tie net and joined to its new net, and
+its output is joined to the net it now drives. A tie cell with no pin left
+stays in place, since removing it would change the base layers. A spare flop
+joins a clock domain by moving its ``CLK`` pin from the tie to a leaf net of
+that domain's tree with fewer than 8 sinks, or through the cluster's clock
+gate, whose ``CLK`` pin joins the leaf net, and its ``RESET_B`` pin moves
+to the domain's synchronized reset (``clk``, ``hclk`` or ``tck``). The
+change is written as a netlist patch in ``eco/`` and applied by the ECO
+stage of the flow (``make eco``), which removes the wires of the touched
+nets, routes them again and writes a new layout and views.
+
 Sizes and margins
 =================
 
