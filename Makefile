@@ -49,7 +49,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 LAYOUT_SETTINGS := flow/config.mk tools/tools.mk
 INPUTS_floorplan := $(LAYOUT_SETTINGS) flow/ace.sdc flow/tracks.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/rows.tcl flow/grid.tcl
-INPUTS_place := $(LAYOUT_SETTINGS) flow/scan_stitch.tcl flow/channels.tcl flow/place_repair.tcl flow/ties.tcl
+INPUTS_place := $(LAYOUT_SETTINGS) flow/spares.tcl flow/unloaded.tcl flow/scan_stitch.tcl flow/channels.tcl flow/place_repair.tcl flow/ties.tcl
 INPUTS_cts := $(LAYOUT_SETTINGS) flow/ace.sdc flow/lift_fences.tcl flow/cts_repair.tcl
 INPUTS_route := $(LAYOUT_SETTINGS) flow/routing.tcl flow/decap.tcl flow/route_sizing.tcl
 

@@ -42,6 +42,8 @@ export TAPCELL_TCL = $(ACE_FLOW_DIR)rows.tcl
 export PDN_TCL = $(ACE_FLOW_DIR)grid.tcl
 
 # PLACEMENT
+# Spare cells are placed and fixed ahead of global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ACE_FLOW_DIR)spares.tcl
 export PLACE_DENSITY = 0.60
 # Timing-driven placement weights nets but keeps none of its own repair
 # passes. Kept, the pass at 0.3 overflow buffered a half-spread placement and

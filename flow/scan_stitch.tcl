@@ -96,7 +96,7 @@ set flops_of(hclk) {}
 foreach clock {clk hclk} {
     foreach cell [all_registers -edge_triggered -rise_clock $clock] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[$inst findITerm SCD] ne "NULL"} {
+        if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
             lappend flops_of($clock) $inst
         }
     }
