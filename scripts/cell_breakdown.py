@@ -161,6 +161,8 @@ def classify(name, master, kind):
         return "tap", "tap cells"
     if kind.startswith("BLOCK"):
         return "macro", "macros"
+    if name.startswith("spare_"):
+        return "spare", "spare cells"
     if kind.startswith("CORE ANTENNACELL"):
         return "layout", "antenna diodes"
     if re.match(r"^sg13g2_tie(hi|lo)", master):
@@ -362,14 +364,14 @@ def main():
         if FLOP.match(master):
             flops[group] += 1
 
-    unknown = set(cells) - set(UNITS) - set(LAYOUT) - {"fill", "tap cells", "macros"}
+    unknown = set(cells) - set(UNITS) - set(LAYOUT) - {"fill", "tap cells", "macros", "spare cells"}
     if unknown:
         print(f"ERROR groups outside the table: {' '.join(sorted(unknown))}", file=sys.stderr)
         return 1
 
     unit_cells = sum(cells[unit] for unit in UNITS)
     layout_cells = sum(cells[group] for group in LAYOUT)
-    placed = sum(1 for name in components if kinds[name][0] not in ("fill", "tap", "macro"))
+    placed = sum(1 for name in components if kinds[name][0] not in ("fill", "tap", "macro", "spare"))
     if unit_cells + layout_cells != placed:
         print(f"ERROR units {unit_cells} and layout cells {layout_cells} do not add up to {placed}",
               file=sys.stderr)
@@ -386,6 +388,7 @@ def main():
                  sum(area[group] for group in LAYOUT)))
     rows.append(("**placed**", placed, sum(flops[group] for group in UNITS + LAYOUT),
                  sum(area[group] for group in UNITS + LAYOUT)))
+    rows.append(("spare cells (not counted)", cells["spare cells"], flops["spare cells"], area["spare cells"]))
     rows.append(("fill cells (not counted)", cells["fill"], None, area["fill"]))
     rows.append(("well tap cells (not counted)", cells["tap cells"], None, area["tap cells"]))
     rows.append(("SRAM macros (not counted)", cells["macros"], None, area["macros"]))

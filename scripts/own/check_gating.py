@@ -7,6 +7,8 @@ import netlist
 from result import Check
 
 LIMIT_PCT = 90.0
+# Spare flops sit on a tie and are counted apart.
+SPARE_PREFIX = "spare_"
 
 
 def single_input(cell):
@@ -65,6 +67,7 @@ def main():
     # Each flop's clock is followed back through buffers and inverters to a
     # clock gate, a port or another cell.
     flops = 0
+    spares = 0
     gated = 0
     ungated_by_root = collections.Counter()
     ungated_by_unit = collections.Counter()
@@ -72,6 +75,9 @@ def main():
     for instance in instances:
         cell = cells.get(instance.cell)
         if cell is None or not cell.flop:
+            continue
+        if instance.name.lstrip("\\").startswith(SPARE_PREFIX):
+            spares += 1
             continue
         flops += 1
         if len(cell.clock_pins) != 1 or cell.clock_pins[0] not in instance.pins:
@@ -113,6 +119,7 @@ def main():
     percent = 100.0 * gated / flops
     check.note(f"netlist {arguments.netlist} ({physical} cells without connections left out)")
     check.note(f"flops {flops}, behind a clock gate {gated} ({percent:.1f}%), clock gates feeding flops {len(gates_used)}")
+    check.note(f"spare flops, counted apart: {spares}")
     check.note(f"limit: at least {LIMIT_PCT:.0f}% of flops behind a clock gate")
     check.note("")
     check.note("ungated flops by clock source")

@@ -9,6 +9,8 @@ from result import Check, read_status
 
 CHAINS = 8
 MIN_COMPARED = 256
+# Spare flops are on no chain and are counted apart.
+SPARE_PREFIX = "spare_"
 
 
 def read_stitch(path):
@@ -96,11 +98,17 @@ def verdict(arguments):
     except (netlist.ParseError, OSError, ValueError, IndexError) as error:
         check.fault(f"cannot read the netlist: {error}")
         return check.finish("no figure")
-    scan_flops = sum(1 for instance in instances
-                     if instance.cell in cells and cells[instance.cell].flop and "SCD" in cells[instance.cell].pins)
+    scan_flops = 0
+    spares = 0
+    for instance in instances:
+        if instance.cell in cells and cells[instance.cell].flop and "SCD" in cells[instance.cell].pins:
+            if instance.name.lstrip("\\").startswith(SPARE_PREFIX):
+                spares += 1
+            else:
+                scan_flops += 1
     total = sum(lengths.values())
     check.note("")
-    check.note(f"scan flops in the netlist {scan_flops}, flops in the chains {total}")
+    check.note(f"scan flops in the netlist {scan_flops}, flops in the chains {total}, spare flops on no chain {spares}")
     if scan_flops != total:
         check.fault(f"the netlist holds {scan_flops} scan flops, the chains {total}")
 

@@ -67,6 +67,26 @@ def read_def_core(path, sites):
     return [value / units for value in die], box
 
 
+# Spare cells are placed by the flow, not by synthesis, and count on top of
+# the synthesized cells.
+def read_def_spares(path):
+    spares = collections.Counter()
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                return spares
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                if len(words) < 3:
+                    raise netlist.ParseError(f"unparsed component: {line.strip()}")
+                if words[1].startswith("spare_"):
+                    spares[words[2]] += 1
+    raise netlist.ParseError(f"no COMPONENTS section in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, help="synthesized netlist")
@@ -87,6 +107,7 @@ def main():
         sizes, sites = read_lef_sizes(arguments.lef)
         die, core = read_def_core(arguments.def_file, sites)
         _ports, instances = netlist.read_netlist(arguments.synth)
+        spares = read_def_spares(arguments.def_file)
     except (netlist.ParseError, OSError, ValueError, IndexError) as error:
         check.fault(f"cannot read the inputs: {error}")
         return check.finish("no figure")
@@ -111,8 +132,15 @@ def main():
     if not instances:
         check.fault("the synthesized netlist has no instance")
 
+    spare_area = 0.0
+    for name, count in spares.items():
+        if name not in sizes:
+            check.fault(f"spare cell {name} ({count} instances) is in no LEF")
+            continue
+        spare_area += count * sizes[name][0] * sizes[name][1]
+
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = 100.0 * (cell_area + macro_area) / core_area
+    utilization = 100.0 * (cell_area + spare_area + macro_area) / core_area
 
     # RESULT
     check.note(f"synthesized netlist {arguments.synth}: {len(instances)} instances")
@@ -121,6 +149,7 @@ def main():
     check.note("| item | value |")
     check.note("|---|---|")
     check.note(f"| standard cells (um2) | {cell_area:.0f} |")
+    check.note(f"| spare cells (um2) | {spare_area:.0f} ({sum(spares.values())} instances) |")
     check.note(f"| macros (um2) | {macro_area:.0f} ({sum(macros.values())} instances) |")
     check.note(f"| die (um) | {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} |")
     check.note(f"| core (um) | {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} |")

@@ -125,15 +125,69 @@ def grow_die(text):
     return text[:match.start()] + line + text[match.end():]
 
 
+# SPARES
+def is_def(text):
+    return re.search(r"^COMPONENTS\s+\d+\s*;", text, flags=re.M) is not None
+
+
+def drop_statements(text, section, prefix):
+    match = re.search(rf"^{section}\s+(\d+)\s*;\n(.*?)^END {section}$", text, flags=re.M | re.S)
+    if not match:
+        fail(f"no {section} section")
+    body, count = re.subn(rf"^[ \t]*- {prefix}\w+ [^;]*;\n", "", match.group(2), flags=re.M)
+    head = f"{section} {int(match.group(1)) - count} ;\n"
+    return text[:match.start()] + head + body + text[match.end(2):], count
+
+
+def drop_cluster(text, cluster):
+    prefix = f"spare_c{cluster:02d}_"
+    if is_def(text):
+        text, components = drop_statements(text, "COMPONENTS", prefix)
+        text, nets = drop_statements(text, "NETS", prefix)
+        if components == 0:
+            fail(f"no component named {prefix}*")
+        print(f"damage: {components} components and {nets} nets of spare_c{cluster:02d} dropped")
+        return text
+    cells = [match for match in statements(text, r"sg13g2_\w+") if match.group(2).startswith(prefix)]
+    if not cells:
+        fail(f"no instance named {prefix}*")
+    for match in reversed(cells):
+        text = text[:match.start()] + text[match.end():]
+    text, wires = re.subn(rf"^[ \t]*wire {prefix}\w+;\n", "", text, flags=re.M)
+    print(f"damage: {len(cells)} instances and {wires} wires of spare_c{cluster:02d} dropped")
+    return text
+
+
+def float_pin(text, instance, pin):
+    if is_def(text):
+        start = text.index("\nNETS ")
+        found = [match for match in re.finditer(rf" \( {re.escape(instance)} {re.escape(pin)} \)", text[start:])]
+        if len(found) != 1:
+            fail(f"{len(found)} connections of {instance} {pin} in NETS")
+        match = found[0]
+        print(f"damage: {instance} {pin} taken off its net in the DEF")
+        return text[:start + match.start()] + text[start + match.end():]
+    cells = [match for match in statements(text, r"sg13g2_\w+") if match.group(2) == instance]
+    if len(cells) != 1:
+        fail(f"{len(cells)} instances named {instance}")
+    body, count = re.subn(rf"\.{pin}\((.*?)\)(?=\s*[,)])", f".{pin}()", cells[0].group(0), count=1, flags=re.S)
+    if count == 0:
+        fail(f"{instance} has no connected pin {pin}")
+    print(f"damage: {instance} {pin} taken off its net in the netlist")
+    return text[:cells[0].start()] + body + text[cells[0].end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["cut-chain", "drop-reset", "plain-gates", "slow-pin", "lose-rows", "grow-die"])
+    parser.add_argument("kind", choices=["cut-chain", "drop-reset", "plain-gates", "slow-pin", "lose-rows", "grow-die",
+                                         "drop-cluster", "float-pin"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--prefix", default="u_regs.")
     parser.add_argument("--instance", default="u_tlib")
     parser.add_argument("--pin", default="A_CLK")
     parser.add_argument("--factor", type=float, default=10000.0)
+    parser.add_argument("--cluster", type=int, default=0)
     arguments = parser.parse_args()
 
     text = read(arguments.source)
@@ -147,6 +201,10 @@ def main():
         text = slow_pin(text, arguments.instance, arguments.pin, arguments.factor)
     elif arguments.kind == "lose-rows":
         text = lose_rows(text)
+    elif arguments.kind == "drop-cluster":
+        text = drop_cluster(text, arguments.cluster)
+    elif arguments.kind == "float-pin":
+        text = float_pin(text, arguments.instance, arguments.pin)
     else:
         text = grow_die(text)
     write(arguments.target, text)
