@@ -15,7 +15,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 OWN := scripts/own
 CHECK_PYTHON := python3 -B
-CHECK_NAMES := scan xprop mbist clock gating power utilization
+CHECK_NAMES := scan xprop mbist clock gating power utilization spares
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 KIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHECK_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
@@ -137,6 +137,13 @@ check-utilization:
 	$(CHECK_PYTHON) $(OWN)/check_utilization.py --folder $(CHECK_DIR)/utilization --synth $(CHECK_SYNTH) \
 	    --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS))
 
+# SPARE CELLS
+.PHONY: check-spares
+check-spares:
+	rm -rf $(CHECK_DIR)/spares
+	$(CHECK_PYTHON) $(OWN)/check_spares.py --folder $(CHECK_DIR)/spares --def $(CHECK_DEF) \
+	    --netlist $(CHECK_NETLIST) $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --liberty ,$(TYPICAL_LIBS))
+
 # ALL CHECKS
 .PHONY: checks
 checks:
@@ -148,7 +155,8 @@ checks:
 # Each check must fail on a damaged copy of its input: a cut scan chain,
 # control flops without reset, a faulty SRAM taken for a good one, a slow
 # wire to one SRAM clock pin, plain AND gates in place of clock gates, an idle run with the
-# workload's activity, a floorplan with half its rows, and a die wider than the frozen outline.
+# workload's activity, a floorplan with half its rows, a die wider than the frozen outline,
+# a layout without the spare cluster in the north-west corner, and a spare input taken off its tie.
 FAULT_DIR = $(CHECK_DIR)/faults
 
 .PHONY: check-faults
@@ -179,4 +187,16 @@ check-faults: check-extract
 	$(CHECK_PYTHON) $(OWN)/damage.py grow-die $(CHECK_DEF) $(FAULT_DIR)/wide_die.def
 	! $(CHECK_MAKE) check-utilization CHECK_DIR=$(FAULT_DIR)/outline CHECK_DEF=$(FAULT_DIR)/wide_die.def > $(FAULT_DIR)/outline.log 2>&1
 	grep -E '^FAULT die .* is not the frozen outline' $(FAULT_DIR)/outline/utilization/report.txt
+	$(CHECK_PYTHON) $(OWN)/damage.py drop-cluster $(CHECK_DEF) $(FAULT_DIR)/no_cluster.def --cluster 0
+	$(CHECK_PYTHON) $(OWN)/damage.py drop-cluster $(CHECK_NETLIST) $(FAULT_DIR)/no_cluster.v --cluster 0
+	! $(CHECK_MAKE) check-spares CHECK_DIR=$(FAULT_DIR)/spares CHECK_DEF=$(FAULT_DIR)/no_cluster.def \
+	    CHECK_NETLIST=$(FAULT_DIR)/no_cluster.v > $(FAULT_DIR)/spares.log 2>&1
+	grep -E '^FAULT logic cell \S+ is [0-9.]+ um from the nearest full cluster spare_c[0-9]+, over 150 um' \
+	    $(FAULT_DIR)/spares/spares/report.txt
+	$(CHECK_PYTHON) $(OWN)/damage.py float-pin $(CHECK_DEF) $(FAULT_DIR)/floating.def --instance spare_c40_nand0 --pin B
+	$(CHECK_PYTHON) $(OWN)/damage.py float-pin $(CHECK_NETLIST) $(FAULT_DIR)/floating.v --instance spare_c40_nand0 --pin B
+	! $(CHECK_MAKE) check-spares CHECK_DIR=$(FAULT_DIR)/floating CHECK_DEF=$(FAULT_DIR)/floating.def \
+	    CHECK_NETLIST=$(FAULT_DIR)/floating.v > $(FAULT_DIR)/floating.log 2>&1
+	grep -E '^FAULT DEF: spare input spare_c40_nand0/B is on no net' $(FAULT_DIR)/floating/spares/report.txt
+	grep -E '^FAULT netlist: spare input spare_c40_nand0/B is on no net' $(FAULT_DIR)/floating/spares/report.txt
 	@echo "every check failed on its damaged input"
