@@ -220,14 +220,18 @@ repair-buffers:
 	    --trees $(REPAIR_DIR)/trees.tsv | tee $(REPAIR_DIR)/table.rst
 
 # LAYOUT PICTURES
-# The second picture colours the standard cells by unit, which needs the
-# viewer's highlights and so its window, drawn off screen. The time-out stops
+# The spare clusters have a colour of their own in both pictures, and the
+# second picture colours the standard cells by unit. Highlights need the
+# viewer's window, drawn off screen. The time-out stops
 # a window that fails to close. The colours are reduced to keep the file
 # small.
 .PHONY: picture
 picture: $(FINAL)/ace_top.gds cells
+	rm -f doc/layout.png
 	LAYOUT_DEF=$(FINAL)/ace_top.def LAYOUT_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit -threads 4 scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -5 $(BUILD)/picture.log; exit 1)
+	    timeout 600 openroad -gui -no_init -exit -threads 4 scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 \
+	    || (grep -v GUI-0001 $(BUILD)/picture.log | tail -5; exit 1)
+	test -s doc/layout.png
 	rm -f $(BUILD)/layout_units.png
 	LAYOUT_DEF=$(FINAL)/ace_top.def LAYOUT_GROUPS=$(CELLS_DIR)/groups.txt LAYOUT_PNG=$(BUILD)/layout_units.png \
 	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -exit -threads 4 scripts/layout_units.tcl \

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 
 # COLOURS
 # Highlight groups of the viewer: 0 green, 1 yellow, 3 magenta, 4 red,
-# 5 dark green, 7 blue, 8 orange. Cyan is left out, as the TopMetal1
-# straps are drawn in it. Tie cells, port buffers, scan port cells and
+# 5 dark green, 6 dark magenta, 7 blue, 8 orange. Cyan is left out, as the
+# TopMetal1 straps are drawn in it. Tie cells, port buffers, scan port cells and
 # antenna diodes stay unhighlighted.
 array set colour {
     "lane 0" 0
@@ -35,6 +35,7 @@ array set colour {
     "mbist and collars" 8
     "tap" 8
     "top-level glue" 8
+    "spare cells" 6
 }
 
 # The groups come from the cell breakdown of the same DEF.
@@ -56,6 +57,10 @@ if {$count == 0} {
     error "no instance of the groups file was highlighted"
 }
 puts "highlighted $count instances"
+
+# SPARE CELLS
+source [file dirname [info script]]/spare_marks.tcl
+mark_spare_clusters 14
 
 # PINS
 # A pin is a few microns wide, so each signal pin gets a marker.
@@ -83,6 +88,7 @@ set labels {
     "control" "#ffa500"
     "clock tree" "#ff0000"
     "repair" "#4060ff"
+    "spares +" "#ffffff"
     "pins" "#ffffff"
 }
 set step [expr {$width / ([llength $labels] / 2)}]
