@@ -33,6 +33,15 @@ foreach inst [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
 puts "sram clock: $sram_clock_buffers buffers"
 estimate_parasitics -placement
 
+# SRAM HOLD MARGIN
+# Hold into the SRAMs' data and address pins is the worst at sign-off, and
+# sign-off reads it up to 0.06 ns tighter than this repair's estimate from the
+# placement (+0.041 ns on the first layout with spare cells). The repair
+# therefore keeps 0.06 ns more at the SRAMs' clock pins than elsewhere.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] -filter "name=~*CLK"]
+set_clock_uncertainty -hold 0.11 $sram_clock_pins
+puts "sram hold: [llength $sram_clock_pins] clock pins with 0.06 ns more hold margin"
+
 # REPAIR
 repair_timing_helper
 detailed_placement
