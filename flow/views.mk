@@ -10,7 +10,8 @@ VIEW_INPUTS := $(FINAL)/ace_top.gds flow/views.tcl $(SDC_FILES)
 
 # The views that are committed to views/, and the large ones that are held
 # there by their checksums alone
-COMMITTED_VIEWS := ace_top.lef $(VIEW_CORNERS:%=ace_top_%.lib) $(VIEW_MODES:%=ace_top_%.sdc) checksums.txt
+COMMITTED_VIEWS := ace_top.lef $(VIEW_CORNERS:%=ace_top_%.lib) $(VIEW_MODES:%=ace_top_%.sdc) ace_top_spares.csv \
+    checksums.txt
 CHECKSUM_VIEWS := $(addprefix $(VIEWS)/,ace_top.gds ace_top.v ace_top_pg.v $(VIEW_CORNERS:%=ace_top_%.spef))
 
 .PHONY: views
@@ -43,6 +44,12 @@ $(VIEW_MODES:%=$(VIEWS)/ace_top_%.sdc): $(VIEWS)/ace_top_%.sdc: $(VIEWS)/ace_top
 $(VIEWS)/ace_top.gds: $(FINAL)/ace_top.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# The spare cells, one row each, from the final DEF
+$(VIEWS)/ace_top_spares.csv: $(FINAL)/ace_top.gds scripts/spare_table.py
+	mkdir -p $(VIEWS)
+	python3 -B scripts/spare_table.py --def $(FINAL)/ace_top.def \
+	    $(addprefix --lef ,$(CHECK_LEFS)) --out $@
 
 $(VIEWS)/checksums.txt: $(CHECKSUM_VIEWS) scripts/view_checksums.py
 	python3 -B scripts/view_checksums.py --out $@ $(CHECKSUM_VIEWS)

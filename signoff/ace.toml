@@ -57,6 +57,10 @@ committed = "views/ace_top_bist.sdc"
 built = "build/flow/views/ace_top_bist.sdc"
 
 [[rebuilt]]
+committed = "views/ace_top_spares.csv"
+built = "build/flow/views/ace_top_spares.csv"
+
+[[rebuilt]]
 committed = "views/checksums.txt"
 built = "build/flow/views/checksums.txt"
 
