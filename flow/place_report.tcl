@@ -22,9 +22,29 @@ if {[regexp {WARNING|ERROR} $messages]} {
     puts $messages
     error "the flow's constraints do not read cleanly"
 }
+# The spare flops hold their clock pins on a tie cell, so they are the only
+# unclocked registers allowed.
 with_output_to_variable messages { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock }
-if {[string match *Warning* $messages]} {
-    puts $messages
+set gaps {}
+set spare_clocks 0
+set unclocked 0
+foreach line [split $messages "\n"] {
+    if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+        set unclocked 1
+    } elseif {$unclocked && [regexp {^\s+(\S+)$} $line - pin]} {
+        if {[string match spare_c*_flop*/CLK $pin]} {
+            incr spare_clocks
+        } else {
+            lappend gaps $line
+        }
+    } elseif {[string trim $line] ne ""} {
+        set unclocked 0
+        lappend gaps $line
+    }
+}
+puts "flow checks: $spare_clocks spare flop clock pins held on ties"
+if {[llength $gaps]} {
+    puts [join $gaps "\n"]
     error "the flow's constraints leave gaps"
 }
 check_power_grid -net VDD
