@@ -187,6 +187,13 @@ check-faults: check-extract
 	$(CHECK_PYTHON) $(OWN)/damage.py grow-die $(CHECK_DEF) $(FAULT_DIR)/wide_die.def
 	! $(CHECK_MAKE) check-utilization CHECK_DIR=$(FAULT_DIR)/outline CHECK_DEF=$(FAULT_DIR)/wide_die.def > $(FAULT_DIR)/outline.log 2>&1
 	grep -E '^FAULT die .* is not the frozen outline' $(FAULT_DIR)/outline/utilization/report.txt
+	$(CHECK_MAKE) check-spares-fault FAULT_DIR=$(FAULT_DIR)
+	@echo "every check failed on its damaged input"
+
+# The spare check alone on its damaged inputs, which need no extraction
+.PHONY: check-spares-fault
+check-spares-fault:
+	mkdir -p $(FAULT_DIR)
 	$(CHECK_PYTHON) $(OWN)/damage.py drop-cluster $(CHECK_DEF) $(FAULT_DIR)/no_cluster.def --cluster 0
 	$(CHECK_PYTHON) $(OWN)/damage.py drop-cluster $(CHECK_NETLIST) $(FAULT_DIR)/no_cluster.v --cluster 0
 	! $(CHECK_MAKE) check-spares CHECK_DIR=$(FAULT_DIR)/spares CHECK_DEF=$(FAULT_DIR)/no_cluster.def \
@@ -199,4 +206,3 @@ check-faults: check-extract
 	    CHECK_NETLIST=$(FAULT_DIR)/floating.v > $(FAULT_DIR)/floating.log 2>&1
 	grep -E '^FAULT DEF: spare input spare_c40_nand0/B is on no net' $(FAULT_DIR)/floating/spares/report.txt
 	grep -E '^FAULT netlist: spare input spare_c40_nand0/B is on no net' $(FAULT_DIR)/floating/spares/report.txt
-	@echo "every check failed on its damaged input"
