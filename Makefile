@@ -120,7 +120,8 @@ check-floorplan: $(RESULTS)/3_place.odb
 	PLACED_ODB=$(RESULTS)/3_place.odb $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -v '^PASS'
 
 # The floorplan check must fail on a damaged copy: a turned SRAM, a pin on the
-# wrong edge, a cut chain and the score unit's registers out of their place.
+# wrong edge, a cut chain, a spare flop on a chain and the score unit's
+# registers out of their place.
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(RESULTS)/3_place.odb
 	PLACED_ODB=$(RESULTS)/3_place.odb FAULT_ODB=$(BUILD)/fault.odb $(PNR) scripts/fault_floorplan.tcl > $(BUILD)/fault.log 2>&1
@@ -129,6 +130,7 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	grep -E '^FAIL hsel is on the north edge' $(BUILD)/check_fault.log
 	grep -E '^FAIL chain [0-9] runs from' $(BUILD)/check_fault.log
 	grep -E "^FAIL [0-9]+% of the score unit's" $(BUILD)/check_fault.log
+	grep -E '^FAIL spare flop spare_c40_flop0 is on a chain' $(BUILD)/check_fault.log
 
 # SRAM TIE CELLS
 # Every pin that an SRAM wrapper ties off must sit on the net of one tie cell

@@ -347,16 +347,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
     result [expr {![string match *.meta* $last]}] "chain $chain ends on $last, no synchronizer's first stage"
     lappend lengths $length
 }
+# Spare flops and spare clock gates sit on ties, off the chains.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+        if {[dict exists $chained [$inst getName]]} {
+            result 0 "spare flop [$inst getName] is on a chain"
+        }
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
         incr scan_flops
         if {![dict exists $chained [$inst getName]]} {
             result 0 "scan flop [$inst getName] is on a chain"
         }
     }
 }
-result [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops are on the chains"
+result [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops are on the chains, $spare_flops spare flops apart"
 set core_lengths [lrange $lengths 0 6]
 if {[llength $core_lengths] == 7} {
     set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
@@ -376,7 +383,8 @@ foreach clock {clk hclk} {
 result [expr {$plain == 0}] "$plain flops on clk and hclk are left out of scan"
 set gates_off 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [through_buffers [[$inst findITerm SCE] getNet]] ne [$block findNet scan_en]} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match spare_* [$inst getName]]
+            && [through_buffers [[$inst findITerm SCE] getNet]] ne [$block findNet scan_en]} {
         incr gates_off
     }
 }

@@ -30,6 +30,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A spare flop put at the head of chain 5
+set head [$block findNet scan_in_buffered_5]
+set spare [$block findInst spare_c40_flop0]
+$spare setDoNotTouch 0
+[[$spare findITerm SCD] getNet] setDoNotTouch 0
+foreach pin [$head getITerms] {
+    if {[[$pin getMTerm] getName] eq "SCD"} {
+        set first $pin
+    }
+}
+set link [odb::dbNet_create $block spare_on_chain]
+$first disconnect
+$first connect $link
+[$spare findITerm SCD] disconnect
+[$spare findITerm SCD] connect $head
+[$spare findITerm Q] connect $link
+
 # The score unit's registers moved to the south-west corner
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
