@@ -324,3 +324,4 @@ ci:
 	bash .ci/run
 
 include flow/views.mk
+include flow/eco.mk

@@ -1468,9 +1468,17 @@ joins a clock domain by moving its ``CLK`` pin from the tie to a leaf net of
 that domain's tree with fewer than 8 sinks, or through the cluster's clock
 gate, whose ``CLK`` pin joins the leaf net, and its ``RESET_B`` pin moves
 to the domain's synchronized reset (``clk``, ``hclk`` or ``tck``). The
-change is written as a netlist patch in ``eco/`` and applied by the ECO
-stage of the flow (``make eco``), which removes the wires of the touched
-nets, routes them again and writes a new layout and views.
+change is written as a netlist patch, ``eco/NAME/netlist.eco``, with one
+edit a line (a new net, a spare pin joined to a net, a load moved to a
+net), and applied by the ECO stage of the flow (``make eco ECO=NAME``,
+``flow/eco.tcl``) to the final database. The stage checks every line before
+it edits, removes the wires of the touched nets, routes them again
+incrementally, stops if any cell was added, moved, resized or removed or if
+the router leaves a violation, and writes a new layout (``make eco-views``
+adds its views). Each ECO has a sign-off configuration of its own with a
+``[frozen]`` table that keeps the logic but for what the patch adds, the
+base layers, the placement, the pins and the outline, and holds the layers
+above Metal5 unchanged.
 
 Sizes and margins
 =================
