@@ -2,16 +2,16 @@ name,figure,value
 ace,bench_activity_from_ns,1.03865e+06
 ace,bench_activity_to_ns,1.34574e+06
 ace,bench_cycles_per_pixel,1776
-ace,cell_area_um2,1.03201e+06
+ace,cell_area_um2,1.05743e+06
 ace,core_area_um2,3.48345e+06
 ace,die_area_um2,3.7198e+06
 ace,excepted_endpoints,1312
 ace,exceptions,18
-ace,hold_slack_ns,0.048805
+ace,hold_slack_ns,0.07372
 ace,max_delays_ns,7.5
 ace,period_ns,7.518
-ace,power_mw,66.9069
-ace,setup_slack_ns,0.217229
+ace,power_mw,67.8603
+ace,setup_slack_ns,0.275024
 ace,synth_cells,56195
 ace,timed_endpoints,71230
-ace,wire_length_um,4.34192e+06
+ace,wire_length_um,4.39034e+06
