@@ -233,3 +233,39 @@ unless stated.
      - 0
      - 66,016 placed, 56,195 synthesized
      - 1,032,011 placed, with scan flops
+   * - 22 spare clusters, first layout (clock pins of the spares open)
+     - GDS, sign-off of structure, placement, electrical, slack, constrained and clocks
+     - +0.340 (sign-off)
+     - 0
+     - +0.019 (sign-off)
+     - not recorded
+     - 0
+     - 65,200 placed and 1,840 spares
+     - not counted
+   * - 22 spare clusters, clock pins tied
+     - GDS, the same sign-off checks (all pass)
+     - +0.427 (sign-off)
+     - 0
+     - +0.041 (sign-off)
+     - not recorded
+     - 0
+     - 65,200 placed and 1,840 spares
+     - not counted
+   * - 22 spare clusters, SRAM hold margin 0.06 ns in the repair, commit c52bc03
+     - GDS, sign-off of slack, own clock, spare, gating and utilization checks
+     - +0.275 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - not recorded
+     - 0
+     - 65,476 placed and 1,840 spares
+     - 1,057,430 with spares
+   * - 23 record run of the spare layout, commit 1a177e4
+     - GDS, whole sign-off with --record (SIGNOFF PASS), own checks
+     - +0.275 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - not recorded
+     - 0
+     - 65,476 placed and 1,840 spares, 56,195 synthesized
+     - 1,057,430 with spares
