@@ -2163,6 +2163,15 @@ from these runs. Each is repeated by the command or check named with it.
      - SIGNOFF PASS at the release bars, 31 checks, with the layout of runs
        17 and 18 byte for byte and the figures of the Recovery section's
        Results, and the own checks pass after it
+   * - layout with spare cells, ``make signoff RECORD=1`` on a clean
+       checkout of commit 1a177e4 (run 23)
+     - SIGNOFF PASS, 30 checks, and the own checks pass: 80 spare clusters
+       of 1,840 cells with every logic cell within 141.6 um of a full
+       cluster, setup +0.275 ns, hold +0.074 ns, clock insertion 2.546 ns
+       and skew 0.587 ns at slow with derates, 58.3 mW of standard cells at
+       full load, idle 5.0%, half rate 52.4%, 97.0% of flops gated,
+       utilization 51.91% with the spares, 65,476 placed cells with the
+       spares apart
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the
