@@ -57,6 +57,8 @@ def plain_gates(text):
 
     def swap(match):
         nonlocal count
+        if match.group(2).lstrip("\\").startswith("spare_"):
+            return match.group(0)
         pins = dict(re.findall(r"\.(\w+)\((.*?)\)(?=\s*[,)])", match.group(0), flags=re.S))
         if not {"GATE", "CLK", "GCLK"} <= set(pins):
             fail(f"clock gate {match.group(2)} has pins {sorted(pins)}")
