@@ -2172,6 +2172,16 @@ from these runs. Each is repeated by the command or check named with it.
        full load, idle 5.0%, half rate 52.4%, 97.0% of flops gated,
        utilization 51.91% with the spares, 65,476 placed cells with the
        spares apart
+   * - release run of release 1.2, ``make signoff RELEASE=1`` on a clean
+       checkout of commit 181eec0 (run 25)
+     - SIGNOFF PASS at the release bars, 31 checks, with the layout of run
+       23 byte for byte and its figures, and the own checks, the spare check
+       among them, pass after it
+   * - trial metal-only ECO on the 1.2 layout (run 24), ``make eco
+       ECO=trial`` and ``signoff run signoff/ace_eco_trial.toml``
+     - two spare inverters drive one lane net again, 4 nets rerouted with
+       no cell added, moved, resized or removed; every check of the layout
+       and function passes, frozen included
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

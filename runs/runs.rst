@@ -269,3 +269,21 @@ unless stated.
      - 0
      - 65,476 placed and 1,840 spares, 56,195 synthesized
      - 1,057,430 with spares
+   * - 24 trial metal-only ECO on the 1.2 layout, not released
+     - ECO stage, whole sign-off of the trial's configuration (FAIL on the record check alone, then with --record)
+     - +0.275 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - not recorded
+     - 0
+     - 65,476 placed and 1,840 spares, 2 spares used
+     - 1,057,430 with spares
+   * - 25 release run of release 1.2, commit 181eec0
+     - GDS, whole sign-off with --release (SIGNOFF PASS), own checks
+     - +0.275 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - not recorded
+     - 0
+     - 65,476 placed and 1,840 spares, 56,195 synthesized
+     - 1,057,430 with spares

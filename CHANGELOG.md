@@ -1,5 +1,44 @@
 # Change log
 
+## 1.2 (2026-12-24)
+
+Third release of the `ace_top` hard macro, commit 181eec0, with
+SIGNOFF PASS at the release bars and the own checks passing on the same
+layout (run 25). It adds spare cells to the base layers of release 1.1, for
+metal-only fixes, with the RTL, outline, pins, taps and floorplan of 1.1.
+Figures from run 25, which repeats the layout of run 23 byte for byte,
+beside release 1.1's from run 21. The cell target of 1.1 stays missed.
+
+| figure | 1.1 | 1.2 |
+|---|---|---|
+| placed cells (target at most 62,000) | 66,016 | 65,476 with the spares apart (missed) |
+| spare cells | none | 1,840 in 80 clusters, every logic cell within 141.6 um of one (bar 150 um) |
+| standard-cell power at full load, typical (bar 63.5 mW) | 57.3 mW | 58.3 mW |
+| total power at full load, typical | 71.0 mW | 72.0 mW |
+| idle / half rate over full load | 4.8% / 52.3% | 5.0% / 52.4% |
+| setup at slow / hold at fast (bars +0.15 / +0.045 ns) | +0.217 / +0.049 ns | +0.275 / +0.074 ns |
+| clock insertion / skew with derates at slow (bars 3.0 / 0.6 ns) | 2.737 / 0.561 ns | 2.546 / 0.587 ns |
+| flops behind clock gates, spares apart | 97.0% | 97.0% |
+| static IR drop at full load, VDD | 0.57% | 0.59% |
+| utilization of the frozen outline (bar 53.5%) | 51.15% | 51.91% with the spares |
+| sign-off at the release bars | SIGNOFF PASS, 31 checks (run 21) | SIGNOFF PASS, 31 checks (run 25) |
+
+- Spare-cell plan in the specification's Spare cells section: two
+  inverters, two buffers, two NAND2, two NOR2, AND2, OR2, A21OI, O21AI,
+  MUX2, XOR2, two scan flops with reset and a clock gate in each cluster,
+  on a grid over the floorplan's logic regions.
+- The flow places the clusters ahead of global placement, fixed, dont_touch
+  and tied, and removes cells that drive nothing (twelve inverters).
+- The repair after the tree keeps 0.06 ns more hold margin at the SRAM
+  clock pins (run 22).
+- Own spare check in `make checks` and CI, with two damaged inputs; scan,
+  gating, floorplan and cell counts keep the spares apart, and utilization
+  counts their area.
+- Spare table `views/ace_top_spares.csv` in the hand-off, integration notes
+  on metal-only changes, and the clusters marked in both layout pictures.
+- Metal-only ECO stage (`make eco ECO=NAME`) with a trial on a scratch build
+  and its own sign-off configuration (run 24, not released).
+
 ## 1.1 (2026-12-23)
 
 Second release of the `ace_top` hard macro, commit b9c3bf2, with SIGNOFF

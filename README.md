@@ -9,19 +9,21 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.1 (commit b9c3bf2) is the released design: it recovers area
-and power on release 1.0's outline, places 66,016 cells, and was signed off
-with SIGNOFF PASS at the release bars in run 21. Its testbench checks every
-record's cycle against the schedule model. Release 1.0 (commit b379d62),
-which places 73,878 cells, is the release before it.
+um. Release 1.2 (commit 181eec0) is the released design: it adds 80
+clusters of spare cells to the base layers of release 1.1, so that a logic
+fix can later be made in metal only, holds every figure of release 1.1, and
+was signed off with SIGNOFF PASS at the release bars in run 25. It places
+65,476 cells with the 1,840 spares counted apart. Release 1.1 (commit
+b9c3bf2), which places 66,016 cells, and release 1.0 (commit b379d62),
+which places 73,878, are the releases before it.
 
-![Layout of release 1.1 (commit b9c3bf2, byte for byte the layout of commit 0bffef0): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, and the clock tree's wires](doc/layout.png)
+![Layout of release 1.2 (run 23, rebuilt byte for byte by the release commit): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
 
-The picture shows the routed layout of commit 0bffef0 (run 17), drawn by
-`make picture` with only the macros and the clock tree's wires. Release
-1.1's commit b9c3bf2 rebuilds that layout byte for byte (run 21).
+The picture shows the routed layout of release 1.2 (run 23), drawn by
+`make picture` with only the macros, the clock tree's wires and a white
+cross at the centre of each of the 80 spare clusters.
 
-![Standard cells of the same layout coloured by unit, with the supply straps and the pins](doc/layout_units.png)
+![Standard cells of the same layout coloured by unit, with the supply straps, the pins and the spare clusters](doc/layout_units.png)
 
 The second picture, also drawn by `make picture`, shows the same layout with
 the standard cells coloured by unit, as the specification's Cells section
@@ -30,40 +32,91 @@ the window ring and magenta the score unit, fenced under the FIFO. Orange is
 the control units (sequencer, FIFO, registers, target library, MBIST with
 its collars, TAP and the top-level clock gates and resets), red the clock
 tree's buffers, and blue the setup, hold, slew and fanout repair buffers
-with the gates that setup repair remapped. Tie cells, port buffers, decap
-and antenna diodes are left unfilled. The vertical cyan straps are
-TopMetal1 and the horizontal red ones Metal5, and each signal pin is marked
-by a white circle on the die's edge.
+with the gates that setup repair remapped. Each spare cluster is marked by a
+white cross. Tie cells, port buffers, decap and antenna diodes are left
+unfilled. The vertical cyan straps are TopMetal1 and the horizontal red
+ones Metal5, and each signal pin is marked by a white circle on the die's
+edge.
 
 ## Targets and results
 
-Release 1.1's figures are from run 21, `make signoff RELEASE=1` on a clean
-checkout of the release commit b9c3bf2, with the project's own checks
-(`make checks`) on the same layout. Runs 17 (commit 0bffef0) and 18 (the
-record run, commit 54b594d) built the same final DEF byte for byte and gave
-the same figures. Release 1.0's are from run 07 (commit 91ff66e, the layout
-of release commit b379d62).
+Release 1.2's figures are from run 25, `make signoff RELEASE=1` on a clean
+checkout of the release commit 181eec0, with the project's own checks
+(`make checks`) on the same layout. Run 23, the record run, built the same
+final DEF byte for byte and gave the same figures. Release 1.1's are from
+run 21 (commit b9c3bf2). The bars of release 1.2 are release 1.1's figures,
+held on the layout with spares.
 
-| target | specification | release 1.0 (run 07) | release 1.1 (run 21) |
+| target | specification | release 1.1 (run 21) | release 1.2 (run 25) |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C) | 7.518 ns, hold at slow and fast | setup +0.319 ns, hold +0.045 ns | setup +0.217 ns at slow, hold +0.049 ns at fast, over four modes (sign-off; 1.1 target: setup at least +0.15, hold no worse than +0.045) |
+| core clock at slow (1.08 V, 125 C) | 7.518 ns; 1.1 and 1.2 bars: setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.217 ns, hold +0.049 ns | setup +0.275 ns at slow, hold +0.074 ns at fast, over four modes (sign-off) |
 | cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 | 1,776 (sign-off bench check on the RTL) |
-| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.679 ns at slow, 1.210 ns at fast | 2.737 ns at slow, 1.177 ns at fast, with derates (own check) |
-| clock skew | at most 0.6 ns | 0.564 ns at slow, 0.263 ns at fast | 0.561 ns at slow, 0.247 ns at fast, with derates, SRAM pins included (own check) |
-| standard-cell power at full load, typical | 1.1 target at most 63.5 mW | 70.5 mW | 57.3 mW; SRAMs 13.7 mW, total 71.0 mW (own check) |
-| idle standard-cell power | at most 15% of full load | 7.2% | 4.8% (own check) |
-| total power at half rate | at most 60% of full load | 55.5% | 52.3% (own check) |
-| flops behind clock gates | at least 90% | 93.8% | 97.0%, 7,295 of 7,520 (own check) |
-| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.64% VDD, 0.58% VSS | 0.57% on VDD and 0.52% on VSS at full load (sign-off) |
+| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.737 ns at slow | 2.546 ns at slow, 1.126 ns at fast, with derates (own check) |
+| clock skew | at most 0.6 ns | 0.561 ns at slow | 0.587 ns at slow, 0.249 ns at fast, with derates, SRAM pins included (own check) |
+| standard-cell power at full load, typical | at most 63.5 mW | 57.3 mW | 58.3 mW; SRAMs 13.7 mW, total 72.0 mW (own check) |
+| idle standard-cell power | at most 15% of full load | 4.8% | 5.0% (own check) |
+| total power at half rate | at most 60% of full load | 52.3% | 52.4% (own check) |
+| flops behind clock gates | at least 90% | 97.0% | 97.0%, 7,295 of 7,520, 160 spare flops apart (own check) |
+| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.57% VDD, 0.52% VSS | 0.59% on VDD and 0.52% on VSS at full load (sign-off) |
 | die area | at most 3,720,000 um2 | 3,719,802 um2 | the same outline (sign-off goal) |
-| utilization of the frozen outline | 53% at 1.0's freeze; at most 53.5% for 1.1 | 53.06% | 51.15% (own check) |
-| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | 73,878, 63,942 synthesized | 66,016, 56,195 synthesized (sign-off and `make cells`): target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS, 29 checks (31 at the release run, run 08) | SIGNOFF PASS at the release bars, 31 checks (run 21) |
+| utilization of the frozen outline | at most 53.5% | 51.15% | 51.91% with the spares (own check) |
+| spare cells | every logic cell within 150 um of a cluster with the whole mix | none | 80 clusters, 1,840 cells, 141.6 um at most (own check) |
+| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | 66,016 | 65,476 with the spares apart (67,316 with them), 56,195 synthesized: target missed, open |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars, 31 checks | SIGNOFF PASS at the release bars, 31 checks (run 25) |
 
-Margins under 50 ps in runs 17 and 21: hold at fast (49 ps, into ring bank 3's SRAM, set by the SRAM's hold time) and clock skew with
-derates at slow (39 ps, lane 1's head-entry register against the register
-block's threshold flops). Run 17's record in `runs/` gives the worst paths
-of each mode at slow and fast.
+The smallest margin is clock skew with derates at slow, 13 ps under the
+limit (lane and control registers at the extremes of the tree), then hold
+at fast, 74 ps into the score unit's accumulator ring. Run 22's record
+gives the hold repair margin at the SRAM inputs that keeps hold above
+release 1.1's figure.
+
+## Release 1.2 (released, commit 181eec0)
+
+Release 1.2 puts spare cells into the base layers of release 1.1 and shows
+that a metal-only change can reach and use them. The RTL stays at its
+freeze, and the outline, pins, supply taps and floorplan are release 1.1's.
+The specification's Spare cells section gives the plan: the mix of each
+cluster and what each cell is for, a clock gate in every cluster, a grid of
+80 clusters over the floorplan's logic regions clear of the macros' pin
+access, the wire-only gap and the clock trunk, the tie-off and the cost
+(1,840 cells, 26,563 um2, 0.76 points of utilization, 0.33 uW of leakage).
+
+- The flow places the clusters ahead of global placement
+  (`flow/spares.tcl`), fixed and dont_touch, with every input on the
+  cluster's tie cells and every output open, and removes the cells that
+  drive nothing: twelve inverters, ten of them left in release 1.1.
+- The repair after the tree keeps 0.06 ns more hold margin at the SRAM
+  clock pins, which keeps hold at fast at +0.074 ns (run 22).
+- The own spare check (`make check-spares`, in `make checks`) reports the
+  spares of each type and the clusters, measures the largest distance from
+  a logic cell to a full cluster, and checks ties, open outputs, scan
+  chains, clock nets and fixed placement. It fails on a layout without the
+  north-west cluster (258.8 um) and on one with a spare input off its tie
+  (`make check-spares-fault`, also in CI).
+- The hand-off has the spare table `views/ace_top_spares.csv`, generated by
+  `scripts/spare_table.py` from the final DEF and held by the rebuilt
+  check, and the integration notes' section on metal-only changes. Both
+  layout pictures mark the clusters.
+- The metal-only ECO stage (`make eco ECO=NAME`, `flow/eco.tcl`) applies a
+  netlist patch from `eco/NAME/netlist.eco` to the final database and
+  reroutes the touched nets. Its trial (run 24, not released) drove one
+  lane 0 net again through two spare inverters with sign-off configuration
+  `signoff/ace_eco_trial.toml`, whose `[frozen]` table keeps the logic but
+  for the inverter pair, the base layers, placement, pins and outline, and
+  the layers above Metal5. Every check of the layout and the function
+  passed, frozen included (0 cells added, moved, resized or removed, 4 nets
+  rerouted). The first run failed the record check alone, because a
+  configuration's first run must write its figures with `--record` and it
+  was started without; the check is not relaxed, and the run with
+  `--record` is in run 24's record.
+
+Open, as listed in `tb/pending`: the placed-cell target of release 1.1,
+65,476 with the spares apart against at most 62,000 (see Release 1.1).
+
+To rebuild release 1.2: `git checkout 181eec0`, link `build/` to an
+empty folder, and run `make signoff RELEASE=1` (about one hour on eight
+threads), then `make eco ECO=trial` and `signoff run
+signoff/ace_eco_trial.toml` for the trial.
 
 ## Release 1.1 (released, commit b9c3bf2)
 
@@ -95,7 +148,7 @@ clock (survivor 17) among them, are listed with their reasons in the
 specification's Status section. The bound checkers of run 14 are withdrawn,
 since the bench may not reach inside the design.
 
-Open, as listed in `tb/pending`:
+Open at release 1.1, and still open in 1.2:
 
 - Placed cells: 66,016 against at most 62,000, after three attempts (the
   recovered RTL with shared ties; the placement settings of run 12; gating
@@ -117,7 +170,7 @@ folder, and run `make signoff RELEASE=1` (about one hour on eight threads).
 ## Release 1.0
 
 Release 1.0 is commit b379d62 (see `CHANGELOG.md`), the released design
-until release 1.1. Run 08, `signoff run signoff/ace.toml --release` on
+until release 1.1. Its figures stand in release 1.1's change log entry. Run 08, `signoff run signoff/ace.toml --release` on
 a clean checkout of that commit, gave SIGNOFF PASS at level `ace` with 31
 checks passing, and the own checks passed on the same layout. Run 09, a
 second whole `make signoff` on a clean checkout of b379d62 in an empty
@@ -138,10 +191,10 @@ commit "Freeze the RTL of release 1.1" closes it. The outline stays release
 2,347.13 x 1,584.83 um, which 53% utilization of the synthesized cells and
 macros gives, with the ten supply taps that the specification's limits hold.
 An RTL change needs a reason from a report, a review or a failing test,
-stated in its commit.
+stated in its commit. Release 1.2 changes no RTL.
 
-Closed in run 21 for release 1.1, with the figures of run 17, as in release
-1.0's run 07, except where an item says otherwise:
+Closed in run 25 for release 1.2, with the figures of run 23, as in release
+1.1's run 21, except where an item says otherwise:
 
 - Function: the testbench's twelve runs compare every record with the
   reference model and pass in both simulators. Coverage and gate-level
@@ -151,7 +204,7 @@ Closed in run 21 for release 1.1, with the figures of run 17, as in release
   workload run fails if its cycles per pixel move more than 1% from 1,776,
   the basis of the half-rate pace. Every record's cycle is checked against
   the schedule model wherever the sink is ready (run 20).
-- Mutants: met in runs 20 and 21 with the exact record timing checks, 26 of 30
+- Mutants: met in runs 20, 21, 23 and 25 with the exact record timing checks, 26 of 30
   caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
   as in release 1.0. None of the eight survivors changes what the interface
   lets a test see; the specification's Status section gives each reason.
@@ -159,28 +212,31 @@ Closed in run 21 for release 1.1, with the figures of run 17, as in release
 - Timing in all four modes at slow and fast with 5% OCV, clocks (latency,
   slew, port skew), electrical limits, constraints and exceptions.
 - Layout: placement, macros, grid, routing, antennas, static IR drop, LVS,
-  and DRC with the kit's deck. 0 violations; the density rules were
-  not checked, since the block has no metal fill.
+  and DRC with the kit's deck, its extra rules included in run 23. 0
+  violations; the density rules were not checked, since the block has no
+  metal fill.
 - Equivalence of the final netlist with the synthesized one and with the
   RTL, crossings and structure.
 - Decap: 1.50 nF (430 pF/mm2 of core) placed before detailed routing by the
   drop map, with DRC, LVS and timing clean (runs 06 and 07).
 - The project's own checks on the final netlist: scan shift through all
-  eight chains (7,458 flops in 1.1, 7,612 in 1.0), a four-state simulation with no unknown
-  control output after reset, MBIST through the TAP on all 11 SRAMs with two
-  planted faults reported, clock insertion and skew at slow and fast,
-  gating, power ratios and utilization. Each of them fails on a damaged
-  input (`make check-faults`, run on the same layout).
+  eight chains (7,458 flops in 1.1 and 1.2, 7,612 in 1.0), a four-state
+  simulation with no unknown control output after reset, MBIST through the
+  TAP on all 11 SRAMs with two planted faults reported, clock insertion and
+  skew at slow and fast, gating, power ratios, utilization and, from 1.2,
+  the spare cells. Each of them fails on a damaged input (`make
+  check-faults`; the spare check's part, `make check-spares-fault`, also
+  runs in CI).
 
-The pending list (`tb/pending`) holds the one open item of release 1.1,
-the cell target.
+The pending list (`tb/pending`) holds the one open item, release 1.1's
+cell target, with release 1.2's figures.
 
-The hand-off views of the 1.1 layout are committed in `views/` (commit
-8f43500): the LEF abstract, Liberty at slow, typical and fast, the SDC of
-each mode as the timer writes it, and the checksums of the GDS, netlists
+The hand-off views of the 1.2 layout are committed in `views/`: the LEF
+abstract, Liberty at slow, typical and fast, the SDC of each mode as the
+timer writes it, the spare table, and the checksums of the GDS, netlists
 and SPEF. Sign-off's rebuilt check held each of them equal to the rebuilt
-one in runs 17 and 21. The LEF abstract keeps 1.0's outline, pins and supply
-straps.
+one in runs 23 and 25. The LEF abstract keeps 1.0's outline, pins and
+supply straps.
 
 Size: the requirements estimated about 31,000 placed cells, and release
 1.0 places 73,878 with four lanes, the smallest count that meets 2,048 cycles a
@@ -193,7 +249,8 @@ the breakdown by unit and the reason for each gap, and corrects the planned
 size to about 64,000 synthesized and 74,000 placed cells. Since the lane
 count can no longer move the count towards the estimate, the count is no
 longer an open item for 1.0. Release 1.1 places 66,016 (run 17) against its
-own target of 62,000, which stays open (see Release 1.1).
+own target of 62,000, which stays open (see Release 1.1), and release 1.2
+places 65,476 with its 1,840 spare cells counted apart.
 
 Weaknesses found and not closed:
 
@@ -226,12 +283,22 @@ Weaknesses found and not closed:
 - The rtl check proves 25,432 of 25,717 compare points in 1.1 (25,724 of
   26,179 in 1.0) and covers the other 285, products inside the lane
   multipliers, by 20,000 random cycles.
-- In 1.1 the worst setup path still runs through the lanes' pivot merge
-  into the rotation unit's second multiplier, and its two single-drive
-  gates take 3.6 ns of it (2.5 ns in 1.0); it meets the 1.1 target with
-  67 ps to spare (run 17).
-- The repair leaves ten inverters on the 1.1 layout that drive nothing; the
-  cell breakdown counts them apart.
+- In 1.1 the worst setup path runs through the lanes' pivot merge into the
+  rotation unit's second multiplier (67 ps over the 1.1 target, run 17).
+  In 1.2 the worst runs inside lane 1, from its issue walker's phase to
+  its multiplier's coefficient, 125 ps over the target (run 23).
+- Clock skew with derates at slow is 0.587 ns in 1.2, 13 ps under the
+  limit and 26 ps more than in 1.1, as the tree came out on the new
+  placement (run 23).
+- The hold margin that the repair keeps at the SRAM clock pins (0.06 ns more
+  than elsewhere) rests on the difference between the repair's estimate and
+  sign-off's that runs 22 and 23 measured, not on a model of it.
+- The spare check measures the distance from each logic cell's centre to a
+  cluster's centre; the cells of a cluster lie within about 23 um of it.
+- The metal-only ECO stage has been tried with one change only, a net driven
+  again through two spare inverters (run 24). No change has yet joined a
+  spare flop or clock gate to a clock net, which the specification's Spare
+  cells section describes.
 - Power comes from activity simulated without cell delays, so glitch power
   is left out.
 - The block has no metal fill, and the DRC run left out the kit's density
@@ -264,25 +331,36 @@ equivalence, their versions and the step each one runs are listed in
   against the committed timing files, the line-start case on the RTL and
   on its mutant, the flow through global
   placement, equivalence of the placed netlist with the RTL, early sign-off,
-  and the floorplan and scan check, which also runs on a damaged copy. It
-  ends with a line `N passed, N failed`.
+  the floorplan and scan check and the SRAM tie check, each also on a
+  damaged copy, the utilization of the frozen outline, and the spare check
+  on the placed DEF and on its two damaged copies. It ends with a line `N
+  passed, N failed`.
 - `make signoff` builds the layout to GDS and the hand-off views from the
   checkout, runs the sign-off command with every check, then the project's
   own checks (`make checks`). `RECORD=1` writes the figures to
-  `runs/signoff.csv`.
+  `runs/signoff.csv`, and `RELEASE=1` holds the run to the release bars and
+  to that record.
 - `make views` writes the hand-off views to `build/flow/views`: GDS, LEF
   abstract, Liberty and SPEF at slow, typical and fast, the netlist with and
-  without supplies, the SDC of each mode, and the checksums of the GDS,
-  netlists and SPEF. The LEF, Liberty, SDC and checksums are committed in
+  without supplies, the SDC of each mode, the spare table, and the checksums
+  of the GDS, netlists and SPEF. The LEF, Liberty, SDC, spare table and
+  checksums are committed in
   `views/`, and sign-off holds them equal to the rebuilt ones.
   `make update-views` copies them there after a change of layout.
-- `make integration-tables RUN_NAME='run 21'` writes the pin, clock, supply
+- `make integration-tables RUN_NAME='run 23'` writes the pin, clock, supply
   and power tables of the integration notes (`doc/integration_tables.rst`)
   from the final DEF, the constraints, a sign-off output (`SIGNOFF_OUT`) and
   the own checks (`CHECK_DIR`). `make integration-tables-fault` shows it
   stopping on a DEF without pins and on an IR file with a line cut out.
 - `make check-faults` runs each own check on a damaged copy of its input
   and fails unless every one of them fails.
+- `make check-spares` checks the spare cells of the final layout, and `make
+  check-spares-fault` shows it failing on a layout without one cluster and
+  on one with a spare input off its tie.
+- `make eco ECO=NAME` applies the metal-only patch `eco/NAME/netlist.eco` to
+  the final layout and writes the new layout to `build/eco/NAME/final`, and
+  `make eco-views ECO=NAME` its hand-off views. `signoff run
+  signoff/ace_eco_trial.toml` signs off the trial ECO.
 - `python3 scripts/worst_paths.py SIGNOFF_OUT RUN` lists the worst setup and
   hold path of each mode at slow and fast from a sign-off run's timing
   reports, as in the record of run 07.
@@ -296,5 +374,6 @@ equivalence, their versions and the step each one runs are listed in
   that the testbench checks. `make timing-case` runs the swap run on the
   RTL, and `make timing-case-fault` shows the exact line-start check failing
   on a copy of the sequencer with `last_go_fresh` stuck at 1.
-- `make picture` draws `doc/layout.png` and `doc/layout_units.png`. The second
-  needs ImageMagick to reduce its colours.
+- `make picture` draws `doc/layout.png` and `doc/layout_units.png`, with a
+  white cross at each spare cluster. The second needs ImageMagick to reduce
+  its colours.
