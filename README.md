@@ -65,8 +65,9 @@ held on the layout with spares.
 | sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars, 31 checks | SIGNOFF PASS at the release bars, 31 checks (run 25) |
 
 The smallest margin is clock skew with derates at slow, 13 ps under the
-limit (lane and control registers at the extremes of the tree), then hold
-at fast, 74 ps into the score unit's accumulator ring. Run 22's record
+limit, on the falling edge between the register block's threshold flops
+(earliest) and the ring's input buffer (latest). Next is hold at fast, 74 ps
+into the score unit's accumulator ring. Run 22's record
 gives the hold repair margin at the SRAM inputs that keeps hold above
 release 1.1's figure.
 
