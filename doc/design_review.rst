@@ -319,3 +319,76 @@ budgets, and each is answered in the Recovery section.
        holds the die and a utilization of at most 53.5% of that outline,
        as the Recovery section says.
      - own utilization check on each 1.1 layout
+
+Spare-cell review
+-----------------
+
+The Spare cells section of the specification was read for release 1.2
+from the requirements and that section, with the placed spare table, by
+working late fixes through it. The cluster count, the cost in area and
+leakage, the grid's reach, the tie fanout, the layers an ECO may touch and
+the fixes of one or two bits that the plan names were recomputed and found
+right. The seven findings below were answered in the Spare cells section
+after release 1.2's run, so the release's layout is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 16 30 30 21
+
+   * - #
+     - fault
+     - failing case
+     - fix
+     - covered by
+   * - 22
+     - A clock gate hung under a leaf breaks the skew limit in the lanes.
+     - The gate adds about 0.25 ns at slow, and the far lane leaves arrive
+       near 2.7 ns against sinks from 2.0 ns, so two flops behind a gate on
+       a lane 0 leaf would come out at about 0.8 ns of skew.
+     - The gate's clock pin joins a net one level above the leaves, and the
+       leaf's arrival plus the gate's delay must stay within 0.6 ns of the
+       earliest sink.
+     - not yet covered: the trial ECO uses no flop or gate
+   * - 23
+     - A flop on any leaf with a free slot may sit behind a register
+       group's gate.
+     - Most lane leaves are gated by a register-file row or another group,
+       so a new register there would load only when that group loads.
+     - The leaf must be gated only by the gates that the fix should follow.
+     - not yet covered: no check lists such a leaf for each cluster
+   * - 24
+     - A used spare flop is off every chain, and the spare gate's test
+       enable stays on its tie.
+     - The fix's own logic is the least tested on the chip, and its flops
+       are an unknown source in capture.
+     - A used flop and gate take ``scan_en``, the flop is stitched in metal
+       into the chain beside it, and the chain record and the scan shift
+       check follow.
+     - not yet covered: the trial ECO uses no flop
+   * - 25
+     - The fanout limit was stated for the clock net alone.
+     - A counter bit whose reset joins a full leaf of the synchronized
+       reset gives 9 loads and fails the fanout check.
+     - Every joined net stays within 8 loads, and the cluster's buffers
+       split a full net.
+     - the ECO's own sign-off (electrical check)
+   * - 26
+     - The 10 um left to the bar did not cover the moves or the cluster's
+       width.
+     - A cluster is 44 um wide and seven clusters move 19 to 54 um off
+       their grid points, so the grid alone does not prove the bar.
+     - The section measures to the cluster's centre and lets the spare
+       check prove the bar on the placed layout (141.6 um).
+     - own spare check, runs 23 and 25
+   * - 27
+     - The mix cannot add a register across a datapath word.
+     - A 24-bit lane word needs 24 flops, and a lane band holds 10 or 12.
+     - The section limits the mix to fixes of one or two control bits.
+     - no test: a statement of scope
+   * - 28
+     - A later ECO could take a spare that an earlier one used.
+     - The spare table has no column for use.
+     - The ECO stage already refuses a spare pin that is not on its
+       cluster's tie net or an open output. A column for use in the table
+       is not made.
+     - ECO stage's patch check (run 24)

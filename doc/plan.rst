@@ -1333,7 +1333,9 @@ Mix
 A late fix most often adds a term to an enable or a compare, inverts a
 select, adds a register to a path or a bit to a counter, or holds a
 response until a flag is set. Every cluster holds the same mix, enough for
-one such fix, so that any part of the die can take any of them.
+one such fix of one or two control bits, so that any part of the die can
+take any of them. A register across a datapath word (24 bits in a lane)
+needs more flops than a lane band holds and takes new base masks.
 
 .. list-table::
    :header-rows: 1
@@ -1404,8 +1406,11 @@ middle column (sequencer, rotation and score units, register block, TAP and
 MBIST controller on the south edge), and the four lane bands. Each of these
 regions is cut into a grid of equal cells, as few as keep every point of a
 cell within 140 um of its centre, and a cluster goes at each centre. The
-remaining 10 um of the bar covers the cluster's own width and the small
-moves below.
+distance is taken to the cluster's centre, which is never nearer than its
+nearest cell. A cluster's cells lie within 22 um of its centre, so a cell at
+the bar can be up to about 172 um from a given spare of the cluster. Seven
+clusters move further than the 10 um left by the grid, so the spare check
+measures the bar on the placed layout.
 
 .. list-table::
    :header-rows: 1
@@ -1465,9 +1470,22 @@ used spare's input is taken off its tie net and joined to its new net, and
 its output is joined to the net it now drives. A tie cell with no pin left
 stays in place, since removing it would change the base layers. A spare flop
 joins a clock domain by moving its ``CLK`` pin from the tie to a leaf net of
-that domain's tree with fewer than 8 sinks, or through the cluster's clock
-gate, whose ``CLK`` pin joins the leaf net, and its ``RESET_B`` pin moves
-to the domain's synchronized reset (``clk``, ``hclk`` or ``tck``). The
+that domain's tree with fewer than 8 sinks, and its ``RESET_B`` pin to the
+domain's synchronized reset (``clk``, ``hclk`` or ``tck``). The leaf must be
+gated only by the gates that the fix's registers should follow: most leaves
+in the lanes sit behind a register group's gate, and a flop there loads only
+when that group does. A flop behind the cluster's clock gate takes the
+gate's delay (about 0.25 ns at slow) on top of its clock, so the gate's
+``CLK`` pin joins a net one level above the leaves, and the leaf's arrival
+plus the gate's delay must stay within 0.6 ns of the earliest sink. The far
+lane leaves arrive near the latest sinks, so there a gate on a leaf would
+break the skew limit. Every net that a fix joins, the reset and
+``scan_en`` included, stays within the fanout limit of 8, and the cluster's
+buffers split a full net, since an ECO adds no cell. A used spare flop and
+clock gate take ``scan_en`` on their ``SCE`` pins, and a used flop is
+stitched into the chain beside it in metal (its ``SCD`` from a chain flop's
+``Q``, the next flop's ``SCD`` from its own ``Q``), after which the chain
+record and the scan shift check follow the change. The
 change is written as a netlist patch, ``eco/NAME/netlist.eco``, with one
 edit a line (a new net, a spare pin joined to a net, a load moved to a
 net), and applied by the ECO stage of the flow (``make eco ECO=NAME``,

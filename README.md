@@ -298,8 +298,12 @@ Weaknesses found and not closed:
   cluster's centre; the cells of a cluster lie within about 23 um of it.
 - The metal-only ECO stage has been tried with one change only, a net driven
   again through two spare inverters (run 24). No change has yet joined a
-  spare flop or clock gate to a clock net, which the specification's Spare
-  cells section describes.
+  spare flop or clock gate to a clock net, stitched a used flop into a scan
+  chain, or moved a gate's test enable to `scan_en`, which the
+  specification's Spare cells section describes. A review of that section
+  after the release (Design review, rows 22 to 28) added the rules for
+  these steps; no check yet lists, for each cluster, a clock net one level
+  above the leaves and a leaf gated only by its unit's gate.
 - Power comes from activity simulated without cell delays, so glitch power
   is left out.
 - The block has no metal fill, and the DRC run left out the kit's density
