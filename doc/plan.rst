@@ -2198,8 +2198,8 @@ from these runs. Each is repeated by the command or check named with it.
    * - trial metal-only ECO on the 1.2 layout (run 24), ``make eco
        ECO=trial`` and ``signoff run signoff/ace_eco_trial.toml``
      - two spare inverters drive one lane net again, 4 nets rerouted with
-       no cell added, moved, resized or removed; every check of the layout
-       and function passes, frozen included
+       no cell added, moved, resized or removed; SIGNOFF PASS with 30
+       checks, frozen included, in the run with ``--record``
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

@@ -47,8 +47,27 @@ release 1.2's, IR drop 0.59%, DRC 0 and LVS clean. The one failure is the
 record check. A configuration's first run must write its figures with
 ``--record``, and this run was started without it, so sign-off had no row
 of ``ace_eco_trial`` to compare with. It is a fault of the run, not of the
-layout, and the check is not relaxed: the trial is run again with
-``--record`` (below).
+layout, and the check is not relaxed: the trial was run again with
+``--record``.
+
+Second run
+----------
+
+``signoff run signoff/ace_eco_trial.toml -j 8 --record`` on the same ECO
+layout, 66 minutes::
+
+    PASS  slack        84 of 84 items passed, 319 s
+    PASS  frozen       10 of 10 items passed, 323 s
+    PASS  routing      6 of 6 items passed, 797 s
+    PASS  lvs          13 of 13 items passed, 825 s
+    PASS  drc          3 of 3 items passed, 3951 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ace_eco_trial: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The trial's figures are committed in ``runs/signoff.csv`` under
+``ace_eco_trial``: the same slack, power and areas as release 1.2, and
+4,390,373 um of wire against 4,390,339 um. A later run of the trial holds
+them with the record check.
 
 The ``[frozen]`` layers list holds the layers that must stay unchanged. A
 first quick run with ``Metal1`` to ``Metal5`` and ``Via1`` to ``Via4`` in it

@@ -270,7 +270,7 @@ unless stated.
      - 65,476 placed and 1,840 spares, 56,195 synthesized
      - 1,057,430 with spares
    * - 24 trial metal-only ECO on the 1.2 layout, not released
-     - ECO stage, whole sign-off of the trial's configuration (FAIL on the record check alone, then with --record)
+     - ECO stage, whole sign-off of the trial's configuration (FAIL on the record check alone, then SIGNOFF PASS with --record)
      - +0.275 (sign-off)
      - 0
      - +0.074 (sign-off)

@@ -15,3 +15,19 @@ ace,setup_slack_ns,0.275024
 ace,synth_cells,56195
 ace,timed_endpoints,71230
 ace,wire_length_um,4.39034e+06
+ace_eco_trial,bench_activity_from_ns,1.03865e+06
+ace_eco_trial,bench_activity_to_ns,1.34574e+06
+ace_eco_trial,bench_cycles_per_pixel,1776
+ace_eco_trial,cell_area_um2,1.05743e+06
+ace_eco_trial,core_area_um2,3.48345e+06
+ace_eco_trial,die_area_um2,3.7198e+06
+ace_eco_trial,excepted_endpoints,1312
+ace_eco_trial,exceptions,18
+ace_eco_trial,hold_slack_ns,0.07372
+ace_eco_trial,max_delays_ns,7.5
+ace_eco_trial,period_ns,7.518
+ace_eco_trial,power_mw,67.8605
+ace_eco_trial,setup_slack_ns,0.275024
+ace_eco_trial,synth_cells,56195
+ace_eco_trial,timed_endpoints,71230
+ace_eco_trial,wire_length_um,4.39037e+06

@@ -108,8 +108,8 @@ access, the wire-only gap and the clock trunk, the tie-off and the cost
   passed, frozen included (0 cells added, moved, resized or removed, 4 nets
   rerouted). The first run failed the record check alone, because a
   configuration's first run must write its figures with `--record` and it
-  was started without; the check is not relaxed, and the run with
-  `--record` is in run 24's record.
+  was started without. The second run, with `--record`, gave SIGNOFF PASS
+  with 30 checks, and its figures are committed in `runs/signoff.csv`.
 
 Open, as listed in `tb/pending`: the placed-cell target of release 1.1,
 65,476 with the spares apart against at most 62,000 (see Release 1.1).
