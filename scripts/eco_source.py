@@ -1,0 +1,57 @@
+"""Copies the design sources into an ECO's folder and applies its RTL and bench patches."""
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+COPIED = ["rtl", "tb", "design.json"]
+PATCHES = ["rtl.patch", "bench.patch"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--eco", required=True, help="the ECO's folder, such as eco/1.2.1")
+    parser.add_argument("--out", required=True, help="the folder for the patched copy, relative to the project")
+    arguments = parser.parse_args()
+
+    out = Path(arguments.out)
+    if out.is_absolute():
+        sys.exit("eco_source: give --out relative to the project, since the copy's design lists paths from there")
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    for name in COPIED:
+        if Path(name).is_dir():
+            shutil.copytree(name, out / name)
+        else:
+            shutil.copy2(name, out / name)
+
+    applied = []
+    for name in PATCHES:
+        patch = Path(arguments.eco) / name
+        if not patch.exists():
+            continue
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-i", str(patch.resolve())],
+                                cwd=out, capture_output=True, text=True)
+        if result.returncode != 0 or list(out.rglob("*.rej")):
+            sys.exit(f"eco_source: {patch} does not apply\n{result.stdout}{result.stderr}")
+        applied.append(str(patch))
+    if not applied:
+        sys.exit(f"eco_source: {arguments.eco} holds no patch")
+
+    # PATHS FROM THE PROJECT ROOT
+    # The bench reads its case data from the project, so only the source
+    # files move to the copy.
+    design = json.loads((out / "design.json").read_text())
+    design["files"] = [str(out / name) for name in design["files"]]
+    design["bench"]["files"] = [str(out / name) for name in design["bench"]["files"]]
+    (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    for name in applied:
+        print(f"eco_source: applied {name}")
+
+
+if __name__ == "__main__":
+    main()
