@@ -308,6 +308,17 @@ def case_resets():
     return two_stream_case(109)
 
 
+# One line of two pixels, scored with half 1 and then again with half 0, at the register defaults so that
+# a fabric reset leaves its settings as they are
+def case_library_race():
+    scene = Scene(111)
+    spectra = background_run(scene, 2, "vegetation", [(0, "paint", 0.5), (1, "asphalt", 0.8)])
+    registers = register_words(64, 8, 32, theta_word(0.5), half=1)
+    restored = register_words(64, 8, 32, theta_word(0.5), half=0)["control"]
+    beats = line_beats(spectra)
+    return registers, standard_library(), [beats + beats], [(len(beats), "control", restored)]
+
+
 def case_mbist():
     return two_stream_case(110)
 
@@ -322,6 +333,7 @@ CASES = {
     "step": case_step,
     "resets": case_resets,
     "mbist": case_mbist,
+    "library_race": case_library_race,
 }
 
 
@@ -390,6 +402,24 @@ def check_resets(registers, library, streams, segments):
                     bands[0], bands[-1], slot, slot)
 
 
+# The race runs write these words to beat 0 of slot 0 while the line may read half 1. Written there,
+# they must change the records of the line in half 1, so that a write into the half being read shows.
+RACE_WORDS = (0x7FFF8001, 0x80017FFF)
+
+
+def check_library_race(registers, library, streams, segments):
+    line = streams[0][:len(streams[0]) // 2]
+    changed = [list(target) for target in library]
+    for index, word in enumerate(RACE_WORDS):
+        for part in range(2):
+            band = (word >> (16 * part)) & 0xFFFF
+            changed[4][2 * index + part] = band - 0x10000 if band & 0x8000 else band
+    records, _ = model.run_stream(registers, changed, line, reset_record=False)
+    halves = [record >> 28 & 1 for record in segments[0] if record >> 31]
+    assert halves == [1, 0], "library_race: the line ends report halves %s" % halves
+    assert records != segments[0][:len(records)], "library_race: the race words leave the records of half 1 unchanged"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -415,6 +445,8 @@ def main():
             check_step(registers, library, streams)
         if name == "resets":
             check_resets(registers, library, streams, segments)
+        if name == "library_race":
+            check_library_race(registers, library, streams, segments)
         if arguments.check:
             stored = model.read_case(os.path.join(arguments.output, name))
             same = stored[2] == streams and stored[3] == segments
