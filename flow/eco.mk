@@ -46,7 +46,8 @@ $(ECO_FINAL)/ace_top.gds: $(FINAL)/ace_top.gds $(HASH_DIR)/eco_$(ECO).sha256
 # HAND-OFF VIEWS OF THE ECO
 # The same scripts and corners as the views of the final layout, one router
 # session each.
-$(ECO_VIEWS)/checksums.txt: $(ECO_FINAL)/ace_top.gds flow/views.tcl flow/mode_sdc.tcl $(SDC_FILES) scripts/view_checksums.py
+$(ECO_VIEWS)/checksums.txt: $(ECO_FINAL)/ace_top.gds flow/views.tcl flow/mode_sdc.tcl $(SDC_FILES) scripts/view_checksums.py \
+    scripts/spare_table.py
 	rm -rf $(ECO_VIEWS)
 	mkdir -p $(ECO_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
@@ -59,6 +60,7 @@ $(ECO_VIEWS)/checksums.txt: $(ECO_FINAL)/ace_top.gds flow/views.tcl flow/mode_sd
 	done
 	$(call STRIP_TOOL_HEADER,$(ECO_VIEWS)/ace_top.lef $(VIEW_CORNERS:%=$(ECO_VIEWS)/ace_top_%.lib) $(VIEW_MODES:%=$(ECO_VIEWS)/ace_top_%.sdc))
 	cp $(ECO_FINAL)/ace_top.gds $(ECO_VIEWS)/ace_top.gds
+	$(SPARE_TABLE) --def $(ECO_FINAL)/ace_top.def --eco eco/$(ECO)/netlist.eco --out $(ECO_VIEWS)/ace_top_spares.csv
 	python3 -B scripts/view_checksums.py --out $@ $(addprefix $(ECO_VIEWS)/,$(notdir $(CHECKSUM_VIEWS)))
 
 # PATCHED SOURCES
@@ -88,3 +90,64 @@ $(ECO_SYNTH)/ace_top.v: $(ECO_SOURCE)/design.json $(HASH_DIR)/eco_synth_$(ECO).s
 	! grep -E '^Warning: \[SDC-' $(ECO_SYNTH).new/synth.log
 	rm -rf $(ECO_SYNTH)
 	mv $(ECO_SYNTH).new $(ECO_SYNTH)
+
+# Copies the ECO's rebuilt hand-off views into its folder for a commit
+.PHONY: eco-update-views
+eco-update-views: $(ECO_VIEWS)/checksums.txt
+	mkdir -p eco/$(ECO)/views
+	cp $(addprefix $(ECO_VIEWS)/,$(COMMITTED_VIEWS)) eco/$(ECO)/views/
+
+# OWN CHECKS AND SIGN-OFF OF AN ECO
+# The project's checks read the ECO's layout, its patched design and bench,
+# its chain lengths and its patch, and add the queued MBIST run.
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+ECO_CHECKS = CHECK_DIR=$(ECO_CHECK_DIR) CHECK_NETLIST=$(ECO_FINAL)/ace_top.v CHECK_DEF=$(ECO_FINAL)/ace_top.def \
+    CHECK_SYNTH=$(ECO_SYNTH)/ace_top.v CHECK_STITCH=$(ECO_FINAL)/scan_chains.txt CHECK_ECO=eco/$(ECO)/netlist.eco \
+    CHECK_DESIGN=$(ECO_SOURCE)/design.json MBIST_QUEUE=1
+ECO_SIGNOFF_OUT ?= build/signoff/eco_$(ECO)
+
+.PHONY: eco-release eco-checks eco-check-faults signoff-eco
+eco-release: $(ECO_FINAL)/ace_top.gds $(ECO_VIEWS)/checksums.txt $(ECO_SOURCE)/design.json $(ECO_SYNTH)/ace_top.v
+
+eco-checks: eco-release
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+eco-check-faults: eco-release
+	$(MAKE) --no-print-directory check-faults $(ECO_CHECKS)
+
+signoff-eco: eco-release
+	status=0; checks=0; \
+	signoff run eco/$(ECO)/signoff.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
+	    $(if $(filter 1,$(RELEASE)),--release) \
+	    | tee $(ECO_DIR)/signoff.log || status=$$?; \
+	    $(MAKE) --no-print-directory checks $(ECO_CHECKS) || checks=$$?; \
+	    exit $$(( status != 0 || checks != 0 ))
+
+# NEW BENCH CASES
+# The patched bench on the patched RTL, where every run must pass, and on the
+# frozen RTL with the frozen IDCODE, where exactly the runs that eco/NAME/cases.txt
+# lists must fail, each with its own failure.
+ECO_FROZEN_SOURCE := $(ECO_DIR)/frozen_source
+ECO_CASES_DIR := $(ECO_DIR)/cases
+
+.PHONY: eco-cases eco-cases-fault
+$(ECO_FROZEN_SOURCE)/design.json: $(HASH_DIR)/eco_source_$(ECO).sha256
+	python3 -B scripts/eco_source.py --eco eco/$(ECO) --out $(ECO_FROZEN_SOURCE) --bench-only
+
+eco-cases: $(ECO_SOURCE)/design.json $(ECO_FROZEN_SOURCE)/design.json
+	rm -rf $(ECO_CASES_DIR)
+	signoff run eco/$(ECO)/signoff.toml --only design,bench -j $(SIGNOFF_THREADS) --out $(ECO_CASES_DIR)/patched \
+	    > $(ECO_CASES_DIR).patched.log 2>&1 || true
+	signoff run eco/$(ECO)/signoff.toml --only design,bench -j $(SIGNOFF_THREADS) -D source=frozen_source \
+	    --out $(ECO_CASES_DIR)/frozen > $(ECO_CASES_DIR).frozen.log 2>&1 || true
+	tail -n 1 $(ECO_CASES_DIR).patched.log $(ECO_CASES_DIR).frozen.log
+	python3 -B scripts/eco_cases.py --cases eco/$(ECO)/cases.txt \
+	    --patched $(ECO_CASES_DIR)/patched/report.json --frozen $(ECO_CASES_DIR)/frozen/report.json
+
+# The judgement must fail when the frozen run is given in place of the
+# patched one.
+eco-cases-fault: eco-cases
+	! python3 -B scripts/eco_cases.py --cases eco/$(ECO)/cases.txt \
+	    --patched $(ECO_CASES_DIR)/frozen/report.json --frozen $(ECO_CASES_DIR)/frozen/report.json \
+	    > $(ECO_CASES_DIR).fault.log 2>&1
+	grep -E '^FAIL patched RTL: run test=swap,tlib_race=writeback does not pass' $(ECO_CASES_DIR).fault.log

@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -15,6 +16,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--eco", required=True, help="the ECO's folder, such as eco/1.2.1")
     parser.add_argument("--out", required=True, help="the folder for the patched copy, relative to the project")
+    parser.add_argument("--bench-only", action="store_true",
+                        help="leave the RTL as it is, and let every bench run expect the IDCODE of that RTL")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -31,6 +34,8 @@ def main():
 
     applied = []
     for name in PATCHES:
+        if arguments.bench_only and name != "bench.patch":
+            continue
         patch = Path(arguments.eco) / name
         if not patch.exists():
             continue
@@ -48,6 +53,12 @@ def main():
     design = json.loads((out / "design.json").read_text())
     design["files"] = [str(out / name) for name in design["files"]]
     design["bench"]["files"] = [str(out / name) for name in design["bench"]["files"]]
+    if arguments.bench_only:
+        match = re.search(r"localparam\s*\[31:0\]\s*IDCODE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", (out / "rtl/tap.v").read_text())
+        if match is None:
+            sys.exit("eco_source: no IDCODE in rtl/tap.v")
+        idcode = match.group(1).replace("_", "")
+        design["bench"]["plusargs"] = [f"{entry} +idcode={idcode}" for entry in design["bench"]["plusargs"]]
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     for name in applied:
         print(f"eco_source: applied {name}")

@@ -1,6 +1,12 @@
 include = "signoff/ace.limits.toml"
 name = "ace_1.2.1"
-design = "build/eco/1.2.1/source/design.json"
+design = "build/eco/1.2.1/$source/design.json"
+
+# The source copy with both patches. CI names the copy that carries the bench
+# patch alone (source = "frozen_source") to see the new cases fail on the
+# frozen RTL.
+[vars]
+source = "source"
 
 # The netlist of the patched RTL stands for synthesis, so that equivalence
 # and the RTL check prove the revised layout against the revised design.
