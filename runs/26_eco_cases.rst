@@ -1,6 +1,6 @@
-====================================
+=====================================
 Release 1.2.1 cases on both RTLs (26)
-====================================
+=====================================
 
 The bench patch of release 1.2.1 (``eco/1.2.1/bench.patch``) adds three
 cases to existing runs, so the bench keeps its twelve runs. The run
