@@ -2,12 +2,18 @@
 # Each check writes build/checks/NAME/result, one line 'CHECK NAME PASS|FAIL
 # figure', and a report beside it. A missing or unreadable input is a FAIL.
 # The inputs can be set on the make line, for example the placed netlist
-# while no routed one exists.
+# while no routed one exists. A metal-only ECO layout is checked with its own
+# netlist, DEF and chain record, its netlist patch as CHECK_ECO and the
+# design JSON of its patched sources as CHECK_DESIGN. Its synthesized
+# netlist stays the base layout's.
 CHECK_DIR ?= build/checks
 CHECK_NETLIST ?= build/flow/final/ace_top.v
 CHECK_DEF ?= build/flow/final/ace_top.def
 CHECK_SYNTH ?= build/flow/synth/ace_top.v
 CHECK_STITCH ?= build/flow/final/scan_chains.txt
+CHECK_ECO ?=
+CHECK_DESIGN ?= design.json
+ECO_PATCH_ARGUMENT = $(if $(CHECK_ECO),--eco $(CHECK_ECO))
 EXTRACTED = $(CHECK_DIR)/extract/ace_top.spef
 CHECK_SPEF ?= $(EXTRACTED)
 CHECK_THREADS ?= 4
@@ -34,8 +40,8 @@ check_step = if ( $(2) ) > $(1).log 2>&1; then echo 0; else echo $$?; fi > $(1).
 # Four states from an unknown start, with the kit's cell models and flop
 # outputs delayed in a copy (sim_models.py).
 NETLIST_SIM = poppy sim -nospecify +define+FUNCTIONAL -I$(OWN) -f $(CHECK_DIR)/models/models.f
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
 TIMER = openroad -no_init -threads $(CHECK_THREADS) -exit
 
 .PHONY: check-models
@@ -51,7 +57,7 @@ check-scan: check-models
 	lengths=$$($(CHECK_PYTHON) $(OWN)/check_scan.py plusargs --stitch $(CHECK_STITCH)) || lengths=; \
 	$(call check_step,$(CHECK_DIR)/scan/sim,$(NETLIST_SIM) $(CHECK_NETLIST) $(OWN)/scan_shift_bench.v --top scan_shift_bench $$lengths)
 	$(CHECK_PYTHON) $(OWN)/check_scan.py verdict --folder $(CHECK_DIR)/scan --netlist $(CHECK_NETLIST) \
-	    --stitch $(CHECK_STITCH) --liberty $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	    --stitch $(CHECK_STITCH) --liberty $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ECO_PATCH_ARGUMENT)
 
 # UNKNOWN CONTROL OUTPUTS
 .PHONY: check-xprop
@@ -59,22 +65,36 @@ check-xprop: check-models
 	rm -rf $(CHECK_DIR)/xprop
 	mkdir -p $(CHECK_DIR)/xprop
 	$(call check_step,$(CHECK_DIR)/xprop/sim,$(NETLIST_SIM) $(CHECK_NETLIST) $(OWN)/xprop_bench.v --top xprop_bench)
-	$(CHECK_PYTHON) $(OWN)/check_xprop.py --folder $(CHECK_DIR)/xprop --netlist $(CHECK_NETLIST)
+	$(CHECK_PYTHON) $(OWN)/check_xprop.py --folder $(CHECK_DIR)/xprop --netlist $(CHECK_NETLIST) \
+	    --design $(CHECK_DESIGN)
 
 # MEMORY BIST THROUGH THE TAP
 # One run with the kit's models, and two with a stuck-at cell planted in one
 # SRAM's model: a lane (fail bit 7) and the target library (fail bit 10).
+# The IDCODE that the TAP must return is read from the RTL of CHECK_DESIGN.
 MBIST_RUNS ?= clean:-1:none lane2:7:g_lane[2] library:10:u_tlib
+
+# With MBIST_QUEUE=1 a fourth run writes start low and high again during the
+# run, which must queue a second run. Release 1.2 loses that start, so the run
+# is off by default and check-mbist-queue-fault shows it failing there.
+MBIST_QUEUE ?= 0
+MBIST_QUEUE_RUN := queued:10:u_tlib
+mbist_field = $(word $(1),$(subst :, ,$(2)))
 
 .PHONY: check-mbist
 check-mbist: check-models
 	rm -rf $(CHECK_DIR)/mbist
 	mkdir -p $(CHECK_DIR)/mbist
-	$(foreach run,$(MBIST_RUNS),$(call check_step,$(CHECK_DIR)/mbist/$(word 1,$(subst :, ,$(run))),\
-	    $(NETLIST_SIM) $(CHECK_NETLIST) $(OWN)/mbist_bench.v --top mbist_bench \
-	    +expect_fail=$(word 2,$(subst :, ,$(run))) '+sram_fault=$(word 3,$(subst :, ,$(run)))');)
-	$(CHECK_PYTHON) $(OWN)/check_mbist.py --folder $(CHECK_DIR)/mbist --netlist $(CHECK_NETLIST) \
-	    $(foreach run,$(MBIST_RUNS),--run $(word 1,$(subst :, ,$(run))):$(word 2,$(subst :, ,$(run))))
+	idcode=$$($(CHECK_PYTHON) $(OWN)/check_mbist.py idcode --design $(CHECK_DESIGN)) || idcode=; \
+	$(foreach run,$(MBIST_RUNS) $(if $(filter 1,$(MBIST_QUEUE)),$(MBIST_QUEUE_RUN)),\
+	    $(call check_step,$(CHECK_DIR)/mbist/$(call mbist_field,1,$(run)),\
+	    $(NETLIST_SIM) $(CHECK_NETLIST) $(OWN)/mbist_bench.v --top mbist_bench $$idcode \
+	    $(if $(filter $(run),$(MBIST_QUEUE_RUN)),+queue) \
+	    +expect_fail=$(call mbist_field,2,$(run)) '+sram_fault=$(call mbist_field,3,$(run))');)
+	$(CHECK_PYTHON) $(OWN)/check_mbist.py verdict --folder $(CHECK_DIR)/mbist --netlist $(CHECK_NETLIST) \
+	    --design $(CHECK_DESIGN) \
+	    $(foreach run,$(MBIST_RUNS),--run $(call mbist_field,1,$(run)):$(call mbist_field,2,$(run))) \
+	    $(if $(filter 1,$(MBIST_QUEUE)),--queued $(call mbist_field,1,$(MBIST_QUEUE_RUN)):$(call mbist_field,2,$(MBIST_QUEUE_RUN)))
 
 # PARASITICS
 # Extracted from the routed DEF for the clock and power checks, again only
@@ -101,7 +121,7 @@ check-clock: check-extract
 check-gating:
 	rm -rf $(CHECK_DIR)/gating
 	$(CHECK_PYTHON) $(OWN)/check_gating.py --folder $(CHECK_DIR)/gating --netlist $(CHECK_NETLIST) \
-	    $(addprefix --liberty ,$(TYPICAL_LIBS))
+	    $(addprefix --liberty ,$(TYPICAL_LIBS)) $(ECO_PATCH_ARGUMENT)
 
 # POWER
 # Each power run of the bench is simulated twice on the netlist: once to learn
@@ -135,14 +155,15 @@ check-power: check-models check-extract
 check-utilization:
 	rm -rf $(CHECK_DIR)/utilization
 	$(CHECK_PYTHON) $(OWN)/check_utilization.py --folder $(CHECK_DIR)/utilization --synth $(CHECK_SYNTH) \
-	    --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS))
+	    --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) $(ECO_PATCH_ARGUMENT)
 
 # SPARE CELLS
 .PHONY: check-spares
 check-spares:
 	rm -rf $(CHECK_DIR)/spares
 	$(CHECK_PYTHON) $(OWN)/check_spares.py --folder $(CHECK_DIR)/spares --def $(CHECK_DEF) \
-	    --netlist $(CHECK_NETLIST) $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --liberty ,$(TYPICAL_LIBS))
+	    --netlist $(CHECK_NETLIST) $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --liberty ,$(TYPICAL_LIBS)) \
+	    $(ECO_PATCH_ARGUMENT)
 
 # ALL CHECKS
 .PHONY: checks
@@ -157,6 +178,8 @@ checks:
 # wire to one SRAM clock pin, plain AND gates in place of clock gates, an idle run with the
 # workload's activity, a floorplan with half its rows, a die wider than the frozen outline,
 # a layout without the spare cluster in the north-west corner, and a spare input taken off its tie.
+# On an ECO layout a used spare's pin is also moved off the net that the patch gives it, and
+# with MBIST_QUEUE=1 the queued run is shown failing on the layout of release 1.2.
 FAULT_DIR = $(CHECK_DIR)/faults
 
 .PHONY: check-faults
@@ -188,7 +211,20 @@ check-faults: check-extract
 	! $(CHECK_MAKE) check-utilization CHECK_DIR=$(FAULT_DIR)/outline CHECK_DEF=$(FAULT_DIR)/wide_die.def > $(FAULT_DIR)/outline.log 2>&1
 	grep -E '^FAULT die .* is not the frozen outline' $(FAULT_DIR)/outline/utilization/report.txt
 	$(CHECK_MAKE) check-spares-fault FAULT_DIR=$(FAULT_DIR)
+	$(if $(filter 1,$(MBIST_QUEUE)),$(CHECK_MAKE) check-mbist-queue-fault FAULT_DIR=$(FAULT_DIR))
 	@echo "every check failed on its damaged input"
+
+# The queued run on the layout of release 1.2, which loses the second start
+MBIST_QUEUE_NETLIST ?= build/flow/final/ace_top.v
+MBIST_QUEUE_DESIGN ?= design.json
+
+.PHONY: check-mbist-queue-fault
+check-mbist-queue-fault:
+	mkdir -p $(FAULT_DIR)
+	! $(CHECK_MAKE) check-mbist CHECK_DIR=$(FAULT_DIR)/queue CHECK_NETLIST=$(MBIST_QUEUE_NETLIST) \
+	    CHECK_DESIGN=$(MBIST_QUEUE_DESIGN) MBIST_QUEUE=1 > $(FAULT_DIR)/queue.log 2>&1
+	grep -E '^FAULT run queued: MBIST_STATUS done read 1 at [0-9]+ ns, after the first run ended' \
+	    $(FAULT_DIR)/queue/mbist/report.txt
 
 # The spare check alone on its damaged inputs, which need no extraction
 .PHONY: check-spares-fault
@@ -206,3 +242,11 @@ check-spares-fault:
 	    CHECK_NETLIST=$(FAULT_DIR)/floating.v > $(FAULT_DIR)/floating.log 2>&1
 	grep -E '^FAULT DEF: spare input spare_c40_nand0/B is on no net' $(FAULT_DIR)/floating/spares/report.txt
 	grep -E '^FAULT netlist: spare input spare_c40_nand0/B is on no net' $(FAULT_DIR)/floating/spares/report.txt
+ifneq ($(CHECK_ECO),)
+	$(CHECK_PYTHON) $(OWN)/damage.py stray-pin $(CHECK_DEF) $(FAULT_DIR)/stray.def --patch $(CHECK_ECO)
+	$(CHECK_PYTHON) $(OWN)/damage.py stray-pin $(CHECK_NETLIST) $(FAULT_DIR)/stray.v --patch $(CHECK_ECO)
+	! $(CHECK_MAKE) check-spares CHECK_DIR=$(FAULT_DIR)/stray CHECK_DEF=$(FAULT_DIR)/stray.def \
+	    CHECK_NETLIST=$(FAULT_DIR)/stray.v > $(FAULT_DIR)/stray.log 2>&1
+	grep -E '^FAULT DEF: used spare pin \S+ is on \S+, not on \S+ as the patch says' $(FAULT_DIR)/stray/spares/report.txt
+	grep -E '^FAULT netlist: used spare pin \S+ is on \S+, not on \S+ as the patch says' $(FAULT_DIR)/stray/spares/report.txt
+endif
