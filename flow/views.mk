@@ -45,11 +45,13 @@ $(VIEWS)/ace_top.gds: $(FINAL)/ace_top.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# The spare cells, one row each, from the final DEF
+# The spare cells, one row each, from the final DEF. An ECO's table also
+# takes its patch (--eco eco/NAME/netlist.eco), which adds the use of each spare.
+SPARE_TABLE = python3 -B scripts/spare_table.py $(addprefix --lef ,$(CHECK_LEFS))
+
 $(VIEWS)/ace_top_spares.csv: $(FINAL)/ace_top.gds scripts/spare_table.py
 	mkdir -p $(VIEWS)
-	python3 -B scripts/spare_table.py --def $(FINAL)/ace_top.def \
-	    $(addprefix --lef ,$(CHECK_LEFS)) --out $@
+	$(SPARE_TABLE) --def $(FINAL)/ace_top.def --out $@
 
 $(VIEWS)/checksums.txt: $(CHECKSUM_VIEWS) scripts/view_checksums.py
 	python3 -B scripts/view_checksums.py --out $@ $(CHECKSUM_VIEWS)

@@ -3,11 +3,13 @@ import argparse
 import collections
 import sys
 
+import eco_patch
 import netlist
 from result import Check
 
 LIMIT_PCT = 90.0
-# Spare flops sit on a tie and are counted apart.
+# Spare flops sit on a tie and are counted apart. Those that an ECO patch
+# uses are design flops and are listed by name.
 SPARE_PREFIX = "spare_"
 
 
@@ -26,11 +28,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--eco", help="netlist patch of a metal-only ECO")
     parser.add_argument("--folder", required=True)
     arguments = parser.parse_args()
 
     check = Check("gating", arguments.folder)
     inputs_present = check.require_file(arguments.netlist, "final netlist")
+    if arguments.eco:
+        inputs_present = check.require_file(arguments.eco, "ECO patch") and inputs_present
     for path in arguments.liberty:
         inputs_present = check.require_file(path, "Liberty") and inputs_present
     if not inputs_present:
@@ -41,7 +46,8 @@ def main():
         for path in arguments.liberty:
             cells.update(netlist.read_liberty(path))
         ports, instances = netlist.read_netlist(arguments.netlist)
-    except (netlist.ParseError, OSError, ValueError, IndexError) as error:
+        used = eco_patch.read_patch(arguments.eco).used if arguments.eco else set()
+    except (netlist.ParseError, eco_patch.PatchError, OSError, ValueError, IndexError) as error:
         check.fault(f"cannot read the inputs: {error}")
         return check.finish("no figure")
 
@@ -72,11 +78,13 @@ def main():
     ungated_by_root = collections.Counter()
     ungated_by_unit = collections.Counter()
     gates_used = set()
+    used_flops = {}
     for instance in instances:
         cell = cells.get(instance.cell)
         if cell is None or not cell.flop:
             continue
-        if instance.name.lstrip("\\").startswith(SPARE_PREFIX):
+        spare = instance.name.lstrip("\\") in used
+        if instance.name.lstrip("\\").startswith(SPARE_PREFIX) and not spare:
             spares += 1
             continue
         flops += 1
@@ -104,6 +112,9 @@ def main():
             net = driver.pins.get(through, "")
         else:
             root = "a loop of buffers"
+        if spare:
+            used_flops[instance.name.lstrip("\\")] = f"behind clock gate {driver.name}" if root == "gate" else \
+                f"not behind a clock gate, clock from {root}"
         if root == "gate":
             gated += 1
         else:
@@ -120,6 +131,10 @@ def main():
     check.note(f"netlist {arguments.netlist} ({physical} cells without connections left out)")
     check.note(f"flops {flops}, behind a clock gate {gated} ({percent:.1f}%), clock gates feeding flops {len(gates_used)}")
     check.note(f"spare flops, counted apart: {spares}")
+    if arguments.eco:
+        check.note(f"spare flops used by the ECO patch {arguments.eco}, counted as design flops: {len(used_flops)}")
+        for name, where in sorted(used_flops.items()):
+            check.note(f"  {name} {where}")
     check.note(f"limit: at least {LIMIT_PCT:.0f}% of flops behind a clock gate")
     check.note("")
     check.note("ungated flops by clock source")

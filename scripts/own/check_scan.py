@@ -4,12 +4,14 @@ import os
 import re
 import sys
 
+import eco_patch
 import netlist
 from result import Check, read_status
 
 CHAINS = 8
 MIN_COMPARED = 256
-# Spare flops are on no chain and are counted apart.
+# Spare flops are on no chain and are counted apart, but for those that an
+# ECO patch uses, which join a chain.
 SPARE_PREFIX = "spare_"
 
 
@@ -43,6 +45,8 @@ def verdict(arguments):
     present = check.require_file(arguments.netlist, "final netlist")
     present = check.require_file(arguments.stitch, "stitch report") and present
     present = check.require_file(arguments.liberty, "Liberty") and present
+    if arguments.eco:
+        present = check.require_file(arguments.eco, "ECO patch") and present
     log = os.path.join(arguments.folder, "sim.log")
     present = check.require_file(log, "simulation log") and present
     if not present:
@@ -95,20 +99,29 @@ def verdict(arguments):
     try:
         cells = netlist.read_liberty(arguments.liberty)
         _ports, instances = netlist.read_netlist(arguments.netlist)
-    except (netlist.ParseError, OSError, ValueError, IndexError) as error:
-        check.fault(f"cannot read the netlist: {error}")
+        used = eco_patch.read_patch(arguments.eco).used if arguments.eco else set()
+    except (netlist.ParseError, eco_patch.PatchError, OSError, ValueError, IndexError) as error:
+        check.fault(f"cannot read the netlist or the ECO patch: {error}")
         return check.finish("no figure")
     scan_flops = 0
     spares = 0
+    used_flops = []
     for instance in instances:
         if instance.cell in cells and cells[instance.cell].flop and "SCD" in cells[instance.cell].pins:
-            if instance.name.lstrip("\\").startswith(SPARE_PREFIX):
+            name = instance.name.lstrip("\\")
+            if name in used:
+                used_flops.append(name)
+                scan_flops += 1
+            elif name.startswith(SPARE_PREFIX):
                 spares += 1
             else:
                 scan_flops += 1
     total = sum(lengths.values())
     check.note("")
     check.note(f"scan flops in the netlist {scan_flops}, flops in the chains {total}, spare flops on no chain {spares}")
+    if arguments.eco:
+        check.note(f"spare flops used by the ECO patch {arguments.eco}, counted as chain flops: "
+                   f"{' '.join(sorted(used_flops)) or 'none'}")
     if scan_flops != total:
         check.fault(f"the netlist holds {scan_flops} scan flops, the chains {total}")
 
@@ -125,6 +138,7 @@ def main():
     result.add_argument("--netlist", required=True)
     result.add_argument("--stitch", required=True)
     result.add_argument("--liberty", required=True)
+    result.add_argument("--eco", help="netlist patch of a metal-only ECO")
     arguments = parser.parse_args()
     if arguments.command == "plusargs":
         return plusargs(arguments)

@@ -6,6 +6,7 @@ import math
 import re
 import sys
 
+import eco_patch
 import netlist
 from result import Check
 
@@ -336,11 +337,14 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--eco", help="netlist patch of a metal-only ECO")
     parser.add_argument("--folder", required=True)
     arguments = parser.parse_args()
 
     check = Check("spares", arguments.folder)
     present = check.require_file(arguments.def_file, "final DEF")
+    if arguments.eco:
+        present = check.require_file(arguments.eco, "ECO patch") and present
     present = check.require_file(arguments.netlist, "final netlist") and present
     for path in arguments.lef:
         present = check.require_file(path, "LEF") and present
@@ -356,7 +360,8 @@ def main():
         masters = read_lef(arguments.lef)
         units, components, layout = read_def(arguments.def_file)
         logical = netlist_view(arguments.netlist)
-    except (DefError, netlist.ParseError, OSError, ValueError, IndexError) as error:
+        patch = eco_patch.read_patch(arguments.eco) if arguments.eco else None
+    except (DefError, netlist.ParseError, eco_patch.PatchError, OSError, ValueError, IndexError) as error:
         check.fault(f"cannot read the inputs: {error}")
         return check.finish("no figure")
 
@@ -410,6 +415,24 @@ def main():
     check.note(f"components: {len(components)}, logic cells {len(logic)}, spares {len(spares)}, "
                f"macros {macros}, physical-only cells {physical}")
     check.note("")
+
+    # ECO PATCH
+    # A spare that the patch uses is logic of the ECO, but it still belongs to
+    # its cluster in the base layers and is listed here apart.
+    used = set()
+    if patch:
+        for (instance, pin), (net, operation, number) in sorted(patch.pins.items()):
+            if instance not in components:
+                check.fault(f"patch line {number}: {instance} is not a component")
+        used = patch.used & set(spares)
+        check.note(f"ECO patch {arguments.eco}: {len(patch.pins)} pins changed, "
+                   f"{len(patch.nets)} nets added, {len(used)} spares used")
+        check.note("| used spare | cell | pin | net |")
+        check.note("|---|---|---|---|")
+        for name in sorted(used):
+            for pin, net in sorted(patch.spare_pins(name).items()):
+                check.note(f"| {name} | {components[name].master} | {pin} | {net} |")
+        check.note("")
 
     # CELLS THAT DRIVE NOTHING
     # Outside the spares every output must reach a load, since the flow
@@ -492,8 +515,11 @@ def main():
             check.fault(f"cluster {label} lacks: {', '.join(missing)}")
         else:
             full[cluster] = (x, y)
-        check.note(f"| {label} | {len(members[cluster])} | {x:.2f} | {y:.2f} | "
-                   f"{'full' if not missing else 'incomplete'} |")
+        state = "full" if not missing else "incomplete"
+        taken = sum(1 for name in members[cluster] if name in used)
+        if taken:
+            state += f", {taken} used"
+        check.note(f"| {label} | {len(members[cluster])} | {x:.2f} | {y:.2f} | {state} |")
     gaps = sorted(set(range(max(members) + 1)) - set(members))
     if gaps:
         check.fault(f"cluster numbers missing below spare_c{max(members):02d}: "
@@ -501,13 +527,11 @@ def main():
     check.note("")
 
     # DISTANCE
-    worst = None
-    if not full:
-        check.fault("no full cluster, so no logic cell has a spare within reach")
-    elif not any(component.x is not None for component in logic):
-        check.fault("no placed logic cell in the DEF")
-    else:
-        centres = sorted(full.items())
+    # The bar holds the base layers, which an ECO leaves as they are, so it is
+    # taken over every full cluster as placed. On an ECO layout the reach of
+    # the clusters that no patch has touched is a figure for the next ECO.
+    def reach(centres):
+        worst = None
         for component in logic:
             if component.x is None:
                 continue
@@ -516,14 +540,37 @@ def main():
             best = min(((cx - x) ** 2 + (cy - y) ** 2, cluster) for cluster, (cx, cy) in centres)
             if worst is None or best[0] > worst[0]:
                 worst = (best[0], best[1], component, x, y)
+        return worst
+
+    worst = None
+    if not full:
+        check.fault("no full cluster, so no logic cell has a spare within reach")
+    elif not any(component.x is not None for component in logic):
+        check.fault("no placed logic cell in the DEF")
+    else:
+        worst = reach(sorted(full.items()))
         distance = math.sqrt(worst[0])
         check.note(f"logic cells: {len(logic)}, full clusters: {len(full)}")
         check.note(f"worst cell {worst[2].name} ({worst[2].master}) at {worst[3]:.2f} {worst[4]:.2f} um, "
                    f"{distance:.1f} um from spare_c{worst[1]:02d}")
-        check.note(f"limit: every logic cell within {REACH_UM:.0f} um of a full cluster's centre")
+        check.note(f"limit: every logic cell within {REACH_UM:.0f} um of a full cluster's centre"
+                   f"{', clusters as placed in the base layers' if patch else ''}")
         if distance > REACH_UM:
             check.fault(f"logic cell {worst[2].name} is {distance:.1f} um from the nearest full cluster "
                         f"spare_c{worst[1]:02d}, over {REACH_UM:.0f} um")
+    free = None
+    free_worst = None
+    if patch and full:
+        touched = {spares[name][0] for name in used}
+        free = sorted((cluster, centre) for cluster, centre in full.items() if cluster not in touched)
+        free_worst = reach(free) if free else None
+        check.note("")
+        check.note(f"clusters with a used spare: {' '.join(f'spare_c{cluster:02d}' for cluster in sorted(touched))}")
+        check.note(f"full clusters left free for the next ECO, with no spare used: {len(free)}")
+        if free_worst:
+            check.note(f"worst cell {free_worst[2].name} ({free_worst[2].master}) is "
+                       f"{math.sqrt(free_worst[0]):.1f} um from the nearest free cluster "
+                       f"spare_c{free_worst[1]:02d}, a figure without a limit")
     check.note("")
 
     # FIXED
@@ -544,6 +591,16 @@ def main():
                         f"but {logical.masters[name]} in the netlist")
 
     # CONNECTIONS
+    def driving(view, net):
+        found = [f"{other}/{other_pin}" for other, other_pin in view.members[net]
+                 if direction(view.masters.get(other), other_pin) in ("output", "inout")]
+        return found + (["a port"] if net in view.port_nets else [])
+
+    def loading(view, net, instance):
+        return net in view.port_nets or any(
+            direction(view.masters.get(other), other_pin) in ("input", "inout")
+            for other, other_pin in view.members[net] if other != instance)
+
     for view in (layout, logical):
         tie_loads = collections.Counter()
         shared = set()
@@ -555,7 +612,12 @@ def main():
             if cell is None:
                 continue
             tie = functions.get(master) in ("TIELO", "TIEHI")
+            patched = patch.spare_pins(name) if patch else {}
+            for pin in sorted(set(patched) - set(cell.pins)):
+                check.fault(f"{view.label}: the patch joins {name}/{pin}, a pin that {master} has not")
             for pin, net in view.pins[name].items():
+                if pin in patched:
+                    continue
                 if net in view.port_nets:
                     shared.add((net, "a port"))
                 for other, _other_pin in view.members[net]:
@@ -568,6 +630,18 @@ def main():
                 continue
             for pin, pin_direction in sorted(cell.pins.items()):
                 net = view.pins[name].get(pin)
+                if pin in patched:
+                    if net is None or eco_patch.unescape(net) != patched[pin]:
+                        check.fault(f"{view.label}: used spare pin {name}/{pin} is on {net or 'no net'}, "
+                                    f"not on {patched[pin]} as the patch says")
+                        continue
+                    drivers = driving(view, net)
+                    if len(drivers) != 1:
+                        found = " ".join(drivers) or "nothing"
+                        check.fault(f"{view.label}: net {net} of used spare pin {name}/{pin} is driven by {found}")
+                    if pin_direction == "output" and not loading(view, net, name):
+                        check.fault(f"{view.label}: used spare output {name}/{pin} on net {net} drives nothing")
+                    continue
                 if pin_direction == "output":
                     if net is not None and (len(view.members[net]) > 1 or net in view.port_nets):
                         check.fault(f"{view.label}: spare output {name}/{pin} is on net {net} with other pins")
@@ -603,13 +677,27 @@ def main():
         for (name, net), count in sorted(tie_loads.items()):
             if count > TIE_FANOUT:
                 check.fault(f"{view.label}: tie net {net} of {name} has {count} loads, over {TIE_FANOUT}")
-        used = sum(1 for count in tie_loads.values() if count)
+        loaded_ties = sum(1 for count in tie_loads.values() if count)
         check.note(f"{view.label}: spare inputs on no net {floating}, spare nets reaching other cells or ports "
-                   f"{len(shared)}, tie nets {used}, most loads on one tie net "
+                   f"{len(shared)}, tie nets {loaded_ties}, most loads on one tie net "
                    f"{max(tie_loads.values(), default=0)}")
+
+        # Loads that the patch moves
+        if patch:
+            moved = [(instance, pin, net, number) for (instance, pin), (net, operation, number)
+                     in sorted(patch.pins.items()) if operation == "move" and instance not in spares]
+            for instance, pin, net, number in moved:
+                found = view.pins.get(instance, {}).get(pin)
+                if found is None or eco_patch.unescape(found) != net:
+                    check.fault(f"{view.label}: pin {instance}/{pin} is on {found or 'no net'}, "
+                                f"not on {net} as patch line {number} says")
+            check.note(f"{view.label}: loads moved by the patch {len(moved)}")
 
     figure = f"clusters {len(full)} spares {len(spares)}"
     figure += f" worst {math.sqrt(worst[0]):.1f} um" if worst else " worst none"
+    if patch:
+        figure += f" used {len(used)} free_clusters {len(free or [])}"
+        figure += f" free_worst {math.sqrt(free_worst[0]):.1f} um" if free_worst else " free_worst none"
     return check.finish(figure)
 
 

@@ -4,6 +4,7 @@ import collections
 import re
 import sys
 
+import eco_patch
 import netlist
 from result import Check
 
@@ -68,9 +69,10 @@ def read_def_core(path, sites):
 
 
 # Spare cells are placed by the flow, not by synthesis, and count on top of
-# the synthesized cells.
+# the synthesized cells. Spares used by an ECO stay in this count, since the
+# ECO takes them from the base layers.
 def read_def_spares(path):
-    spares = collections.Counter()
+    spares = {}
     inside = False
     with open(path) as handle:
         for line in handle:
@@ -83,7 +85,7 @@ def read_def_spares(path):
                 if len(words) < 3:
                     raise netlist.ParseError(f"unparsed component: {line.strip()}")
                 if words[1].startswith("spare_"):
-                    spares[words[2]] += 1
+                    spares[words[1].replace("\\", "")] = words[2]
     raise netlist.ParseError(f"no COMPONENTS section in {path}")
 
 
@@ -92,12 +94,15 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="a DEF of the floorplan or later")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--eco", help="netlist patch of a metal-only ECO")
     parser.add_argument("--folder", required=True)
     arguments = parser.parse_args()
 
     check = Check("utilization", arguments.folder)
     inputs_present = check.require_file(arguments.synth, "synthesized netlist")
     inputs_present = check.require_file(arguments.def_file, "floorplan DEF") and inputs_present
+    if arguments.eco:
+        inputs_present = check.require_file(arguments.eco, "ECO patch") and inputs_present
     for path in arguments.lef:
         inputs_present = check.require_file(path, "LEF") and inputs_present
     if not inputs_present:
@@ -107,8 +112,9 @@ def main():
         sizes, sites = read_lef_sizes(arguments.lef)
         die, core = read_def_core(arguments.def_file, sites)
         _ports, instances = netlist.read_netlist(arguments.synth)
-        spares = read_def_spares(arguments.def_file)
-    except (netlist.ParseError, OSError, ValueError, IndexError) as error:
+        placed_spares = read_def_spares(arguments.def_file)
+        used = eco_patch.read_patch(arguments.eco).used if arguments.eco else set()
+    except (netlist.ParseError, eco_patch.PatchError, OSError, ValueError, IndexError) as error:
         check.fault(f"cannot read the inputs: {error}")
         return check.finish("no figure")
 
@@ -132,6 +138,7 @@ def main():
     if not instances:
         check.fault("the synthesized netlist has no instance")
 
+    spares = collections.Counter(placed_spares.values())
     spare_area = 0.0
     for name, count in spares.items():
         if name not in sizes:
@@ -150,6 +157,11 @@ def main():
     check.note("|---|---|")
     check.note(f"| standard cells (um2) | {cell_area:.0f} |")
     check.note(f"| spare cells (um2) | {spare_area:.0f} ({sum(spares.values())} instances) |")
+    if arguments.eco:
+        used_area = sum(sizes[placed_spares[name]][0] * sizes[placed_spares[name]][1]
+                        for name in used if placed_spares.get(name) in sizes)
+        check.note(f"| spare cells used by the ECO, of the above (um2) | {used_area:.0f} "
+                   f"({len(used & set(placed_spares))} instances) |")
     check.note(f"| macros (um2) | {macro_area:.0f} ({sum(macros.values())} instances) |")
     check.note(f"| die (um) | {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} |")
     check.note(f"| core (um) | {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} |")

@@ -4,6 +4,7 @@ import os
 import re
 import sys
 
+from check_mbist import read_idcode
 from result import Check, read_status
 
 OUTPUTS = ["s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "hreadyout", "hresp"] + \
@@ -14,13 +15,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", required=True, help="design JSON of the sources the netlist was built from")
     arguments = parser.parse_args()
 
     check = Check("xprop", arguments.folder)
     log = os.path.join(arguments.folder, "sim.log")
     present = check.require_file(arguments.netlist, "final netlist")
     present = check.require_file(log, "simulation log") and present
+    present = check.require_file(arguments.design, "design JSON") and present
     if not present:
+        return check.finish("no figure")
+    try:
+        _tap, wanted_idcode = read_idcode(arguments.design)
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        check.fault(f"cannot read the IDCODE of the TAP from {arguments.design}: {error}")
         return check.finish("no figure")
 
     status = read_status(os.path.join(arguments.folder, "sim.status"))
@@ -66,8 +74,8 @@ def main():
         idcode, records, line_ends, ahb_errors, tap_errors, _failed = done
         check.note("")
         check.note(f"IDCODE {idcode}, records {records}, line ends {line_ends}, AHB errors {ahb_errors}, TAP errors {tap_errors}")
-        if idcode.lower() != "1ace0001":
-            check.fault(f"IDCODE read {idcode}")
+        if idcode.lower() != wanted_idcode:
+            check.fault(f"IDCODE read {idcode}, expected {wanted_idcode}")
         if int(line_ends) < 1:
             check.fault("the line's end record did not come out")
         if int(ahb_errors) or int(tap_errors):

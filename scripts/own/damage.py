@@ -179,10 +179,52 @@ def float_pin(text, instance, pin):
     return text[:cells[0].start()] + body + text[cells[0].end():]
 
 
+# Moves the pin of the patch's first connect line to the net of a later line,
+# as a layout whose used spare is off the patch
+def stray_pin(text, patch):
+    lines = []
+    with open(patch) as handle:
+        for line in handle:
+            fields = re.sub(r"(^|\s)#.*$", "", line).split()
+            if len(fields) == 4 and fields[0] in ("connect", "move"):
+                lines.append(fields)
+    joined = [fields for fields in lines if fields[0] == "connect"]
+    if not joined:
+        fail(f"no connect line in {patch}")
+    _operation, instance, pin, net = joined[0]
+    others = [fields[3] for fields in lines[lines.index(joined[0]) + 1:] if fields[3] != net]
+    if not others:
+        fail(f"no other net in {patch}")
+    target = others[0]
+    if is_def(text):
+        start = text.index("\nNETS ")
+        found = list(re.finditer(rf" \( {re.escape(instance)} {re.escape(pin)} \)", text[start:]))
+        if len(found) != 1:
+            fail(f"{len(found)} connections of {instance} {pin} in NETS")
+        text = text[:start + found[0].start()] + text[start + found[0].end():]
+        head = re.compile(rf"^\s*- {re.escape(target)}(?=\s)", flags=re.M).search(text, start)
+        if not head:
+            fail(f"no net {target} in NETS")
+        text = text[:head.end()] + f" ( {instance} {pin} )" + text[head.end():]
+        print(f"damage: {instance} {pin} moved from {net} to {target} in the DEF")
+        return text
+    cells = [match for match in statements(text, r"sg13g2_\w+") if match.group(2) == instance]
+    if len(cells) != 1:
+        fail(f"{len(cells)} instances named {instance}")
+    plain = target.replace("\\", "")
+    name = plain if re.match(r"^[A-Za-z_]\w*$", plain) else f"\\{plain} "
+    body, count = re.subn(rf"\.{pin}\((.*?)\)(?=\s*[,)])", lambda _match: f".{pin}({name})", cells[0].group(0),
+                          count=1, flags=re.S)
+    if count == 0:
+        fail(f"{instance} has no connected pin {pin}")
+    print(f"damage: {instance} {pin} moved from {net} to {target} in the netlist")
+    return text[:cells[0].start()] + body + text[cells[0].end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["cut-chain", "drop-reset", "plain-gates", "slow-pin", "lose-rows", "grow-die",
-                                         "drop-cluster", "float-pin"])
+                                         "drop-cluster", "float-pin", "stray-pin"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--prefix", default="u_regs.")
@@ -190,6 +232,7 @@ def main():
     parser.add_argument("--pin", default="A_CLK")
     parser.add_argument("--factor", type=float, default=10000.0)
     parser.add_argument("--cluster", type=int, default=0)
+    parser.add_argument("--patch", help="netlist patch of an ECO")
     arguments = parser.parse_args()
 
     text = read(arguments.source)
@@ -207,6 +250,10 @@ def main():
         text = drop_cluster(text, arguments.cluster)
     elif arguments.kind == "float-pin":
         text = float_pin(text, arguments.instance, arguments.pin)
+    elif arguments.kind == "stray-pin":
+        if not arguments.patch:
+            fail("stray-pin needs --patch")
+        text = stray_pin(text, arguments.patch)
     else:
         text = grow_die(text)
     write(arguments.target, text)

@@ -7,6 +7,7 @@ module mbist_bench;
     localparam TCK_PERIOD = 50.0;
     localparam SRAMS = 11;
     localparam POLLS = 40;
+    localparam RUN_CYCLES = 5632;
 
     localparam [3:0] IR_IDCODE = 4'b0001;
     localparam [3:0] IR_MBIST_CTRL = 4'b0100;
@@ -79,16 +80,25 @@ module mbist_bench;
     // RUN
     // +expect_fail=N names the SRAM whose fail bit must be the only one set
     // (ring banks 0 to 4, lanes 0 to 3, FIFO, target library); -1 expects none.
+    // +idcode=H is the IDCODE of the design that the netlist was built from.
+    // +queue takes start low and high again during the run, which must queue
+    // a second run.
     integer    expected;
     integer    poll;
+    reg [31:0] expected_idcode;
     reg [31:0] idcode;
     reg [31:0] control;
     reg [31:0] status;
     reg [SRAMS-1:0] wanted;
+    realtime   started;
 
     initial begin
         if (!$value$plusargs("expect_fail=%d", expected)) begin
             $display("MBIST ERROR no +expect_fail");
+            $finish;
+        end
+        if (!$value$plusargs("idcode=%h", expected_idcode)) begin
+            $display("MBIST ERROR no +idcode");
             $finish;
         end
         wanted = (expected >= 0) ? ({{(SRAMS-1){1'b0}}, 1'b1} << expected) : {SRAMS{1'b0}};
@@ -102,10 +112,26 @@ module mbist_bench;
 
         tap_reset;
         tap_data(32, 32'd0, idcode);
+        if (idcode !== expected_idcode) begin
+            $display("MBIST ERROR IDCODE %h, expected %h", idcode, expected_idcode);
+        end
 
         // Enable and start in one update, then poll the status
         tap_instruction(IR_MBIST_CTRL);
         tap_data(4, 32'b0011, control);
+        started = $realtime;
+
+        // Second start during the run, status read halfway through the second
+        if ($test$plusargs("queue")) begin
+            repeat (100) @(posedge tck);
+            tap_data(4, 32'b0001, control);
+            tap_data(4, 32'b0011, control);
+            #(started + 1.5 * RUN_CYCLES * CLK_PERIOD - $realtime);
+            tap_instruction(IR_MBIST_STATUS);
+            tap_data(16, 32'd0, status);
+            $display("MBIST QUEUE read_ns %0d done %b status %b", $rtoi($realtime - started), status[0], status[15:0]);
+        end
+
         tap_instruction(IR_MBIST_STATUS);
         status = 32'd0;
         poll = 0;
@@ -115,7 +141,8 @@ module mbist_bench;
             poll = poll + 1;
         end
 
-        $display("MBIST idcode %h polls %0d status %b", idcode, poll, status[15:0]);
+        $display("MBIST idcode %h polls %0d status %b done_ns %0d", idcode, poll, status[15:0],
+                 $rtoi($realtime - started));
         $display("MBIST DONE done %b any_fail %b fail %b expected %b tap_errors %0d",
                  status[0], status[1], status[12:2], wanted, tap_errors);
         $finish;
