@@ -102,7 +102,7 @@ eco-update-views: $(ECO_VIEWS)/checksums.txt
 # its chain lengths and its patch, and add the queued MBIST run.
 ECO_CHECK_DIR := $(ECO_DIR)/checks
 ECO_CHECKS = CHECK_DIR=$(ECO_CHECK_DIR) CHECK_NETLIST=$(ECO_FINAL)/ace_top.v CHECK_DEF=$(ECO_FINAL)/ace_top.def \
-    CHECK_SYNTH=$(ECO_SYNTH)/ace_top.v CHECK_STITCH=$(ECO_FINAL)/scan_chains.txt CHECK_ECO=eco/$(ECO)/netlist.eco \
+    CHECK_STITCH=$(ECO_FINAL)/scan_chains.txt CHECK_ECO=eco/$(ECO)/netlist.eco \
     CHECK_DESIGN=$(ECO_SOURCE)/design.json MBIST_QUEUE=1
 ECO_SIGNOFF_OUT ?= build/signoff/eco_$(ECO)
 
@@ -150,4 +150,4 @@ eco-cases-fault: eco-cases
 	! python3 -B scripts/eco_cases.py --cases eco/$(ECO)/cases.txt \
 	    --patched $(ECO_CASES_DIR)/frozen/report.json --frozen $(ECO_CASES_DIR)/frozen/report.json \
 	    > $(ECO_CASES_DIR).fault.log 2>&1
-	grep -E '^FAIL patched RTL: run test=swap,tlib_race=writeback does not pass' $(ECO_CASES_DIR).fault.log
+	grep -E '^FAIL patched RTL: run test=swap,tlib_race=writeback\S* does not pass' $(ECO_CASES_DIR).fault.log

@@ -1,5 +1,6 @@
 # Release 1.2.1: target-library writes wait for the configuration crossing, a
-# start raised during an MBIST run is kept, and the IDCODE version is 2.
+# start raised during an MBIST run is kept and the last run's fail bits stay
+# until the next run ends, and the IDCODE version is 2.
 
 # LIBRARY WAIT (cluster 27, register block, hclk)
 # lib_busy = dirty | (config_req != config_ack_h). The dirty flop holds its
@@ -71,6 +72,22 @@ connect spare_c31_and0 A eco_mbist_idle
 connect spare_c31_and0 B eco_mbist_enabled
 connect spare_c31_and0 X eco_mbist_begin
 move _058434_ A2 eco_mbist_begin
+
+# The fail register keeps its value when a run begins, and changes only on a
+# clear outside a run or at the run's end: the hold term that it shares with
+# done takes the clear alone (cluster 27) in place of the clear or the run's
+# start, and done gets a hold term of its own that keeps the start.
+net eco_mbist_clear
+net eco_mbist_done_hold
+
+connect spare_c27_nor0 A _003840_
+connect spare_c27_nor0 B _003832_
+connect spare_c27_nor0 Y eco_mbist_clear
+move _082090_ B eco_mbist_clear
+connect spare_c27_nor1 A _003834_
+connect spare_c27_nor1 B _028305_
+connect spare_c27_nor1 Y eco_mbist_done_hold
+move _085921_ A1 eco_mbist_done_hold
 
 # IDCODE VERSION 2 (TAP, no spares)
 # Bit 28 captured 1 through an OR with ~state[2], bit 29 captured 0 through an
