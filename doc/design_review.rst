@@ -7,8 +7,8 @@ the plan alone. Each fault was shown on a concrete case. Rows 1 to 11 come
 from the first review, rows 12 to 16 from a second review of the corrected
 plan. The faults below are fixed in the specification (Mantid-ACE
 specification) and covered by the test or run in the last column. The case of
-row 15 needed no change, because the specification already gave its outcome,
-and the row names the run that shows it.
+row 15 was taken as needing no change, which the review of release 1.2.1
+showed to be wrong for one case (row 30).
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +199,19 @@ and the row names the run that shows it.
        fabric reset, so STATUS reads ACTIVE_LIB 0 in the first cycles after
        the release. A later ``rst_n`` alone resets the core's select to 0,
        which could move the next line to half 0 with no swap requested.
-     - None needed. A target write gets ERROR while STATUS.PENDING is 1,
-       which holds from the fabric reset on because CTRL.LIB reads 0 and the
-       core still reports half 1. After ``hresetn`` a target write waits
-       until the register block sees the core, so it is never decided on the
-       reset value of ACTIVE_LIB. After ``rst_n`` the core fetches CTRL.LIB
-       before it takes a pixel, so the next line takes the half that CTRL.LIB
-       selects.
-     - bench run ``resets`` with ``+reset=fabric`` (CTRL written with LIB at 0 in the first cycle after ``hresetn``, a refused target write to each slot, ACTIVE_LIB and PENDING read against the half in the records, LIB written back and half 0 written in mid-line, then ``rst_n`` in the next line and the line sent again, whose records keep half 1), and the case generator's check that any target of half 0, or its beat 1 alone, in half 1 changes the records of that line
+     - None was made in the plan, which held that a target write gets ERROR
+       while STATUS.PENDING is 1 from the fabric reset on, because CTRL.LIB
+       reads 0 and the core still reports half 1. That holds only once the
+       core has switched. While the core holds LIB 1 in its configuration
+       and has not yet started a line on it, PENDING reads 0 after the
+       reset, a target pair goes to half 1 with OKAY, and a line that
+       starts before the default configuration arrives reads half 1 (row
+       30). Release 1.2.1 makes a target write wait until the core holds
+       the register block's configuration, so that PENDING is judged on the
+       half the next line will take. After ``rst_n`` the core fetches
+       CTRL.LIB before it takes a pixel, so the next line takes the half
+       that CTRL.LIB selects.
+     - bench run ``resets`` with ``+reset=fabric`` (CTRL written with LIB at 0 in the first cycle after ``hresetn``, a refused target write to each slot, ACTIVE_LIB and PENDING read against the half in the records, LIB written back and half 0 written in mid-line, then ``rst_n`` in the next line and the line sent again, whose records keep half 1), and the case generator's check that any target of half 0, or its beat 1 alone, in half 1 changes the records of that line; the case that row 15 missed is row 30's, with ``+tlib_race=hresetn`` in release 1.2.1's bench
    * - 16
      - The half-rate power run did not run at half rate.
      - major
@@ -364,14 +369,17 @@ after release 1.2's run, so the release's layout is unchanged by them.
      - A used flop and gate take ``scan_en``, the flop is stitched in metal
        into the chain beside it, and the chain record and the scan shift
        check follow.
-     - not yet covered: the trial ECO uses no flop
+     - for a flop, release 1.2.1's ECO: its two flops take ``scan_en`` and
+       sit in chain 7 (260 flops), which the own scan check shifts through;
+       the gate is not yet covered
    * - 25
      - The fanout limit was stated for the clock net alone.
      - A counter bit whose reset joins a full leaf of the synchronized
        reset gives 9 loads and fails the fanout check.
      - Every joined net stays within 8 loads, and the cluster's buffers
        split a full net.
-     - the ECO's own sign-off (electrical check)
+     - release 1.2.1's sign-off (electrical check), with the leaf,
+       reset and ``scan_en`` nets that its flops join at 5, 8 and 8 loads
    * - 26
      - The 10 um left to the bar did not cover the moves or the cluster's
        width.
@@ -388,7 +396,105 @@ after release 1.2's run, so the release's layout is unchanged by them.
    * - 28
      - A later ECO could take a spare that an earlier one used.
      - The spare table has no column for use.
-     - The ECO stage already refuses a spare pin that is not on its
-       cluster's tie net or an open output. A column for use in the table
-       is not made.
-     - ECO stage's patch check (run 24)
+     - The ECO stage refuses a spare pin that is not on its cluster's tie
+       net or an open output. From release 1.2.1 on, an ECO's spare table
+       has a column for use, and the spare check holds each used spare to
+       its patch and every other spare to its ties.
+     - ECO stage's patch check (run 24), release 1.2.1's spare table and
+       spare check
+
+
+Review of release 1.2.1
+-----------------------
+
+The two defects that release 1.2.1 fixes, and the fix in its RTL patch, were
+reviewed from the interface, the RTL and the failing cases before the ECO was
+signed off. Simulations of the register block with a model of the core's
+line start swept the write-back and the end of ``hresetn`` against a line
+start (240 trials each) and found 31 and 39 pairs written into the half a
+line read in release 1.2, and none with the fix. A line start in the same
+cycle as the configuration load, ``rst_n`` during the wait and ``hresetn``
+during the wait gave no hang and no write into the line's half. The two
+settle cycles cover ACTIVE_LIB, which changes at most one ``clk`` cycle
+after the acknowledge and crosses in the same synchronizer. The review
+found rows 32 to 35 besides the two defects. Row 32 changed the fix before
+the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 24 8 28 37
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - CTRL.LIB written to 1 and back to 0 before a line start, then a
+       target pair. PENDING reads 0 at once, so the pair gets OKAY into
+       half 1, and a line that starts before LIB 0 reaches the core reads
+       half 1 with the new targets.
+     - major
+     - A target write waits with ``hreadyout`` low while the core is up and
+       a configuration transfer is due or in flight, and for two ``hclk``
+       cycles after its acknowledge. PENDING is then judged on the half
+       that the next line takes. A swap that a line start has latched
+       stands, and PENDING reads 1 until the next line swaps back.
+     - bench run ``swap`` with ``+tlib_race=writeback`` (31 offsets), on
+       the RTL and on the ECO's netlist (run 26, gate simulation)
+   * - 30
+     - ``hresetn`` alone while the core holds LIB 1 and no line has started
+       on it, then a target pair in the first cycles. The pair gets OKAY
+       into half 1 while a line reads it. This is the case that row 15
+       called safe.
+     - major
+     - as row 29, with row 15 corrected
+     - bench run ``resets`` with ``+reset=fabric +tlib_race=hresetn`` (33
+       offsets)
+   * - 31
+     - MBIST start written to 0 and to 1 during a run. No second run
+       follows, and MBIST_STATUS keeps the first run's result.
+     - minor
+     - ``start_armed`` clears when a run begins, not in every cycle of the
+       run.
+     - bench run ``mbist`` with ``+mbist_restart``, and the own MBIST
+       check's queued run on the ECO's netlist through the TAP
+   * - 32
+     - With the queued run of row 31, the second run began one ``clk``
+       cycle after done rose and cleared the fail bits in that cycle. When
+       the TAP's synchronizer caught the one-cycle done, it took the
+       cleared bits, so MBIST_STATUS could read done 1 with no fail for a
+       ``tck`` cycle after a failing run.
+     - major
+     - The fail bits keep the last run's value until the next run ends or
+       a clear comes outside a run. MBIST_STATUS still reads fail 0 while
+       done is 0.
+     - no test: the race needs the TAP's synchronizer to catch a pulse of
+       one ``clk`` cycle, which the bench cannot force; it rests on the RTL
+       and on sign-off's equivalence of the ECO netlist with it
+   * - 33
+     - The IDCODE changed in the RTL but not in the documents.
+     - minor
+     - The interface and the integration notes give ``32'h2ACE0001`` for
+       release 1.2.1 and ``32'h1ACE0001`` for earlier releases. The AHB
+       ID register keeps ``32'hACE0_0100``.
+     - bench runs ``mbist`` and ``resets`` with ``+reset=tap``, and the
+       own MBIST and four-state checks, which take the IDCODE from the RTL
+       of the layout that they check
+   * - 34
+     - Every target word, the even ones too, now waits 6 to 12 ``hclk``
+       cycles after any register write, a STATUS clear included, and a
+       write while PENDING gets ERROR only after the wait.
+     - minor
+     - A change of behaviour, stated in the interface. A target write while
+       the core is in reset or in MBIST still gets ERROR at once.
+     - no test measures the wait. The bench's races assume no number of
+       wait states.
+   * - 35
+     - The ECO's term for a run's start might have matched S_OFF as well
+       as S_READY.
+     - major if so
+     - None needed. The term is the NOR of ``state[2]`` and ``state[0]``
+       with the NOR of the inverted ``state[1]`` and the inverted enable,
+       which is S_READY with the enable.
+     - sign-off's equivalence and RTL checks of the ECO's netlist

@@ -343,7 +343,8 @@ The slave answers word accesses (``hsize`` = 2) with ``hsel`` high and
 change nothing. IDLE and BUSY transfers get a zero-wait OKAY. Unmapped
 addresses read 0 and ignore writes with OKAY. Register reads and writes have
 no wait states and are served whatever the state of the core. Only target
-writes can wait, as described below. ``hrdata`` is 0 outside the data phase
+writes can wait, as described below. Where releases differ, this document
+gives release 1.2.1's behaviour and names the earlier one. ``hrdata`` is 0 outside the data phase
 of a read.
 
 .. list-table::
@@ -454,8 +455,18 @@ carried with that line to its records.
 
 Writing CTRL.LIB to a value other than ACTIVE_LIB sets STATUS.PENDING at
 once. PENDING clears when the core latches the new half at a line start and
-ACTIVE_LIB follows, or when CTRL.LIB is written back to ACTIVE_LIB before
-that. The core switches ACTIVE_LIB only once it no longer reads the old half.
+ACTIVE_LIB follows. The core switches ACTIVE_LIB only once it no longer
+reads the old half.
+
+A write-back of CTRL.LIB to ACTIVE_LIB cancels the swap if it reaches the
+core before the next line start. PENDING then reads 0 and no swap happens.
+If a line start has already latched the new half, the swap happens: that
+line runs on the new half, PENDING reads 1 once ACTIVE_LIB follows, and the
+next line start swaps back. The register block judges target writes only
+once the written value has reached the core (see Target library), so they
+always see the outcome. In release 1.2 and earlier, PENDING read 0 from the
+write-back on, and a target pair written in the few cycles before a line
+start could get OKAY and go to the half that line read.
 
 Writing 1 to STATUS.CLAMP or STATUS.PROTO clears that bit. The clear crosses
 to the core with the next snapshot transfer, and the bit reads 0 from the end
@@ -480,37 +491,57 @@ a 64-bit write of bands ``4b`` to ``4b+3`` (``b = w div 2``) to the library
 memory, together with the even word written last. The data phase of the odd
 word waits, with ``hreadyout`` low, until the core acknowledges the write.
 
+Every target word, even or odd, first waits with ``hreadyout`` low while the
+core is up and a configuration transfer is due or in flight, and for two
+``hclk`` cycles after its acknowledge. The core then holds CTRL.LIB as the
+register block has it, and ACTIVE_LIB has crossed back, so PENDING gives the
+half that the next line will take. The wait is 6 to 12 ``hclk`` cycles after
+a register write, a STATUS clear included, and none when no register has
+changed. Release 1.2 and earlier had no such wait.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - target write
      - response
+   * - while a configuration transfer is due or in flight, core up
+     - waits with ``hreadyout`` low until two ``hclk`` cycles after the
+       acknowledge, then as below
    * - while STATUS.PENDING is 1
      - ERROR, nothing changes
-   * - while the core is in reset
-     - ERROR, nothing changes
+   * - while the core is in reset or in MBIST
+     - ERROR at once, nothing changes
    * - odd word waiting when ``rst_n`` is asserted
-     - ERROR when the synchronized core reset flag rises, the write is lost
+     - ERROR when the synchronized core reset flag rises. The pair has
+       been written if ``rst_n`` came in the last few ``hclk`` cycles
+       before the core's acknowledge reached the register block, and is
+       lost otherwise.
    * - in the first cycles after ``hresetn``
      - waits with ``hreadyout`` low until the register block sees the core
-       (about 6 ``hclk`` cycles), then as above
+       (about 6 ``hclk`` cycles) and the default configuration has reached
+       it, then as above
    * - otherwise
      - OKAY
 
 A target write gets ERROR while the core is in reset, until the register
 block sees the core up again, a few ``hclk`` cycles after the core reset is
-released. STATUS.CORE_READY is 1 from then on. The core reset reaches the
+released. The core then fetches the configuration, and target writes wait
+for it, so STATUS.CORE_READY reads 1 before the first target write after
+``rst_n`` gets OKAY. In release 1.2 and earlier a target write could get
+OKAY a few ``hclk`` cycles before CORE_READY read 1. The core reset reaches the
 register block through a two-flop synchronizer, so an even target word
 written in the first two ``hclk`` cycles after ``rst_n`` falls can still get
 OKAY. An even word is only held, and the odd word that would complete its
 pair gets ERROR, so the library memory does not change while the core is in
 reset.
 
-After ``hresetn`` the core-side fields of STATUS (PENDING, CORE_READY and
-ACTIVE_LIB) read 0 until the register block sees the core again, a few
-``hclk`` cycles after the reset ends. Software waits for STATUS.CORE_READY
-before it reads ACTIVE_LIB or PENDING.
+After ``hresetn`` the core-side fields of STATUS (CLAMP, PROTO, PENDING,
+CORE_READY and ACTIVE_LIB) read 0 until the register block sees the core
+again, a few ``hclk`` cycles after the reset ends. Software waits for
+STATUS.CORE_READY before it reads them. CLAMP and PROTO are held in the
+core, so after ``hresetn`` alone they read the core's sticky bits again,
+and a clear that had not yet crossed to the core is lost.
 
 Test access
 ===========
@@ -527,7 +558,8 @@ boundary register.
      - data register
    * - IDCODE
      - 4'b0001
-     - 32 bits, ``32'h1ACE0001``. Selected after a TAP reset.
+     - 32 bits, ``32'h2ACE0001`` in release 1.2.1 and ``32'h1ACE0001``
+       before. Selected after a TAP reset.
    * - MBIST_CTRL
      - 4'b0100
      - 4 bits, ``[0]`` enable, ``[1]`` start, ``[2]`` clear, ``[3]``
@@ -556,7 +588,13 @@ each run start clears the sticky fail bits of the memories. A run is March C-
 over all 11 memories at once with a solid and a checkerboard background, 5,632
 access cycles. A lane memory is written and read on port A and then read on
 port B. Done and fail cross back to ``tck``, and MBIST_STATUS holds the fail
-bits taken when done rose. Reset clears enable, start and clear.
+bits taken when done rose. The fail bits of a run stay until the next run
+ends or a clear comes between runs, so a run that begins at once after
+another (a queued start, see Requests that meet) cannot clear them before
+the TAP has taken them. Done is then high for one ``clk`` cycle only, and
+MBIST_STATUS may show the first run's result for about one ``tck`` cycle or
+not at all. A tester that queues a run reads the status after the second
+run ends. Reset clears enable, start and clear.
 
 The March test overwrites all memories, the target library included, so the
 library must be written again after MBIST. Leaving MBIST resets the core, so
@@ -586,7 +624,9 @@ reset pins act directly.
    * - ``rst_n``
      - The core clock domain is reset and the FIFO is emptied, so records not
        yet sent are lost. ``s_axis_tready`` and ``m_axis_tvalid`` are 0.
-       The registers keep their values. A target write gets ERROR.
+       The registers keep their values. A target write gets ERROR. An odd
+       word that was waiting may have been written although it gets
+       ERROR.
      - The core fetches the whole configuration before ``s_axis_tready``
        rises. The first record is a reset record. Input is discarded until a
        beat with ``s_axis_tuser``. ACTIVE_LIB is 0, so PENDING equals
@@ -597,7 +637,11 @@ reset pins act directly.
        configuration it holds.
      - The first access is taken in the first cycle. The default
        configuration crosses to the core, ENABLE acts when it arrives, and
-       the other fields at the next line start.
+       the other fields at the next line start. A swap that the core has
+       already latched stands, and CTRL.LIB 0 swaps back at the following
+       line start. Target writes wait until the default configuration has
+       reached the core, so they see PENDING against the half the next
+       line takes. CLAMP and PROTO read the core's sticky bits again.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset with IDCODE selected, and the MBIST
        enable is clear. A running MBIST is aborted.
@@ -625,8 +669,11 @@ Requests that meet
    * - library memory, vector read and target write in one cycle
      - The read goes first. The target write waits and is acknowledged when
        it is done.
+   * - TLIB write during a configuration transfer
+     - Waits until two ``hclk`` cycles after the acknowledge, then is
+       decided. Release 1.2 and earlier decided at once.
    * - TLIB write during a pending swap
-     - ERROR, nothing changes.
+     - ERROR after any wait for a transfer, nothing changes.
    * - TLIB write while the core is in reset
      - ERROR, nothing changes.
    * - register write during a configuration transfer
@@ -637,15 +684,20 @@ Requests that meet
        line, otherwise to the next one. A change meant for a given line is
        written before the first beat of that line is sent.
    * - CTRL.LIB written while PENDING is 1
-     - Written back to ACTIVE_LIB, PENDING clears and no swap happens.
-       Otherwise it stays pending.
+     - Written back to ACTIVE_LIB before the core latches the new half at a
+       line start, PENDING clears and no swap happens. After that latch the
+       swap happens and the next line start swaps back, with PENDING at 1
+       in between. A new half other than ACTIVE_LIB stays pending.
    * - STATUS write of 1 against a new CLAMP or PROTO event
      - The bit reads 0 from the write on. An event that reaches the register
        block after the core has applied the clear sets it again, an earlier
        one is cleared with it.
    * - MBIST start while a run is going
      - Ignored while the run goes on. If start was 0 at any time after the
-       run began, a start at 1 begins another run when this one ends.
+       run began, a start at 1 begins another run when this one ends, and
+       MBIST_STATUS gives the second run's result when it ends. In release
+       1.2 and earlier no second run followed when start rose again before
+       the first run ended.
    * - MBIST clear while a run is going
      - Ignored.
    * - MBIST enabled while pixels flow

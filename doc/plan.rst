@@ -649,7 +649,9 @@ A reset of one domain alone does the following.
    handshake ends with ERROR when the synchronized reset flag rises. The
    registers keep their values. After release the core fetches the whole
    configuration and the library select over the handshake before
-   ``s_axis_tready`` rises. The first record is a reset record with
+   ``s_axis_tready`` rises. The core's half returns to 0, so the first
+   line takes the half that CTRL.LIB selects, and a swap that was pending
+   is carried out at that line start. The first record is a reset record with
    ``m_axis_tlast``, so the packetizer closes any line it had open. Input
    beats are discarded until a beat with ``s_axis_tuser``, which is always
    beat 0, so a reset in the middle of a pixel or a line cannot misalign the
@@ -662,6 +664,17 @@ A reset of one domain alone does the following.
    0 when it arrives and the other fields apply at the next line start. A
    transfer from the core to the register block that was in flight is
    abandoned by the core when it sees the synchronized ``hresetn`` flag.
+   CTRL.LIB returns to 0 while the core may still hold LIB 1 for its next
+   line. If a line start latches half 1 before the default configuration
+   arrives, that line runs on half 1, ACTIVE_LIB reads 1 with PENDING set,
+   and the next line start returns to half 0. From release 1.2.1 a target
+   write waits until the default configuration has reached the core and
+   two ``hclk`` cycles after, so PENDING is judged on the half that the next
+   line takes and no write reaches the half a line reads. In release 1.2
+   and earlier a target pair written in the first cycles after the release
+   could go to half 1 with OKAY while a line read it. CLAMP and PROTO are
+   sticky bits of the core, so they read its value again, and a clear that
+   had not yet crossed is lost.
 
 ``trst_n`` alone
    The TAP goes to Test-Logic-Reset with IDCODE selected, and the MBIST
@@ -678,6 +691,11 @@ ERROR from the cycle ``rst_n`` falls until the register block sees the core
 up again, a few ``hclk`` cycles after the core reset is released. After
 ``hresetn`` a target write waits with ``hreadyout`` low until the register
 block sees the core side again (about 6 ``hclk`` cycles) and is then decided.
+From release 1.2.1 every target write also waits while the core is up and a
+configuration transfer is due or in flight, and for two ``hclk`` cycles after
+its acknowledge, which covers the return of ACTIVE_LIB through the same
+synchronizer. STATUS.CORE_READY therefore reads 1 before the first target
+write after a core reset gets OKAY.
 
 Modes
 -----
@@ -1496,7 +1514,58 @@ the router leaves a violation, and writes a new layout (``make eco-views``
 adds its views). Each ECO has a sign-off configuration of its own with a
 ``[frozen]`` table that keeps the logic but for what the patch adds, the
 base layers, the placement, the pins and the outline, and holds the layers
-above Metal5 unchanged.
+above Metal5 unchanged. An ECO that changes the function keeps no logic
+table: its RTL and bench changes are patches in ``eco/NAME``, applied to a
+copy of the sources, and its configuration names that copy as the design
+and the copy's synthesized netlist as the reference, so that equivalence
+and the RTL check prove the ECO's netlist against the revised RTL.
+
+Revision 1.2.1
+--------------
+
+Release 1.2.1 is a metal-only ECO of release 1.2's routed database. It
+fixes the target-library race at a line start and the lost queued MBIST
+start, keeps the last run's fail bits until the next run ends, and raises
+the IDCODE version to 2 (``32'h2ACE0001``). The RTL and bench changes are
+``eco/1.2.1/rtl.patch`` and ``eco/1.2.1/bench.patch``, and
+``eco/1.2.1/netlist.eco`` holds the netlist change, written from the
+synthesized patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - change
+     - RTL
+     - netlist
+   * - target-library wait
+     - ``lib_settle[1:0]`` follows ``dirty | ~config_idle``, and
+       ``lib_wait`` holds a target write in ST_TARGET while ``core_up_h``
+       is high and either is set
+     - cluster 27: XOR, inverter and NAND for ``lib_busy``, two flops on
+       the register block's ungated ``hclk`` leaf (3 sinks), the ``hresetn``
+       tree and ``scan_en``, stitched into chain 7 ahead of ``dirty``, an OR,
+       an OAI21 and an AND that give the data phase ``hclk_up & ~lib_wait``
+       on three gate pins
+   * - MBIST re-arm
+     - ``start_armed`` clears in S_READY with the enable, when a run begins
+     - cluster 31: two NOR2 and an AND2 for ``state == S_READY`` with the
+       enable, on the re-arm gate's pin
+   * - MBIST fail bits
+     - a run's start no longer clears ``fail``
+     - cluster 27: a NOR2 gives the fail register's hold term the clear alone
+   * - IDCODE version 2
+     - ``32'h2ACE0001``
+     - no spare: bits 28 and 29 swap their capture gates and shift inputs,
+       four pins
+
+Twelve spare cells of two clusters are used, 42 of their pins are joined,
+and 10 load pins are moved. No cell is added, removed, resized or moved, the base
+layers are unchanged, and only Metal1 to Metal5 and their vias change. Chain
+7 grows from 258 to 260 flops. The spare table of 1.2.1 gives each spare's
+use, and the spare check holds the used spares to the patch and the others
+to their ties. The remaining reach of the unused spares is reported, not
+held to the 150 um bar, since the bar belongs to the base layers.
 
 Sizes and margins
 =================
