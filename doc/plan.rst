@@ -1553,14 +1553,16 @@ synthesized patched RTL.
        enable, on the re-arm gate's pin
    * - MBIST fail bits
      - a run's start no longer clears ``fail``
-     - cluster 27: a NOR2 gives the fail register's hold term the clear alone
+     - cluster 27: a NOR2 gives the hold term of the fail bits the clear
+       alone, and a second NOR2 gives done a hold term of its own that
+       keeps the run's start
    * - IDCODE version 2
      - ``32'h2ACE0001``
      - no spare: bits 28 and 29 swap their capture gates and shift inputs,
        four pins
 
-Twelve spare cells of two clusters are used, 42 of their pins are joined,
-and 10 load pins are moved. No cell is added, removed, resized or moved, the base
+Thirteen spare cells of two clusters are used, 45 of their pins are joined,
+and 11 load pins are moved. No cell is added, removed, resized or moved, the base
 layers are unchanged, and only Metal1 to Metal5 and their vias change. Chain
 7 grows from 258 to 260 flops. The spare table of 1.2.1 gives each spare's
 use, and the spare check holds the used spares to the patch and the others
