@@ -117,11 +117,10 @@ eco-check-faults: eco-release
 
 signoff-eco: eco-release
 	status=0; checks=0; \
-	signoff run eco/$(ECO)/signoff.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record) \
-	    $(if $(filter 1,$(RELEASE)),--release) \
-	    | tee $(ECO_DIR)/signoff.log || status=$$?; \
-	    $(MAKE) --no-print-directory checks $(ECO_CHECKS) || checks=$$?; \
-	    exit $$(( status != 0 || checks != 0 ))
+	signoff run eco/$(ECO)/signoff.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) > $(ECO_DIR)/signoff.log 2>&1 || status=$$?; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) > $(ECO_DIR)/checks.log 2>&1 || checks=$$?; \
+	tail -n 12 $(ECO_DIR)/checks.log; \
+	exit $$(( status != 0 || checks != 0 ))
 
 # NEW BENCH CASES
 # The patched bench on the patched RTL, where every run must pass, and on the
