@@ -287,3 +287,21 @@ unless stated.
      - 0
      - 65,476 placed and 1,840 spares, 56,195 synthesized
      - 1,057,430 with spares
+   * - 26 release 1.2.1's new bench cases on both RTLs, commit 53226a7
+     - sign-off design and bench checks on release 1.2's RTL (three new cases FAIL, as they must) and on the patched RTL (PASS)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - RTL only
+     - RTL only
+   * - 27 release 1.2.1's metal-only ECO on the 1.2 layout, working build
+     - ECO stage, sign-off with --only of equivalence, RTL, frozen, structure, crossings, slack and electrical (PASS)
+     - +0.275 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 65,476 placed and 1,840 spares, 13 spares used
+     - 1,057,430 with spares
