@@ -150,3 +150,15 @@ eco-cases-fault: eco-cases
 	    --patched $(ECO_CASES_DIR)/frozen/report.json --frozen $(ECO_CASES_DIR)/frozen/report.json \
 	    > $(ECO_CASES_DIR).fault.log 2>&1
 	grep -E '^FAIL patched RTL: run test=swap,tlib_race=writeback\S* does not pass' $(ECO_CASES_DIR).fault.log
+
+# ECO PICTURE
+# The region of the patch with its nets and used spares highlighted, drawn
+# off screen from the ECO's DEF into eco/NAME/layout.png.
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/ace_top.gds
+	rm -f $(ECO_DIR)/layout.png eco/$(ECO)/layout.png
+	LAYOUT_DEF=$(ECO_FINAL)/ace_top.def ECO_PATCH=eco/$(ECO)/netlist.eco LAYOUT_PNG=$(ECO_DIR)/layout.png \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -exit -threads 4 scripts/eco_picture.tcl \
+	    > $(ECO_DIR)/picture.log 2>&1 || (grep -v GUI-0001 $(ECO_DIR)/picture.log | tail -5; exit 1)
+	grep -E '^highlighted [0-9]+ nets and [0-9]+ spares' $(ECO_DIR)/picture.log
+	convert $(ECO_DIR)/layout.png -colors 32 PNG8:eco/$(ECO)/layout.png
