@@ -2271,6 +2271,15 @@ from these runs. Each is repeated by the command or check named with it.
      - two spare inverters drive one lane net again, 4 nets rerouted with
        no cell added, moved, resized or removed; SIGNOFF PASS with 30
        checks, frozen included, in the run with ``--record``
+   * - release 1.2.1's new bench cases on release 1.2's RTL and on the
+       patched RTL, ``make eco-cases-fault ECO=1.2.1`` (run 26)
+     - the write-back race, the ``hresetn`` race and the queued MBIST run
+       fail on release 1.2's RTL, each on its defect, and every run passes
+       on the patched RTL
+   * - release 1.2.1's ECO stage, ``make eco ECO=1.2.1`` (run 27)
+     - 13 spares used, 44 nets rerouted, no cell added, moved, resized or
+       removed; equivalence with the patched synthesis, the RTL check,
+       frozen, timing and electrical checks pass
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the
