@@ -2280,6 +2280,18 @@ from these runs. Each is repeated by the command or check named with it.
      - 13 spares used, 44 nets rerouted, no cell added, moved, resized or
        removed; equivalence with the patched synthesis, the RTL check,
        frozen, timing and electrical checks pass
+   * - record run of release 1.2.1's configuration, ``make signoff-eco
+       ECO=1.2.1 RECORD=1`` on a clean checkout of commit dea217c (run 28)
+     - SIGNOFF PASS, 31 checks, frozen and goals included, and the own
+       checks pass on the ECO layout with the queued MBIST run and 1.2.1's
+       IDCODE: every figure of release 1.2 held, chains of 7,460 flops,
+       97.0% of flops gated (7,295 of 7,522), half rate 52.5%, 13 spares
+       used and 209.9 um reached by the untouched clusters
+   * - release run of releases 1.2 and 1.2.1, ``make signoff RELEASE=1`` on a
+       clean checkout of commit 1f8b7ab (run 29)
+     - SIGNOFF PASS at the release bars for both configurations (31 and 32
+       checks), with the layouts of runs 25 and 28 byte for byte, and the
+       own checks pass on both
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

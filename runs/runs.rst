@@ -305,3 +305,21 @@ unless stated.
      - 0 (router)
      - 65,476 placed and 1,840 spares, 13 spares used
      - 1,057,430 with spares
+   * - 28 record run of release 1.2.1's configuration, commit dea217c
+     - 1.2 GDS, ECO, whole sign-off of eco/1.2.1/signoff.toml with --record (SIGNOFF PASS, 31 checks), own checks on the ECO layout
+     - +0.275 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - not recorded
+     - 0
+     - 65,476 placed and 1,840 spares, 13 spares used, 56,264 synthesized from the patched RTL
+     - 1,057,430 with spares
+   * - 29 release run of releases 1.2 and 1.2.1, commit 1f8b7ab
+     - both GDS, both whole sign-offs with --release (SIGNOFF PASS, 31 and 32 checks), own checks on both layouts
+     - +0.275 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - not recorded
+     - 0
+     - as runs 25 and 28
+     - 1,057,430 with spares
