@@ -1,5 +1,51 @@
 # Change log
 
+## 1.2.1 (2026-12-24, released)
+
+Released metal-only revision of release 1.2, commit 1f8b7ab, with SIGNOFF PASS at
+the release bars for release 1.2 and for 1.2.1 and the own checks passing
+on both layouts (run 29). It fixes two defects at the ports on 13 spare
+cells of release 1.2's base layers, with no cell added, removed, resized or
+moved, and raises the IDCODE to `32'h2ACE0001`. Figures from run 29, beside
+release 1.2's from run 25.
+
+| figure | 1.2 | 1.2.1 |
+|---|---|---|
+| target write around a CTRL.LIB write-back or `hresetn` alone | could get OKAY into the half a line reads | waits for the configuration crossing, then is decided on the half the next line takes |
+| MBIST start raised again during a run | lost | begins a second run when the first ends |
+| IDCODE | `32'h1ACE0001` | `32'h2ACE0001` |
+| layers changed | | Metal1 to Metal5 and Via1 to Via4, 44 nets; the LEF unchanged |
+| spare cells used | none | 13, in clusters 27 and 31 |
+| scan chains | 7,458 flops, chain 7 of 258 | 7,460 flops, chain 7 of 260 |
+| setup at slow / hold at fast (bars +0.15 / +0.045 ns) | +0.275 / +0.074 ns | +0.275 / +0.074 ns |
+| clock insertion / skew with derates at slow (bars 3.0 / 0.6 ns) | 2.546 / 0.587 ns | 2.546 / 0.587 ns |
+| standard-cell power at full load, typical (bar 63.5 mW) | 58.3 mW | 58.3 mW |
+| idle / half rate over full load | 5.0% / 52.4% | 5.0% / 52.5% |
+| flops behind clock gates | 97.0% | 97.0% |
+| static IR drop at full load, VDD | 0.59% | 0.59% |
+| sign-off at the release bars | SIGNOFF PASS, 31 checks (run 25) | SIGNOFF PASS, 32 checks (run 29) |
+
+- RTL patch `eco/1.2.1/rtl.patch`: a target write waits while a
+  configuration transfer is due or in flight and two `hclk` cycles after
+  its acknowledge; MBIST's start re-arms only when a run begins; a run's
+  fail bits stay until the next run ends (design review row 32); IDCODE
+  version 2.
+- Bench patch `eco/1.2.1/bench.patch`: the write-back and `hresetn` races
+  swept across a line start, and a queued MBIST run, folded into the runs
+  `swap`, `resets` and `mbist`; they fail on release 1.2's RTL (run 26).
+- Netlist patch `eco/1.2.1/netlist.eco`, the ECO's sign-off configuration
+  with a `[frozen]` table and goals of no cell change, and 1.2.1's views in
+  `eco/1.2.1/views` with a use column in the spare table.
+- Own checks on an ECO's layout (`make eco-checks`): the spare check holds
+  the used spares to the patch, the MBIST and four-state checks take the
+  IDCODE from the layout's RTL, and the MBIST check queues a second run.
+- Interface: the target-write wait, the write-back rule at a line start,
+  the reset rows, the MBIST fail bits, and three corrections that hold for
+  every release. Specification: what a reset of one domain alone does to
+  the library swap, and the revision's changes. Design review: row 15
+  corrected, rows 29 to 35.
+- `make signoff` signs off release 1.2 and 1.2.1 side by side.
+
 ## 1.2 (2026-12-24)
 
 Third release of the `ace_top` hard macro, commit 181eec0, with
