@@ -9,19 +9,25 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.2 (commit 181eec0) is the released design: it adds 80
-clusters of spare cells to the base layers of release 1.1, so that a logic
-fix can later be made in metal only, holds every figure of release 1.1, and
-was signed off with SIGNOFF PASS at the release bars in run 25. It places
-65,476 cells with the 1,840 spares counted apart. Release 1.1 (commit
-b9c3bf2), which places 66,016 cells, and release 1.0 (commit b379d62),
+um. Release 1.2.1 (commit 1f8b7ab) is the released design: a metal-only
+ECO of release 1.2's routed layout that fixes two defects at the ports, a
+target-library write that could land in the half a line was reading and an
+MBIST start that was lost, on 13 of the spare cells that release 1.2 put
+into the base layers. It holds every figure of release 1.2 and was signed
+off with SIGNOFF PASS at the release bars, with release 1.2 in the same run
+(run 29). Release 1.2 (commit 181eec0), which added the spare cells and
+places 65,476 cells with the 1,840 spares counted apart, release 1.1
+(commit b9c3bf2), which places 66,016, and release 1.0 (commit b379d62),
 which places 73,878, are the releases before it.
 
 ![Layout of release 1.2 (run 23, rebuilt byte for byte by the release commit): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
 
 The picture shows the routed layout of release 1.2 (run 23), drawn by
 `make picture` with only the macros, the clock tree's wires and a white
-cross at the centre of each of the 80 spare clusters.
+cross at the centre of each of the 80 spare clusters. Release 1.2.1 has the
+same cells in the same places and differs only in the wires of 44 nets, on
+Metal1 to Metal5, around clusters 27 and 31 near the middle
+of the south edge.
 
 ![Standard cells of the same layout coloured by unit, with the supply straps, the pins and the spare clusters](doc/layout_units.png)
 
@@ -40,36 +46,143 @@ edge.
 
 ## Targets and results
 
-Release 1.2's figures are from run 25, `make signoff RELEASE=1` on a clean
-checkout of the release commit 181eec0, with the project's own checks
-(`make checks`) on the same layout. Run 23, the record run, built the same
-final DEF byte for byte and gave the same figures. Release 1.1's are from
-run 21 (commit b9c3bf2). The bars of release 1.2 are release 1.1's figures,
-held on the layout with spares.
+Release 1.2.1's figures are from run 29, `make signoff RELEASE=1` on a
+clean checkout of the release commit 1f8b7ab, which signs off release 1.2
+and release 1.2.1 side by side, with the project's own checks on each
+layout. Run 28, the record run of 1.2.1's configuration, built the same
+layouts byte for byte and gave the same figures. Release 1.2's are from
+run 25 (commit 181eec0). The bars of 1.2.1 are release 1.2's figures, held
+on the ECO's layout.
 
-| target | specification | release 1.1 (run 21) | release 1.2 (run 25) |
+| target | specification | release 1.2 (run 25) | release 1.2.1 (run 29) |
 |---|---|---|---|
-| core clock at slow (1.08 V, 125 C) | 7.518 ns; 1.1 and 1.2 bars: setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.217 ns, hold +0.049 ns | setup +0.275 ns at slow, hold +0.074 ns at fast, over four modes (sign-off) |
-| cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 | 1,776 (sign-off bench check on the RTL) |
-| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.737 ns at slow | 2.546 ns at slow, 1.126 ns at fast, with derates (own check) |
-| clock skew | at most 0.6 ns | 0.561 ns at slow | 0.587 ns at slow, 0.249 ns at fast, with derates, SRAM pins included (own check) |
-| standard-cell power at full load, typical | at most 63.5 mW | 57.3 mW | 58.3 mW; SRAMs 13.7 mW, total 72.0 mW (own check) |
-| idle standard-cell power | at most 15% of full load | 4.8% | 5.0% (own check) |
-| total power at half rate | at most 60% of full load | 52.3% | 52.4% (own check) |
-| flops behind clock gates | at least 90% | 97.0% | 97.0%, 7,295 of 7,520, 160 spare flops apart (own check) |
-| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.57% VDD, 0.52% VSS | 0.59% on VDD and 0.52% on VSS at full load (sign-off) |
+| core clock at slow (1.08 V, 125 C) | 7.518 ns; 1.2.1 bars: setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.275 ns, hold +0.074 ns | setup +0.275 ns at slow, hold +0.074 ns at fast, over four modes (sign-off) |
+| cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 | 1,776 (sign-off bench check on the patched RTL) |
+| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.546 ns at slow | 2.546 ns at slow, 1.126 ns at fast, with derates (own check) |
+| clock skew | at most 0.6 ns | 0.587 ns at slow | 0.587 ns at slow, 0.249 ns at fast, with derates, SRAM pins included (own check) |
+| standard-cell power at full load, typical | at most 63.5 mW | 58.3 mW | 58.3 mW; SRAMs 13.7 mW, total 72.0 mW (own check) |
+| idle standard-cell power | at most 15% of full load | 5.0% | 5.0% (own check) |
+| total power at half rate | at most 60% of full load | 52.4% | 52.5% (own check) |
+| flops behind clock gates | at least 90% | 97.0% | 97.0%, 7,295 of 7,522, with the two used spare flops on an ungated leaf and 158 unused spare flops apart (own check) |
+| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.59% VDD, 0.52% VSS | 0.59% on VDD and 0.52% on VSS at full load (sign-off) |
 | die area | at most 3,720,000 um2 | 3,719,802 um2 | the same outline (sign-off goal) |
-| utilization of the frozen outline | at most 53.5% | 51.15% | 51.91% with the spares (own check) |
-| spare cells | every logic cell within 150 um of a cluster with the whole mix | none | 80 clusters, 1,840 cells, 141.6 um at most (own check) |
-| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | 66,016 | 65,476 with the spares apart (67,316 with them), 56,195 synthesized: target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars, 31 checks | SIGNOFF PASS at the release bars, 31 checks (run 25) |
+| utilization of the frozen outline | at most 53.5% | 51.91% with the spares | 51.91% with the spares (own check) |
+| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters, 141.6 um at most | the same base layers, 141.6 um; 13 spares of clusters 27 and 31 used, and the 78 untouched clusters reach every logic cell within 209.9 um, a figure for the next ECO (own check) |
+| metal-only change | no cell added, removed, resized or moved; base layers and the layers above Metal5 unchanged | none | 0 cells added, removed, resized or moved, 44 nets rerouted (sign-off frozen check and goals) |
+| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | 65,476 with the spares apart | 65,476 with the spares apart, as 1.2: target missed, open |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars, 31 checks | SIGNOFF PASS at the release bars for release 1.2 (31 checks) and 1.2.1 (32 checks) (run 29) |
 
 The smallest margin is clock skew with derates at slow, 13 ps under the
 limit, on the falling edge between the register block's threshold flops
-(earliest) and the ring's input buffer (latest). Next is hold at fast, 74 ps
-into the score unit's accumulator ring. Run 22's record
+(earliest) and the ring's input buffer (latest), as in release 1.2. Next is
+hold at fast, 74 ps into the score unit's accumulator ring. Run 22's record
 gives the hold repair margin at the SRAM inputs that keeps hold above
 release 1.1's figure.
+
+## Release 1.2.1 (released, commit 1f8b7ab)
+
+Release 1.2.1 fixes two defects that a user can see at the ports, found by
+reading the RTL against the interface, as a chip team fixes a block after
+its base masks are made: a metal-only ECO on release 1.2's routed database,
+with the RTL and testbench changes as patches, its own sign-off
+configuration and its own hand-off views. Everything of the revision is in
+`eco/1.2.1/`. The frozen RTL, bench and flow scripts stay as they are, so
+`make` still rebuilds release 1.2's database, and the ECO is applied to it.
+
+- Target library (major). A target pair written right after a CTRL.LIB
+  write-back, or in the first cycles after `hresetn` alone, got OKAY and
+  went to half 1 while a line that started in those cycles read half 1,
+  because PENDING compared CTRL.LIB with the half the core used, not with
+  the half it had already taken for its next line. The fix holds every
+  target write in wait states while the core is up and a configuration
+  transfer is due or in flight, and for two `hclk` cycles after its
+  acknowledge (two flops and six gates). A write while the core is in
+  reset or in MBIST still gets ERROR at once. Design review row 15, which
+  called the `hresetn` case safe, is corrected.
+- MBIST (minor). A start written to 0 and to 1 again during a run was lost,
+  because the re-arm flag cleared in every cycle of the run rather than when
+  the run began. The fix clears it when a run begins (three gates). The
+  review of the fix found that the queued run then began one cycle after
+  done rose and cleared the fail bits in that cycle, so the TAP could take
+  done with no fail after a failing run (row 32): the fail bits now stay
+  until the next run ends (two gates).
+- The TAP's IDCODE is `32'h2ACE0001` (version 2), so a tester can tell the
+  revised block from 1.2. The AHB ID register is unchanged. The interface
+  also corrects three statements that the RTL of every release contradicts
+  (an odd target word that gets ERROR may have been written, CLAMP and PROTO
+  come back from the core after `hresetn` alone, and target writes no
+  longer get OKAY before CORE_READY reads 1).
+
+The bench patch folds three cases into existing runs, so the bench keeps
+its twelve runs (19 s against 14 s): a sweep of the write-back against a
+line start (31 offsets), a sweep of the end of `hresetn` alone (33
+offsets), and a queued MBIST run with MBIST_STATUS read between the runs
+and after the second. Run 26 shows that exactly these three fail on release
+1.2's RTL, each on its defect, and that every run passes on the patched RTL.
+CI repeats that (`make eco-cases-fault ECO=1.2.1`). Sign-off's gate
+simulation passes them on the synthesized patched RTL and on the ECO's
+netlist. A review of the fix from the interface and the failing cases
+gives rows 29 to 35 of the design review.
+
+The netlist patch `eco/1.2.1/netlist.eco` was written by hand from the
+synthesized patched RTL (run 27). It uses 13 spare cells of clusters 27 and
+31 and moves 11 load pins, four of them to swap two IDCODE capture gates.
+The two spare flops join the register block's ungated `hclk` leaf (3 sinks
+before, 5 after), the `hresetn` tree and `scan_en`, and are stitched into
+scan chain 7 ahead of the `dirty` flop, which grows from 258 to 260 flops.
+Every joined net keeps the fanout limit of 8. The ECO's sign-off
+configuration `eco/1.2.1/signoff.toml` includes the specification's limits,
+names the patched sources and their synthesis, so that equivalence and the
+RTL check prove the ECO's netlist against the fixed RTL, and has a
+`[frozen]` table that starts from the 1.2 layout and keeps the base layers,
+placement, pins, pin order and outline and the layers above Metal5, with
+goals of no cell added, removed, resized or moved. The own checks run on the
+ECO's layout too (`make eco-checks ECO=1.2.1`): the scan shift through the
+chains at their new lengths, the four-state simulation and MBIST through
+the TAP with 1.2.1's IDCODE and the queued run, clocks, gating, power,
+utilization, and the spare check, which lists the used spares, holds them
+to the patch and every other spare to its ties, and reports the reach that
+the untouched clusters keep. The spare table of 1.2.1 has a column for use
+(design review row 28).
+
+![Release 1.2.1's ECO region: the 34 nets that the netlist patch names in yellow and its 13 used spares in green, cluster 27 at the bottom right of centre and cluster 31 at the top](eco/1.2.1/layout.png)
+
+The picture, drawn by `make eco-picture ECO=1.2.1` from the ECO's routed
+DEF, shows the window that holds every pin of the patched nets, about 270
+by 290 um at the middle of the south edge. The nets run from the two
+clusters to the register block, the MBIST controller and the TAP, and to
+the clock leaf, reset and scan enable nets that the two flops join.
+
+The hand-off views of 1.2.1 are in `eco/1.2.1/views/`, held by the rebuilt
+check of the ECO's configuration, and release 1.2's stay in `views/`. The
+integration notes give what changed for the chip (Metal1 to Metal5 and
+their vias on 44 nets; the same LEF) and what the chip reruns.
+
+The trial ECO of release 1.2 (run 24) stays out of `make signoff`. It
+changes no function and is not released, and release 1.2.1 covers every
+step that it showed and the ones it did not (a spare flop on a clock leaf
+and a scan chain, a functional patch). Its configuration
+`signoff/ace_eco_trial.toml` and patch stay, so that `make eco ECO=trial`
+and `signoff run signoff/ace_eco_trial.toml` repeat it.
+
+Sign-off: run 28, the ECO configuration's first whole run with
+`--record` on a clean checkout of dea217c, gave SIGNOFF PASS with 31 checks
+(DRC with the kit's extra rules included) and all eight own checks passing
+on the ECO's layout, and its figures are in `runs/signoff.csv`. Run 29,
+`make signoff RELEASE=1` on a clean checkout of 1f8b7ab, rebuilt both
+layouts byte for byte and gave SIGNOFF PASS at the release bars for
+release 1.2 (31 checks) and 1.2.1 (32 checks, frozen and goals included),
+with the own checks passing on both layouts (16 of 16). The own checks on
+damaged inputs ran on the ECO's layout in the working build (`make
+eco-check-faults ECO=1.2.1`).
+
+Open, as listed in `tb/pending`: the placed-cell target of release 1.1,
+65,476 with the spares apart against at most 62,000 (see Release 1.1).
+
+To rebuild release 1.2.1 and release 1.2: check out 1f8b7ab, link
+`build/` to an empty folder, and run `make signoff RELEASE=1` (69 minutes on
+fifteen cores), or `make eco-release ECO=1.2.1` for the layouts and views
+alone.
 
 ## Release 1.2 (released, commit 181eec0)
 
@@ -114,10 +227,11 @@ access, the wire-only gap and the clock trunk, the tie-off and the cost
 Open, as listed in `tb/pending`: the placed-cell target of release 1.1,
 65,476 with the spares apart against at most 62,000 (see Release 1.1).
 
-To rebuild release 1.2: `git checkout 181eec0`, link `build/` to an
+To rebuild release 1.2 alone: `git checkout 181eec0`, link `build/` to an
 empty folder, and run `make signoff RELEASE=1` (about one hour on eight
 threads), then `make eco ECO=trial` and `signoff run
-signoff/ace_eco_trial.toml` for the trial.
+signoff/ace_eco_trial.toml` for the trial. From release 1.2.1 on, `make
+signoff` signs off release 1.2 beside 1.2.1.
 
 ## Release 1.1 (released, commit b9c3bf2)
 
@@ -192,10 +306,14 @@ commit "Freeze the RTL of release 1.1" closes it. The outline stays release
 2,347.13 x 1,584.83 um, which 53% utilization of the synthesized cells and
 macros gives, with the ten supply taps that the specification's limits hold.
 An RTL change needs a reason from a report, a review or a failing test,
-stated in its commit. Release 1.2 changes no RTL.
+stated in its commit. Release 1.2 changes no RTL. Release 1.2.1 changes it
+by a patch, `eco/1.2.1/rtl.patch`, for the two defects and review row 32,
+and `rtl/` stays release 1.2's, so that its layout can be rebuilt.
 
-Closed in run 25 for release 1.2, with the figures of run 23, as in release
-1.1's run 21, except where an item says otherwise:
+Closed in run 29 for release 1.2.1 and release 1.2, with the figures of
+runs 28 and 23, as in release 1.2's run 25, except where an item says
+otherwise. For 1.2.1 the function checks run the patched testbench on the
+patched RTL and on the ECO's netlist:
 
 - Function: the testbench's twelve runs compare every record with the
   reference model and pass in both simulators. Coverage and gate-level
@@ -205,7 +323,7 @@ Closed in run 25 for release 1.2, with the figures of run 23, as in release
   workload run fails if its cycles per pixel move more than 1% from 1,776,
   the basis of the half-rate pace. Every record's cycle is checked against
   the schedule model wherever the sink is ready (run 20).
-- Mutants: met in runs 20, 21, 23 and 25 with the exact record timing checks, 26 of 30
+- Mutants: met in runs 20, 21, 23, 25, 28 and 29 with the exact record timing checks, 26 of 30
   caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
   as in release 1.0. None of the eight survivors changes what the interface
   lets a test see; the specification's Status section gives each reason.
@@ -217,7 +335,10 @@ Closed in run 25 for release 1.2, with the figures of run 23, as in release
   violations; the density rules were not checked, since the block has no
   metal fill.
 - Equivalence of the final netlist with the synthesized one and with the
-  RTL, crossings and structure.
+  RTL, crossings and structure. For 1.2.1, equivalence of the ECO's netlist
+  with the synthesized patched RTL and the RTL check against the patched
+  RTL, and the frozen check against release 1.2's layout with no cell
+  added, removed, resized or moved.
 - Decap: 1.50 nF (430 pF/mm2 of core) placed before detailed routing by the
   drop map, with DRC, LVS and timing clean (runs 06 and 07).
 - The project's own checks on the final netlist: scan shift through all
@@ -227,10 +348,12 @@ Closed in run 25 for release 1.2, with the figures of run 23, as in release
   skew at slow and fast, gating, power ratios, utilization and, from 1.2,
   the spare cells. Each of them fails on a damaged input (`make
   check-faults`; the spare check's part, `make check-spares-fault`, also
-  runs in CI).
+  runs in CI). On 1.2.1's layout they run with its chain lengths (7,460
+  flops), its IDCODE, a queued MBIST run and its patch (`make eco-checks
+  ECO=1.2.1`).
 
 The pending list (`tb/pending`) holds the one open item, release 1.1's
-cell target, with release 1.2's figures.
+cell target, with release 1.2's figures, which release 1.2.1 keeps.
 
 The hand-off views of the 1.2 layout are committed in `views/`: the LEF
 abstract, Liberty at slow, typical and fast, the SDC of each mode as the
@@ -275,6 +398,8 @@ Weaknesses found and not closed:
   falls can get OKAY, since the core reset reaches the register block
   through a synchronizer. Its odd word gets ERROR, so the library does not
   change, and the interface says so, but no bench run covers that window.
+  Nor does any run cover an odd word that gets ERROR although its pair was
+  written, when `rst_n` comes just before the core's acknowledge.
 - Decap goes where the flow's drop map, with default switching activity,
   puts it: 65% of it lies in the lanes, the rotation and score units and the
   ring's read side, and the rest in the other units and the clock tree.
@@ -296,14 +421,27 @@ Weaknesses found and not closed:
   sign-off's that runs 22 and 23 measured, not on a model of it.
 - The spare check measures the distance from each logic cell's centre to a
   cluster's centre; the cells of a cluster lie within about 23 um of it.
-- The metal-only ECO stage has been tried with one change only, a net driven
-  again through two spare inverters (run 24). No change has yet joined a
-  spare flop or clock gate to a clock net, stitched a used flop into a scan
-  chain, or moved a gate's test enable to `scan_en`, which the
-  specification's Spare cells section describes. A review of that section
-  after the release (Design review, rows 22 to 28) added the rules for
-  these steps; no check yet lists, for each cluster, a clock net one level
-  above the leaves and a leaf gated only by its unit's gate.
+- Release 1.2.1's ECO joined two spare flops to an `hclk` leaf and stitched
+  them into a scan chain, but no change has yet used a spare clock gate or
+  a flop on a lane leaf, and no check lists, for each cluster, a clock net
+  one level above the leaves and a leaf gated only by its unit's gate
+  (design review rows 22 and 23).
+- The library-race cases accept either half near the line start, where the
+  interface leaves the order free, so a design that always took one side
+  there would pass. Their offsets are about 30 ns apart outside the dense
+  part of each sweep, PENDING is read after each pair and after the line
+  but not in between, and the write of one beat of one slot shows in the
+  records only through one pixel's detections.
+- The queued MBIST case tells the two runs apart by done and by their
+  length alone, since both fall in one BIST session with the same planted
+  faults. The fail bits' race of design review row 32 needs the TAP's
+  synchronizer to catch a done of one `clk` cycle, which no bench forces;
+  the fix rests on the RTL and on equivalence.
+- No test measures the wait of a target write after a register write (6 to
+  12 `hclk` cycles, design review row 34).
+- The netlist patch was written by hand from the synthesized patched RTL.
+  Sign-off's equivalence and RTL checks prove it, and the gate simulation
+  runs the patched bench on it, but nothing derives it.
 - Power comes from activity simulated without cell delays, so glitch power
   is left out.
 - The block has no metal fill, and the DRC run left out the kit's density
@@ -338,13 +476,18 @@ equivalence, their versions and the step each one runs are listed in
   placement, equivalence of the placed netlist with the RTL, early sign-off,
   the floorplan and scan check and the SRAM tie check, each also on a
   damaged copy, the utilization of the frozen outline, and the spare check
-  on the placed DEF and on its two damaged copies. It ends with a line `N
+  on the placed DEF and on its two damaged copies, release 1.2.1's new
+  bench cases on its patched RTL and on release 1.2's, and the own MBIST
+  check's queued run failing on release 1.2's placed netlist. It ends with a line `N
   passed, N failed`.
-- `make signoff` builds the layout to GDS and the hand-off views from the
-  checkout, runs the sign-off command with every check, then the project's
-  own checks (`make checks`). `RECORD=1` writes the figures to
-  `runs/signoff.csv`, and `RELEASE=1` holds the run to the release bars and
-  to that record.
+- `make signoff` builds release 1.2's layout to GDS and its hand-off views
+  from the checkout, applies release 1.2.1's ECO and builds its views and
+  patched sources, then runs the sign-off command with every check on each
+  (`signoff/ace.toml` and `eco/1.2.1/signoff.toml`) side by side, each
+  followed by the project's own checks on its layout. `RECORD=1` writes the
+  figures to `runs/signoff.csv`, and `RELEASE=1` holds the runs to the
+  release bars and to that record. `make signoff-eco ECO=1.2.1` signs off
+  the ECO alone.
 - `make views` writes the hand-off views to `build/flow/views`: GDS, LEF
   abstract, Liberty and SPEF at slow, typical and fast, the netlist with and
   without supplies, the SDC of each mode, the spare table, and the checksums
@@ -364,7 +507,13 @@ equivalence, their versions and the step each one runs are listed in
   on one with a spare input off its tie.
 - `make eco ECO=NAME` applies the metal-only patch `eco/NAME/netlist.eco` to
   the final layout and writes the new layout to `build/eco/NAME/final`, and
-  `make eco-views ECO=NAME` its hand-off views. `signoff run
+  `make eco-views ECO=NAME` its hand-off views, which `make
+  eco-update-views ECO=NAME` copies into `eco/NAME/views`. `make eco-source`
+  and `make eco-synth` apply the ECO's RTL and bench patches to a copy in
+  `build/eco/NAME/source` and synthesize it, and `make eco-release` does
+  all four. `make eco-checks ECO=NAME` runs the own checks on the ECO's
+  layout, and `make eco-cases-fault ECO=NAME` runs the ECO's new bench cases
+  on the patched RTL and on the frozen one (also in CI). `signoff run
   signoff/ace_eco_trial.toml` signs off the trial ECO.
 - `python3 scripts/worst_paths.py SIGNOFF_OUT RUN` lists the worst setup and
   hold path of each mode at slow and fast from a sign-off run's timing
