@@ -84,12 +84,12 @@
       "+test=idle",
       "+test=bursts",
       "+test=lines",
-      "+test=swap",
+      "+test=swap +tlib_race=writeback",
       "+test=zeros",
       "+test=step",
-      "+test=mbist +sram_fault1=g_lane[3].:dominant_and:90:9:8:1:1 +sram_fault2=g_bank[1].:stuck:33:40:1:1:1 +sram_fault3=u_tlib.:stuck:37:50:0:2:2 +sram_fault4=u_fifo.:or:200:16:17:2:2 +sram_fault5=g_bank[4].:and:255:62:63:4:4 +sram_fault6=g_lane[1].:stuck:0:0:0:4:4",
+      "+test=mbist +sram_fault1=g_lane[3].:dominant_and:90:9:8:1:1 +sram_fault2=g_bank[1].:stuck:33:40:1:1:1 +sram_fault3=u_tlib.:stuck:37:50:0:2:2 +sram_fault4=u_fifo.:or:200:16:17:2:2 +sram_fault5=g_bank[4].:and:255:62:63:4:4 +sram_fault6=g_lane[1].:stuck:0:0:0:4:4 +sram_fault7=g_bank[2].:stuck:100:5:0:5:5 +sram_fault8=g_lane[0].:stuck:17:12:1:5:5 +mbist_restart=1",
       "+test=resets +reset=core",
-      "+test=resets +reset=fabric",
+      "+test=resets +reset=fabric +tlib_race=hresetn",
       "+test=resets +reset=tap"
     ]
   },

@@ -68,7 +68,7 @@ module mbist #(
             clear_last <= clear_level;
             if (!start_level) begin
                 start_armed <= 1'b1;
-            end else if (state == S_RUN) begin
+            end else if ((state == S_READY) & enable) begin
                 start_armed <= 1'b0;
             end
         end
@@ -155,9 +155,11 @@ module mbist #(
                     if (!enable) begin
                         state <= S_EXIT;
                     end else if (start_level & start_armed) begin
+                        // The fail bits of the last run stay until this run ends, so that a
+                        // queued run that begins the cycle after done rose cannot clear them
+                        // before the TAP has taken them.
                         bist_clear <= 1'b1;
                         done <= 1'b0;
-                        fail <= {SRAMS{1'b0}};
                         element <= 3'd0;
                         phase <= 1'b0;
                         address <= 8'd0;

@@ -126,6 +126,7 @@ module regs (
     wire        target_idle;
     wire        target_odd;
     wire        target_refused;
+    wire        lib_wait;
 
     assign pending = ctrl_lib ^ active_lib_h;
     assign target_idle = (target_req == target_ack_h);
@@ -138,7 +139,7 @@ module regs (
         case (state)
             ST_ERROR1: next_state = ST_ERROR2;
             ST_TARGET: begin
-                if (!hclk_up) begin
+                if (!hclk_up | lib_wait) begin
                     next_state = ST_TARGET;
                 end else if (target_refused) begin
                     next_state = ST_ERROR1;
@@ -301,6 +302,23 @@ module regs (
                 clear_sent <= config_start ? clear_wait : 2'b00;
             end
             clear_settle <= config_idle ? clear_sent : 2'b00;
+        end
+    end
+
+    // The core takes the library of the last snapshot at its next line start, so a target
+    // write waits while a snapshot is in flight and for two cycles after its acknowledge,
+    // which lets a swap that a line start has latched reach PENDING first.
+    reg  [1:0]  lib_settle;
+    wire        lib_busy;
+
+    assign lib_busy = dirty | ~config_idle;
+    assign lib_wait = core_up_h & (lib_busy | (|lib_settle));
+
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            lib_settle <= 2'b00;
+        end else begin
+            lib_settle <= {lib_settle[0], lib_busy};
         end
     end
 
