@@ -74,10 +74,11 @@ check-xprop: check-models
 # The IDCODE that the TAP must return is read from the RTL of CHECK_DESIGN.
 MBIST_RUNS ?= clean:-1:none lane2:7:g_lane[2] library:10:u_tlib
 
-# With MBIST_QUEUE=1 a fourth run writes start low and high again during the
-# run, which must queue a second run. Release 1.2 loses that start, so the run
-# is off by default and check-mbist-queue-fault shows it failing there.
-MBIST_QUEUE ?= 0
+# A fourth run writes start low and high again during the run, which must
+# queue a second run. Release 1.2 loses that start, and check-mbist-queue-fault
+# shows the run failing on a netlist synthesized with its defects rebuilt.
+# MBIST_QUEUE=0 leaves the run out, for release 1.2's own layout only.
+MBIST_QUEUE ?= 1
 MBIST_QUEUE_RUN := queued:10:u_tlib
 mbist_field = $(word $(1),$(subst :, ,$(2)))
 
@@ -179,7 +180,7 @@ checks:
 # workload's activity, a floorplan with half its rows, a die wider than the frozen outline,
 # a layout without the spare cluster in the north-west corner, and a spare input taken off its tie.
 # On an ECO layout a used spare's pin is also moved off the net that the patch gives it, and
-# with MBIST_QUEUE=1 the queued run is shown failing on the layout of release 1.2.
+# with MBIST_QUEUE=1 the queued run is shown failing with release 1.2's defects.
 FAULT_DIR = $(CHECK_DIR)/faults
 
 .PHONY: check-faults
@@ -214,12 +215,13 @@ check-faults: check-extract
 	$(if $(filter 1,$(MBIST_QUEUE)),$(CHECK_MAKE) check-mbist-queue-fault FAULT_DIR=$(FAULT_DIR))
 	@echo "every check failed on its damaged input"
 
-# The queued run on the layout of release 1.2, which loses the second start
-MBIST_QUEUE_NETLIST ?= build/flow/final/ace_top.v
-MBIST_QUEUE_DESIGN ?= design.json
+# The queued run on a netlist synthesized with release 1.2's defects, which
+# loses the second start
+MBIST_QUEUE_NETLIST ?= build/defects/synth/ace_top.v
+MBIST_QUEUE_DESIGN ?= build/defects/source/design.json
 
 .PHONY: check-mbist-queue-fault
-check-mbist-queue-fault:
+check-mbist-queue-fault: $(MBIST_QUEUE_NETLIST) $(MBIST_QUEUE_DESIGN)
 	mkdir -p $(FAULT_DIR)
 	! $(CHECK_MAKE) check-mbist CHECK_DIR=$(FAULT_DIR)/queue CHECK_NETLIST=$(MBIST_QUEUE_NETLIST) \
 	    CHECK_DESIGN=$(MBIST_QUEUE_DESIGN) MBIST_QUEUE=1 > $(FAULT_DIR)/queue.log 2>&1
