@@ -256,33 +256,27 @@ early: $(PLACED)/timing.txt
 	signoff run signoff/ace.toml --early $(PLACED)/ace_top.def
 
 # SIGN-OFF
-# From a clean checkout: release 1.2's layout to GDS and its hand-off views,
-# release 1.2.1's metal-only ECO on that layout with its views, then the
-# sign-off command on each with every check in all four modes at both
-# corners, each followed by the project's own checks on its layout. The two
-# layouts are judged side by side, each with its own thread count.
-# RECORD=1 writes the runs' figures to runs/signoff.csv. RELEASE=1 holds the
-# runs to the release bars, where nothing may be open, and compares their
-# figures with that record, so the two are never given together.
-SIGNOFF_THREADS ?= 6
+# From a clean checkout: the layout to GDS and its hand-off views, then the
+# sign-off command with every check in all four modes at all corners, and the
+# project's own checks on the layout. RECORD=1 writes the run's figures to
+# runs/signoff.csv. RELEASE=1 holds the run to the release bars, where nothing
+# may be open, and compares its figures with that record, so the two are
+# never given together.
+SIGNOFF_THREADS ?= 12
 SIGNOFF_OUT ?= build/signoff/ace
 RECORD ?= 0
 RELEASE ?= 0
-ECO_RELEASE := 1.2.1
 SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 
 .PHONY: signoff signoff-base
 signoff: final views
-	$(MAKE) --no-print-directory eco-release ECO=$(ECO_RELEASE)
-	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco ECO=$(ECO_RELEASE) CHECK_THREADS=3 || status=$$?; \
-	tail -n 1 $(BUILD)/signoff.log build/eco/$(ECO_RELEASE)/signoff.log; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-base
 
 signoff-base:
 	status=0; checks=0; \
 	signoff run signoff/ace.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=$$?; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/checks.log 2>&1 || checks=$$?; \
+	tail -n 1 $(BUILD)/signoff.log; \
 	tail -n 12 $(BUILD)/checks.log; \
 	exit $$(( status != 0 || checks != 0 ))
 
@@ -335,3 +329,5 @@ ci:
 
 include flow/views.mk
 include flow/eco.mk
+include flow/defects.mk
+include flow/pins.mk

@@ -1,4 +1,4 @@
-"""Copies the design sources into an ECO's folder and applies its RTL and bench patches."""
+"""Copies the design sources into a build folder and applies an ECO's RTL and bench patches, or the patches given."""
 
 import argparse
 import json
@@ -14,11 +14,15 @@ PATCHES = ["rtl.patch", "bench.patch"]
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--eco", required=True, help="the ECO's folder, such as eco/1.2.1")
+    parser.add_argument("--eco", help="the ECO's folder, such as eco/1.2.1")
+    parser.add_argument("--patch", action="append", default=[],
+                        help="a patch to apply in place of an ECO's, such as tests/cases/release_1.2_defects.patch")
     parser.add_argument("--out", required=True, help="the folder for the patched copy, relative to the project")
     parser.add_argument("--bench-only", action="store_true",
                         help="leave the RTL as it is, and let every bench run expect the IDCODE of that RTL")
     arguments = parser.parse_args()
+    if bool(arguments.eco) == bool(arguments.patch):
+        sys.exit("eco_source: give either --eco or --patch")
 
     out = Path(arguments.out)
     if out.is_absolute():
@@ -32,20 +36,25 @@ def main():
         else:
             shutil.copy2(name, out / name)
 
+    if arguments.patch:
+        patches = [Path(name) for name in arguments.patch]
+        missing = [str(patch) for patch in patches if not patch.exists()]
+        if missing:
+            sys.exit(f"eco_source: no patch {' '.join(missing)}")
+    else:
+        patches = [Path(arguments.eco) / name for name in PATCHES
+                   if not (arguments.bench_only and name != "bench.patch")]
+        patches = [patch for patch in patches if patch.exists()]
+
     applied = []
-    for name in PATCHES:
-        if arguments.bench_only and name != "bench.patch":
-            continue
-        patch = Path(arguments.eco) / name
-        if not patch.exists():
-            continue
+    for patch in patches:
         result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-i", str(patch.resolve())],
                                 cwd=out, capture_output=True, text=True)
         if result.returncode != 0 or list(out.rglob("*.rej")):
             sys.exit(f"eco_source: {patch} does not apply\n{result.stdout}{result.stderr}")
         applied.append(str(patch))
     if not applied:
-        sys.exit(f"eco_source: {arguments.eco} holds no patch")
+        sys.exit(f"eco_source: {arguments.eco or 'the command line'} gives no patch")
 
     # PATHS FROM THE PROJECT ROOT
     # The bench reads its case data from the project, so only the source

@@ -1,5 +1,10 @@
 include = "signoff/ace.limits.toml"
-design = "design.json"
+design = "$design_file"
+
+# A copy of the sources, such as release 1.2's defects rebuilt, is judged
+# with -D design_file=FOLDER/design.json
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/flow/synth/ace_top.v"
