@@ -331,3 +331,4 @@ include flow/views.mk
 include flow/eco.mk
 include flow/defects.mk
 include flow/pins.mk
+include flow/clock.mk
