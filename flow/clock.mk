@@ -33,3 +33,13 @@ clock-branches-fault:
 	grep -E '^clock_branches: ERROR .*cut_short.tsv line [0-9]+: 9 fields, [0-9]+ expected' $(CLOCK_DIR)/cut_short.log
 	test ! -e $(CLOCK_DIR)/cut_short.rst
 	@echo "the breakdown failed on the line cut short"
+
+# THE TREE ON THE GLOBAL ROUTES
+# The same breakdown from the layout and parasitics that the global route
+# stage writes, at the slow corner, to judge a tree before detailed routing.
+GRT_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/ace/base
+
+.PHONY: clock-grt
+clock-grt:
+	$(MAKE) --no-print-directory clock-branches CLOCK_DEF=$(GRT_REPORTS)/global_route.def \
+	    CLOCK_SPEF=$(GRT_REPORTS)/global_route_slow.spef CLOCK_DIR=$(BUILD)/clock_grt CLOCK_CORNER=slow

@@ -71,13 +71,19 @@ export POST_GLOBAL_ROUTE_TCL = $(ACE_FLOW_DIR)route_sizing.tcl
 export PRE_DETAIL_ROUTE_TCL = $(ACE_FLOW_DIR)decap.tcl
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too. The skew bound keeps the
-# tree builder from spending skew on timing, and leaves 0.2 ns of the 0.6 ns
-# target to routing and the corners. The register channels' fences are lifted
-# first, since they would push the tree's buffers out of the channels. The
-# repair after the tree runs in cts_repair.tcl, after the constraints are read
-# again.
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.20 -max_sink_slew 0.2
+# Liberty's fanout limit of 8 binds the tree too. With no spacing forced on
+# the buffers and a slew aim of 0.16 ns at slow, the tree is 9 to 12 cells
+# deep, not 24 to 33, which takes about 0.5 ns off the insertion delay and
+# 0.05 ns of derate off the skew. Only the two largest buffers are used,
+# since the smaller ones pass a rising edge up to 0.04 ns slower than a
+# falling one and the skew is taken over both edges. The tight skew bound
+# keeps the tree from spending skew on timing. The tree is evened out again
+# on the global routes (route_sizing.tcl). The register channels' fences are
+# lifted first, since they would push the tree's buffers out of the
+# channels. The repair after the tree runs in cts_repair.tcl, after the
+# constraints are read again.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.08 -max_sink_slew 0.2 -max_slew 0.16 \
+    -buf_list {sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL = $(ACE_FLOW_DIR)lift_fences.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW_DIR)cts_repair.tcl

@@ -7,6 +7,28 @@ set ::scan_free 1
 source $::env(ACE_FLOW_DIR)ace.sdc
 estimate_parasitics -placement
 
+# CLOCK PORTS
+# Under the tight skew bound the tree builder hangs tck's 17 clock gates on
+# the port itself, over the kit's fanout limit of 8. A port with more loads
+# gets a buffer for each group of up to 8 of them, taken in order along x.
+proc pin_x {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    return $x
+}
+set port_buffers 0
+foreach port {clk hclk tck} {
+    set loads [get_pins -of_objects [get_nets $port] -filter "direction==input"]
+    if {[llength $loads] <= 8} continue
+    set ordered [lsort -command {apply {{a b} {expr {[pin_x $a] - [pin_x $b]}}}} $loads]
+    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lrange $ordered $first [expr {$first + 7}]] \
+            -buffer_name ${port}_port_buffer -net_name ${port}_port_buffer]
+        set_dont_touch $buffer
+        incr port_buffers
+    }
+}
+puts "clock ports: $port_buffers buffers"
+
 # SRAM CLOCK PINS
 # The tree reaches the SRAMs' clock pins first: on run 15's routed layout they
 # were the eleven earliest sinks at the slow corner, 0.05 to 0.15 ns ahead of

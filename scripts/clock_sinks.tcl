@@ -108,8 +108,8 @@ foreach inst [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
 }
 
 # REPORT
-array unset tree_cells
-array unset tree_input
+array unset ::tree_cells
+array unset ::tree_input
 set out [open $::env(CLOCK_SINKS) w]
 foreach clock_name {clk hclk tck} {
     set clock [get_clocks $clock_name]
@@ -158,7 +158,7 @@ foreach sink $sinks {
         if {[string match sg13g2_inv_* [[$leaf_cell getMaster] getName]]} {
             incr leaf_inverters -1
         }
-        set leaf_arrival [lindex [edge_arrivals $tree_input([$leaf_cell getName]) [expr {$leaf_inverters % 2}] 0.0] 1]
+        set leaf_arrival [lindex [edge_arrivals $::tree_input([$leaf_cell getName]) [expr {$leaf_inverters % 2}] 0.0] 1]
         set leaf [string map {\\ {}} [$leaf_cell getName]]
     }
     if {$gates == {}} {
