@@ -36,6 +36,7 @@ UNIT_RULES = [
 LAYOUT_RULES = [
     (r"^clkbuf_", "clock tree buffers"),
     (r"^sram_clock_delay\d+$", "clock tree buffers"),
+    (r"^(clk|hclk|tck)_port_buffer\d+$", "clock tree buffers"),
     (r"^hold\d+$", "hold repair buffers"),
     (r"^(rebuffer|split|wire)\d+$", "setup repair buffers"),
     (r"^_\d+__\d+$", "setup repair buffers"),
