@@ -1,20 +1,20 @@
 name,figure,value
-ace,bench_activity_from_ns,1.03865e+06
-ace,bench_activity_to_ns,1.34574e+06
+ace,bench_activity_from_ns,1.03871e+06
+ace,bench_activity_to_ns,1.3458e+06
 ace,bench_cycles_per_pixel,1776
-ace,cell_area_um2,1.05743e+06
+ace,cell_area_um2,1.07511e+06
 ace,core_area_um2,3.48345e+06
 ace,die_area_um2,3.7198e+06
 ace,excepted_endpoints,1312
 ace,exceptions,18
-ace,hold_slack_ns,0.07372
+ace,hold_slack_ns,0.093565
 ace,max_delays_ns,7.5
 ace,period_ns,7.518
-ace,power_mw,67.8603
-ace,setup_slack_ns,0.275024
-ace,synth_cells,56195
-ace,timed_endpoints,71230
-ace,wire_length_um,4.39034e+06
+ace,power_mw,71.7076
+ace,setup_slack_ns,0.39033
+ace,synth_cells,56317
+ace,timed_endpoints,71254
+ace,wire_length_um,4.53634e+06
 ace_1.2.1,bench_activity_from_ns,1.03871e+06
 ace_1.2.1,bench_activity_to_ns,1.3458e+06
 ace_1.2.1,bench_cycles_per_pixel,1776
