@@ -1283,6 +1283,68 @@ buffer (``sg13g2_buf_2``) of their own, which the repairs keep. On run 17's
 layout the clock check measures up to 2.737 ns with a skew of 0.561 ns at
 slow with derates.
 
+Release 1.3 rebuilds the tree for margin. On release 1.2's routed layout
+the skew with derates at slow was 0.587 ns (run 30). With the 5% derates it
+is ``0.1 Lmax + 0.95 S``, where ``Lmax`` is the latest arrival and ``S`` the
+spread over both edges, both without derates: 0.224 ns of derate on an
+``Lmax`` of 2.42 ns and 0.363 ns of spread, 0.075 ns of which came from the
+falling edge reaching sinks earlier or later than the rising one. The tree
+of release 1.3 is laid out as follows.
+
+- Root and trunk. The ``clk`` pin stays at the middle of the south edge. The
+  port drives one ``sg13g2_buf_8``, and the tree builder runs the trunk up
+  through the middle column to the core centre and out to the units in its
+  upper levels. A clock port left with more than eight loads after the tree
+  gets one ``sg13g2_buf_8`` for every eight of them (``tck``, whose 17 gates
+  the builder hangs on the port under the tight skew bound).
+- Depth. No buffer spacing is forced, and the slew aim at the registers is
+  0.16 ns at slow, about 0.11 ns at typical against the limit of 0.15 ns
+  there. The tree is 9 to 12 cells deep, against 24 to 33 when the builder
+  spaced its buffers 151 um apart and aimed at 84 ps (run 31).
+- Cells. The tree uses ``sg13g2_buf_8`` and ``sg13g2_buf_16`` only. At
+  their rated loads they pass both edges within 1 ps of each other at slow,
+  while ``sg13g2_buf_4`` passes a rising edge 0.044 ns later than a falling
+  one (run 33). Since the skew is taken over both edges, each small buffer
+  on a path widens it.
+- Sink clustering. A leaf drives at most eight sinks, the kit's fanout
+  limit, within the slew aim.
+- Gates. The unit gates and the register-group gates stay where placement
+  puts them, beside the registers they drive, and each drives one buffer of
+  the tree next to it (at most 9 fF of wire on a gate's output). They are
+  not copied: the builder copied none in run 16, and a copy would need a
+  proof of its own. The kit has one size of clock gate, which passes a
+  rising edge about 0.04 ns later than a falling one.
+- Balance. The builder bounds its own skew at 0.08 ns on placement
+  estimates, which came out 0.23 ns kinder than the routed tree. The router's
+  tree repair evens the tree out again on the global routes, whose estimate
+  came within 0.04 ns of the routed tree (run 31), and the limits and hold
+  are repaired after it.
+- SRAM clock pins. Each SRAM keeps its ``sg13g2_buf_2`` ahead of its clock
+  pins from release 1.1. On release 1.3's layout the SRAM pins lie between
+  1.845 and 2.171 ns at slow with derates, inside the flops' range of 1.688
+  to 2.173 ns. Hold into the SRAMs keeps 0.06 ns more margin in the repair:
+  measured again on the new tree (run 34), the routed hold at fast into the
+  SRAMs is 0.05 ns below the repair's estimate on the global routes.
+- Non-default rule. The tree builder's rule (the layer's width and twice its
+  spacing on Metal1 to Metal5) goes on the upper half of the tree's levels,
+  89 nets. The leaf nets take the default rule, and clock nets route on
+  Metal2 to Metal5 like signals, since TopMetal1 carries the grid and
+  TopMetal2 belongs to the chip. Wider wires were not tried, since the
+  global routes' estimate already matched the routed tree to 0.04 ns.
+- Insertion. The plan expected 2.0 to 2.2 ns at slow with derates, and the
+  layout gives 1.688 to 2.173 ns. The derates then take about 0.21 ns,
+  0.03 ns less than in release 1.2.
+
+The target was 0.45 ns with derates at slow. Release 1.3 reaches 0.485 ns
+(run 34), 0.102 ns under release 1.2.1's 0.587 ns, after three tree designs
+(runs 31 to 33). Each edge alone spreads over about 0.44 ns with derates.
+Over both edges the clock gates set the limit: a path through two gates
+reaches its sink with the falling edge 0.08 ns ahead of the rising one, one
+gate 0.04 ns and none about 0.02 ns behind, and the two-gate paths of the
+register groups below the unit gates hold both the latest rising edge and
+the earliest falling one. The skew stays open against the target (see
+Status).
+
 ``hclk`` and ``tck`` enter on the south edge beside the register block and
 the TAP and drive only those units and the receiving side of their
 synchronizers.
@@ -1568,6 +1630,22 @@ layers are unchanged, and only Metal1 to Metal5 and their vias change. Chain
 use, and the spare check holds the used spares to the patch and the others
 to their ties. The remaining reach of the unused spares is reported, not
 held to the 150 um bar, since the bar belongs to the base layers.
+
+Revision 1.3
+------------
+
+Release 1.3 is a full-mask revision with release 1.2.1's function. The RTL
+and bench patches of release 1.2.1 are folded into the sources as released,
+and the IDCODE version rises to 3 (``32'h3ACE0001``), since every layer is
+new. The AHB ID register keeps ``32'hACE0_0100``. The outline, the supply
+taps and every pin keep release 1.2's places, layers and sizes, which
+``make check-pins`` holds against release 1.2's abstract. The clock tree is
+rebuilt as described under Clock tree and gating, and the layout, its
+spares and its hand-off views are new. Release 1.2's two defects are
+rebuilt on a copy of the sources (``tests/cases/release_1.2_defects.patch``
+takes back the ``mbist.v`` and ``regs.v`` changes and keeps the IDCODE), on
+which the bench must fail exactly release 1.2.1's three cases and the own
+MBIST check's queued run must fail, while both pass on the sources.
 
 Sizes and margins
 =================
@@ -1946,6 +2024,8 @@ Clock insertion
 The farthest sinks lie about 2.5 mm of path from the clock pin. We estimate
 2.4 to 2.9 ns at slow with derate against the 3.0 ns limit, which is the
 tightest margin of the plan until it is measured at the first placement.
+Release 1.2 measured 2.546 ns, and release 1.3's shallower tree 2.173 ns
+(run 34).
 
 Static IR drop
 --------------
@@ -2292,6 +2372,29 @@ from these runs. Each is repeated by the command or check named with it.
      - SIGNOFF PASS at the release bars for both configurations (31 and 32
        checks), with the layouts of runs 25 and 28 byte for byte, and the
        own checks pass on both
+   * - where release 1.2's skew comes from, ``make clock-branches`` on
+       run 29's layout (run 30)
+     - 0.587 ns with derates at slow: 0.224 ns of derate on a latest
+       arrival of 2.42 ns and 0.363 ns of spread over both edges, 0.075 ns
+       of it from the falling edge
+   * - release 1.3's clock tree, three designs (runs 31 to 33), each judged
+       on the global routes (``make clock-grt``) and routed
+     - skew with derates at slow 0.545, 0.551 and 0.492 ns against 0.614 ns
+       for release 1.2's settings on the new RTL; the global routes'
+       estimate within 0.04 ns of the routed tree
+   * - release 1.3's layout in the working build, ``signoff run --only
+       slack,electrical,clocks`` and the own clock check (run 34)
+     - setup +0.390 ns, hold +0.094 ns, insertion 2.173 ns and skew
+       0.485 ns at slow with derates; the SRAM hold margin of the repair
+       measured again (0.05 ns)
+   * - trial metal-only ECO on release 1.3's layout, ``make eco
+       ECO=trial-1.3`` (run 35)
+     - two spare inverters, 4 nets rerouted, no cell changed; frozen,
+       structure, slack, electrical and equivalence pass in its own
+       configuration
+   * - earlier releases rebuilt from their commits (run 38)
+     - the final DEFs of releases 1.2.1, 1.2 and 1.1 equal their recorded
+       checksums, and release 1.0's is recorded
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the
