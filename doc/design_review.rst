@@ -498,3 +498,109 @@ the ECO's sign-off.
        with the NOR of the inverted ``state[1]`` and the inverted enable,
        which is S_READY with the enable.
      - sign-off's equivalence and RTL checks of the ECO's netlist
+
+
+Review of release 1.3
+---------------------
+
+Before release 1.3 was laid out, a reading of the project against the fold-in
+of release 1.2.1, the new IDCODE and the rebuilt layout found rows 36 to 42.
+Rows 43 and 44 come from the plan of the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 24 8 28 37
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 36
+     - With release 1.2.1's patches folded into the sources, the ECO's case
+       step applies the RTL patch to a copy that already holds it, and the
+       MBIST queued-run fault expects a failure on the placed netlist, which
+       now holds the fix. Both CI steps would stop working.
+     - major
+     - Release 1.2's defects are rebuilt on a copy of the sources from
+       ``tests/cases/release_1.2_defects.patch``, which takes back the
+       ``mbist.v`` and ``regs.v`` changes. The bench must fail exactly the
+       three cases of ``tests/cases/release_1.2_defects.txt`` there, each on
+       its own failure, and pass every run on the sources, and the queued
+       MBIST run must fail on a netlist synthesized from the copy.
+     - CI steps ``make defects-cases-fault`` and ``make
+       check-mbist-queue-fault``
+   * - 37
+     - Once the IDCODE is 3, release 1.2.1's patch reversed on the sources
+       no longer applies at ``tap.v``, and a copy that appends its own
+       ``+idcode`` to each run loses to the first match in the run list, so
+       the reset run through the TAP would fail on the IDCODE and not on a
+       defect.
+     - major
+     - The defects patch touches ``mbist.v`` and ``regs.v`` only, and the
+       copy keeps the sources' run list with ``+idcode=3ACE0001`` and adds
+       none.
+     - CI step ``make defects-cases-fault``, whose judgement requires each
+       listed run to fail with its own message and every other run to pass
+   * - 38
+     - The held bench is now release 1.2.1's, while ``tb/ace_tb.sv`` at
+       every earlier commit is older, so a sign-off run at an earlier commit
+       fails the lock in every configuration.
+     - minor
+     - Earlier releases are rebuilt from their commits with ``make final
+       views`` (and ``make eco-release ECO=1.2.1``) and checked against
+       their recorded DEF checksums, not signed off again. The README says
+       so and names the runs that signed each off.
+     - the README's table of releases
+   * - 39
+     - Once ``views/`` holds release 1.3's abstract, a comparison of pins
+       against ``views/`` compares the new abstract with itself.
+     - major
+     - The pins are compared with ``eco/1.2.1/views/ace_top.lef``, release
+       1.2's abstract, which the ECO left unchanged.
+     - CI steps ``make check-pins`` and ``make check-pins-fault`` (a moved
+       and a deleted pin)
+   * - 40
+     - The own clock check reads only parasitics extracted from routed
+       wires, so it cannot judge a tree before detailed routing.
+     - major
+     - The global route stage writes its layout and parasitics, and ``make
+       clock-grt`` times the tree on them the way the own check times the
+       routed tree. The estimate was calibrated against the routed check on
+       the first design (within 0.04 ns).
+     - runs 31 to 33
+   * - 41
+     - The netlist patches of ``eco/1.2.1`` and ``eco/trial`` name release
+       1.2's synthesized, tree and repair nets, which release 1.3 no longer
+       has.
+     - minor
+     - Both stay as records of release 1.2's layout and run only from the
+       commits of releases 1.2 and 1.2.1. A trial ECO on release 1.3's
+       layout has its own folder, ``eco/trial-1.3``.
+     - run 35
+   * - 42
+     - The base layout's own checks left out the queued MBIST run, so
+       ``make checks`` on release 1.3 would drop it and ``make
+       check-faults`` its fault without a word.
+     - major
+     - The queued run is on by default, and its fault runs on the defects'
+       netlist.
+     - ``make checks`` and ``make check-faults`` in the record and release
+       runs of release 1.3
+   * - 43
+     - The skew is taken over both edges, and every small buffer and clock
+       gate on a path passes a rising edge later than a falling one, so a
+       tree balanced on the rising edge can still spread over both.
+     - major
+     - The tree is built from ``sg13g2_buf_8`` and ``sg13g2_buf_16``, which
+       pass both edges alike. The clock gates, of one size only, stay.
+     - run 33 and the own clock check
+   * - 44
+     - Balancing the tree again after the flow's hold repair moves the SRAMs'
+       clocks against their launching registers: hold into lane 0's SRAM
+       came out at +0.007 ns at sign-off.
+     - major
+     - Hold is repaired again on the final tree, with the SRAM pins' extra
+       margin of 0.06 ns, which was measured again on the new tree.
+     - ``signoff run --only slack`` on run 34's layout (+0.094 ns) and the
+       record run
