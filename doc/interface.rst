@@ -344,8 +344,8 @@ change nothing. IDLE and BUSY transfers get a zero-wait OKAY. Unmapped
 addresses read 0 and ignore writes with OKAY. Register reads and writes have
 no wait states and are served whatever the state of the core. Only target
 writes can wait, as described below. Where releases differ, this document
-gives release 1.2.1's behaviour and names the earlier one. ``hrdata`` is 0 outside the data phase
-of a read.
+gives the behaviour of releases 1.2.1 and 1.3, which is the same, and names
+the earlier one. ``hrdata`` is 0 outside the data phase of a read.
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +558,9 @@ boundary register.
      - data register
    * - IDCODE
      - 4'b0001
-     - 32 bits, ``32'h2ACE0001`` in release 1.2.1 and ``32'h1ACE0001``
-       before. Selected after a TAP reset.
+     - 32 bits, ``32'h3ACE0001`` in release 1.3, ``32'h2ACE0001`` in
+       release 1.2.1 and ``32'h1ACE0001`` before. Selected after a TAP
+       reset.
    * - MBIST_CTRL
      - 4'b0100
      - 4 bits, ``[0]`` enable, ``[1]`` start, ``[2]`` clear, ``[3]``
