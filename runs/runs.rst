@@ -323,3 +323,66 @@ unless stated.
      - 0
      - as runs 25 and 28
      - 1,057,430 with spares
+   * - 30 where release 1.2's clock skew comes from, on run 29's layout
+     - timer on the routed DEF and the own check's parasitics, no layout
+     - as run 29
+     - 0
+     - as run 29
+     - not routed again
+     - as run 29
+     - as run 29
+     - as run 29
+   * - 31 tree design 1, a shallow tree, on release 1.3's RTL
+     - three routed layouts, own clock check, tree on the global routes
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - 56,328 synthesized
+     - not recorded
+   * - 32 tree design 2, balance on the global routes
+     - routed layout, own clock check
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - 56,328 synthesized
+     - not recorded
+   * - 33 tree design 3, buffers that pass both edges alike
+     - four routed layouts, own clock check, power on the kept one
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - 56,328 synthesized
+     - not recorded
+   * - 34 release 1.3's layout in the working build
+     - GDS, sign-off with --only slack, electrical and clocks (PASS)
+     - +0.390 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 65,007 placed and 1,840 spares
+     - 1,075,107 with spares
+   * - 35 trial metal-only ECO on release 1.3's layout, working build
+     - ECO stage and views, spare check, sign-off with --only of frozen, structure, slack, electrical and equivalence (PASS)
+     - +0.390 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 65,007 placed and 1,840 spares, 2 spares used
+     - 1,075,107 with spares
+   * - 38 releases 1.2.1, 1.2, 1.1 and 1.0 rebuilt from their commits
+     - final DEF (and 1.2.1's ECO and views), checksums compared
+     - as recorded
+     - as recorded
+     - as recorded
+     - as recorded
+     - as recorded
+     - 73,878 (1.0) and 66,016 (1.1) placed
+     - as recorded
