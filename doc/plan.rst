@@ -1321,8 +1321,8 @@ of release 1.3 is laid out as follows.
   are repaired after it.
 - SRAM clock pins. Each SRAM keeps its ``sg13g2_buf_2`` ahead of its clock
   pins from release 1.1. On release 1.3's layout the SRAM pins lie between
-  1.845 and 2.171 ns at slow with derates, inside the flops' range of 1.688
-  to 2.173 ns. Hold into the SRAMs keeps 0.06 ns more margin in the repair:
+  1.842 and 2.173 ns at slow with derates, inside the flops' range of 1.688
+  to 2.173 ns (run 36), so the latest SRAM pin meets the latest flop. Hold into the SRAMs keeps 0.06 ns more margin in the repair:
   measured again on the new tree (run 34), the routed hold at fast into the
   SRAMs is 0.05 ns below the repair's estimate on the global routes.
 - Non-default rule. The tree builder's rule (the layer's width and twice its
@@ -2395,6 +2395,18 @@ from these runs. Each is repeated by the command or check named with it.
    * - earlier releases rebuilt from their commits (run 38)
      - the final DEFs of releases 1.2.1, 1.2 and 1.1 equal their recorded
        checksums, and release 1.0's is recorded
+   * - record run of release 1.3, ``make signoff RECORD=1`` on a clean
+       checkout of commit f5dd2d4 (run 36)
+     - SIGNOFF PASS, 30 checks, and the own checks pass with the queued
+       MBIST run: setup +0.390 ns, hold +0.094 ns, clock insertion 2.173 ns
+       and skew 0.485 ns at slow with derates, 62.2 mW of standard cells at
+       full load, idle 4.7%, half rate 52.8%, 97.0% of flops gated, IR drop
+       0.64%, utilization 51.96%, spare reach 140.7 um, 65,007 placed cells
+       with the spares apart
+   * - release run of release 1.3, ``make signoff RELEASE=1`` on a clean
+       checkout of commit f6c41e0 (run 37)
+     - SIGNOFF PASS at the release bars, 31 checks, with run 36's layout
+       byte for byte and its figures, and the own checks pass after it
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

@@ -386,3 +386,21 @@ unless stated.
      - as recorded
      - 73,878 (1.0) and 66,016 (1.1) placed
      - as recorded
+   * - 36 record run of release 1.3, commit f5dd2d4
+     - GDS and whole sign-off with --record (SIGNOFF PASS, 30 checks), own checks and their faults
+     - +0.390 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - not recorded
+     - 0
+     - 65,007 placed and 1,840 spares, 56,317 synthesized
+     - 1,075,107 with spares
+   * - 37 release run of release 1.3, commit f6c41e0
+     - GDS and whole sign-off with --release (SIGNOFF PASS, 31 checks), own checks
+     - +0.390 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - not recorded
+     - 0
+     - as run 36
+     - 1,075,107 with spares
