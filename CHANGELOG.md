@@ -1,5 +1,52 @@
 # Change log
 
+## 1.3 (2026-12-24, released)
+
+Released full-mask revision with release 1.2.1's function, SIGNOFF PASS at
+the release bars and the own checks passing on its layout (run 37, release
+commit f6c41e0; record run 36). Release 1.2.1's RTL and bench patches are
+folded into the sources, the IDCODE rises to `32'h3ACE0001`, and the clock
+tree is rebuilt for margin on release 1.2's outline, supply taps and pins.
+Figures from run 37, beside release 1.2.1's from run 29.
+
+| figure | 1.2.1 | 1.3 |
+|---|---|---|
+| RTL | release 1.2's with `eco/1.2.1/rtl.patch` | the same fixes in `rtl/`, IDCODE version 3 |
+| IDCODE | `32'h2ACE0001` | `32'h3ACE0001` |
+| layers changed | Metal1 to Metal5 on 44 nets | every layer; outline, taps and 218 pins as release 1.2 |
+| clock tree | 24 to 33 cells deep, every buffer size | 9 to 12 cells deep, `sg13g2_buf_8` and `sg13g2_buf_16`, balanced again on the global routes |
+| clock insertion / skew with derates at slow (bars 3.0 / 0.45 ns) | 2.546 / 0.587 ns | 2.173 / 0.485 ns, skew target missed, open |
+| skew at typical / fast | 0.382 / 0.249 ns | 0.350 / 0.278 ns |
+| setup at slow / hold at fast (bars +0.15 / +0.045 ns) | +0.275 / +0.074 ns | +0.390 / +0.094 ns |
+| standard-cell power at full load, typical (bar 63.5 mW) | 58.3 mW | 62.2 mW |
+| idle / half rate over full load | 5.0% / 52.5% | 4.7% / 52.8% |
+| flops behind clock gates | 97.0% | 97.0% |
+| static IR drop at full load, VDD / VSS | 0.59% / 0.52% | 0.64% / 0.57% |
+| utilization / spare reach | 51.91% / 141.6 um | 51.96% / 140.7 um |
+| placed cells, spares apart | 65,476 | 65,007 |
+| scan chains | 7,460 flops, chain 7 of 260 | 7,460 flops, chain 7 of 260 |
+| sign-off at the release bars | SIGNOFF PASS, 32 checks (run 29) | SIGNOFF PASS, 31 checks (run 37) |
+
+- RTL and bench: release 1.2.1's patches applied as released (design review
+  rows 29 to 32); every bench run takes `+idcode=3ACE0001`.
+- Release 1.2's defects rebuilt on a copy of the sources
+  (`tests/cases/release_1.2_defects.patch`): the bench fails exactly release
+  1.2.1's three cases there, and the own MBIST check's queued run fails on a
+  netlist synthesized from it (`make defects-cases-fault`, `make
+  check-mbist-queue-fault`, both in CI).
+- The own MBIST check's queued run is part of every `make checks`.
+- `make check-pins` holds the hand-off LEF's outline and pins to release
+  1.2's abstract, in CI with its damaged copies.
+- Clock tree: no forced buffer spacing, a slew aim of 0.16 ns, the two
+  largest buffers only, a skew bound of 0.08 ns, the router's tree repair
+  on the global routes followed by repairs of the limits and hold, and a
+  buffer for every eight loads of a clock port (runs 30 to 34). `make
+  clock-branches` and `make clock-grt` report every clock sink.
+- Hand-off views in `views/` rebuilt from the 1.3 layout.
+- A trial metal-only ECO on the 1.3 layout (`eco/trial-1.3`, run 35).
+- Earlier releases rebuilt from their commits against their DEF checksums
+  (run 38).
+
 ## 1.2.1 (2026-12-24, released)
 
 Released metal-only revision of release 1.2, commit 1f8b7ab, with SIGNOFF PASS at
