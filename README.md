@@ -9,25 +9,25 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.2.1 (commit 1f8b7ab) is the released design: a metal-only
-ECO of release 1.2's routed layout that fixes two defects at the ports, a
-target-library write that could land in the half a line was reading and an
-MBIST start that was lost, on 13 of the spare cells that release 1.2 put
-into the base layers. It holds every figure of release 1.2 and was signed
-off with SIGNOFF PASS at the release bars, with release 1.2 in the same run
-(run 29). Release 1.2 (commit 181eec0), which added the spare cells and
-places 65,476 cells with the 1,840 spares counted apart, release 1.1
-(commit b9c3bf2), which places 66,016, and release 1.0 (commit b379d62),
-which places 73,878, are the releases before it.
+um. Release 1.3 (commit f6c41e0) is the released design: a full-mask revision with release
+1.2.1's function, its RTL and testbench patches folded into the sources and
+the IDCODE raised to version 3, on release 1.2's outline, supply taps and
+pins, with a clock tree rebuilt for margin. Its clock skew with derates at
+slow is 0.485 ns, against release 1.2.1's 0.587 ns, and it holds every
+other figure of release 1.2.1. Release 1.2.1 (commit 1f8b7ab), a metal-only
+ECO of release 1.2's layout that fixed two defects at the ports, release 1.2
+(commit 181eec0), which added 80 clusters of spare cells, release 1.1
+(commit b9c3bf2) and release 1.0 (commit b379d62) are the releases before
+it.
 
-![Layout of release 1.2 (run 23, rebuilt byte for byte by the release commit): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
+![Layout of release 1.3 (run 36): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
 
-The picture shows the routed layout of release 1.2 (run 23), drawn by
-`make picture` with only the macros, the clock tree's wires and a white
-cross at the centre of each of the 80 spare clusters. Release 1.2.1 has the
-same cells in the same places and differs only in the wires of 44 nets, on
-Metal1 to Metal5, around clusters 27 and 31 near the middle
-of the south edge.
+The picture shows the routed layout of release 1.3 (run 36), drawn by `make
+picture` with only the macros, the clock tree's wires and a white cross at
+the centre of each of the 80 spare clusters. The trunk leaves the `clk` pin
+at the middle of the south edge and climbs the middle column, and its upper
+levels run out to the ring channels in the west and the lane bands in the
+east.
 
 ![Standard cells of the same layout coloured by unit, with the supply straps, the pins and the spare clusters](doc/layout_units.png)
 
@@ -46,38 +46,125 @@ edge.
 
 ## Targets and results
 
-Release 1.2.1's figures are from run 29, `make signoff RELEASE=1` on a
-clean checkout of the release commit 1f8b7ab, which signs off release 1.2
-and release 1.2.1 side by side, with the project's own checks on each
-layout. Run 28, the record run of 1.2.1's configuration, built the same
-layouts byte for byte and gave the same figures. Release 1.2's are from
-run 25 (commit 181eec0). The bars of 1.2.1 are release 1.2's figures, held
-on the ECO's layout.
+Release 1.3's figures are from run 37, `make signoff RELEASE=1` on a clean
+checkout of the release commit f6c41e0, with the project's own checks on the
+layout. Run 36, the first whole run of 1.3 with `--record`, built the same
+layout byte for byte and gave the same figures. Release 1.2.1's are from run
+29 (commit 1f8b7ab). The bars of 1.3 are release 1.2.1's figures and the
+targets that the revision set itself.
 
-| target | specification | release 1.2 (run 25) | release 1.2.1 (run 29) |
-|---|---|---|---|
-| core clock at slow (1.08 V, 125 C) | 7.518 ns; 1.2.1 bars: setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.275 ns, hold +0.074 ns | setup +0.275 ns at slow, hold +0.074 ns at fast, over four modes (sign-off) |
-| cycles per pixel, four targets, four lanes | at most 2,048 | 1,776 | 1,776 (sign-off bench check on the patched RTL) |
-| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | 2.546 ns at slow | 2.546 ns at slow, 1.126 ns at fast, with derates (own check) |
-| clock skew | at most 0.6 ns | 0.587 ns at slow | 0.587 ns at slow, 0.249 ns at fast, with derates, SRAM pins included (own check) |
-| standard-cell power at full load, typical | at most 63.5 mW | 58.3 mW | 58.3 mW; SRAMs 13.7 mW, total 72.0 mW (own check) |
-| idle standard-cell power | at most 15% of full load | 5.0% | 5.0% (own check) |
-| total power at half rate | at most 60% of full load | 52.4% | 52.5% (own check) |
-| flops behind clock gates | at least 90% | 97.0% | 97.0%, 7,295 of 7,522, with the two used spare flops on an ungated leaf and 158 unused spare flops apart (own check) |
-| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | 0.59% VDD, 0.52% VSS | 0.59% on VDD and 0.52% on VSS at full load (sign-off) |
-| die area | at most 3,720,000 um2 | 3,719,802 um2 | the same outline (sign-off goal) |
-| utilization of the frozen outline | at most 53.5% | 51.91% with the spares | 51.91% with the spares (own check) |
-| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters, 141.6 um at most | the same base layers, 141.6 um; 13 spares of clusters 27 and 31 used, and the 78 untouched clusters reach every logic cell within 209.9 um, a figure for the next ECO (own check) |
-| metal-only change | no cell added, removed, resized or moved; base layers and the layers above Metal5 unchanged | none | 0 cells added, removed, resized or moved, 44 nets rerouted (sign-off frozen check and goals) |
-| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | 65,476 with the spares apart | 65,476 with the spares apart, as 1.2: target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars, 31 checks | SIGNOFF PASS at the release bars for release 1.2 (31 checks) and 1.2.1 (32 checks) (run 29) |
+| target | specification | release 1.3 bar | release 1.2.1 (run 29) | release 1.3 (run 37) |
+|---|---|---|---|---|
+| core clock at slow (1.08 V, 125 C) | 7.518 ns | setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.275 ns, hold +0.074 ns | setup +0.390 ns at slow, hold +0.094 ns at fast, over four modes (sign-off) |
+| cycles per pixel, four targets, four lanes | at most 2,048 | as 1.2.1 | 1,776 | 1,776 (sign-off bench check) |
+| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | at most 3.0 ns | 2.546 ns at slow | 2.173 ns at slow, 1.454 ns at typical, 1.033 ns at fast, with derates (own check) |
+| clock skew over both edges, with derates | at most 0.6 ns | at most 0.45 ns at slow | 0.587 ns at slow | 0.485 ns at slow, 0.350 ns at typical, 0.278 ns at fast (own check): target missed, open |
+| standard-cell power at full load, typical | at most 63.5 mW | at most 63.5 mW | 58.3 mW | 62.2 mW; SRAMs 13.7 mW, total 75.9 mW (own check) |
+| idle standard-cell power | at most 15% of full load | as the specification | 5.0% | 4.7% (own check) |
+| total power at half rate | at most 60% of full load | as the specification | 52.5% | 52.8% (own check) |
+| flops behind clock gates | at least 90% | at least 90% | 97.0% | 97.0%, 7,295 of 7,522 (own check) |
+| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within the limit | 0.59% VDD, 0.52% VSS | 0.64% on VDD and 0.57% on VSS at full load (sign-off) |
+| die area, pins and supply taps | at most 3,720,000 um2 | release 1.2's outline, taps and pins | 3,719,802 um2 | the same outline and all 218 pins on the same layer, place and size (`make check-pins`) |
+| utilization of the frozen outline | at most 53.5% | at most 53.5% | 51.91% with the spares | 51.96% with the spares (own check) |
+| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 141.6 um at most | 80 clusters, 140.7 um at most (own check) |
+| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 65,476 with the spares apart | 65,007 with the spares apart: target missed, open |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars, 32 checks | SIGNOFF PASS at the release bars, 31 checks (run 37) |
 
-The smallest margin is clock skew with derates at slow, 13 ps under the
-limit, on the falling edge between the register block's threshold flops
-(earliest) and the ring's input buffer (latest), as in release 1.2. Next is
-hold at fast, 74 ps into the score unit's accumulator ring. Run 22's record
-gives the hold repair margin at the SRAM inputs that keeps hold above
-release 1.1's figure.
+The smallest margin is the standard-cell power at full load, since the
+tree's larger buffers cost about 4 mW, followed by hold at fast, 94 ps. The
+clock skew keeps 0.115 ns under the specification's 0.6 ns but misses the
+revision's own target of 0.45 ns, and stands in `tb/pending` (see Release
+1.3).
+
+## Release 1.3 (released, commit f6c41e0)
+
+Release 1.3 is the next full-mask revision after release 1.2.1. It folds
+release 1.2.1's metal-only fixes into the sources and uses the new masks to
+widen the thinnest margin that 1.2 left, the clock skew.
+
+- RTL and bench. `eco/1.2.1/rtl.patch` and `eco/1.2.1/bench.patch` are
+  applied to `rtl/`, `tb/ace_tb.sv` and `design.json` exactly as released,
+  for design review rows 29 to 32, and the bench equals the held bench of
+  release 1.2.1. The TAP's IDCODE is `32'h3ACE0001` (version 3), given to
+  every bench run by `+idcode=` in the run list and read from the RTL by
+  the own MBIST and four-state checks. The AHB ID register is unchanged.
+- Release 1.2's defects stay in view. A copy of the sources with the
+  `mbist.v` and `regs.v` changes taken back
+  (`tests/cases/release_1.2_defects.patch`, which keeps the IDCODE and the
+  run list) must fail exactly release 1.2.1's three bench cases, each on its
+  own defect, while every run passes on the sources (`make
+  defects-cases-fault`), and the own MBIST check's queued run must fail on a
+  netlist synthesized from the copy (`make check-mbist-queue-fault`). Both
+  run in CI. The queued run through the TAP is now part of every `make
+  checks`, and its fault of every `make check-faults`.
+- Outline, taps and pins. `make check-pins` compares every pin and the
+  outline of the hand-off LEF with release 1.2's abstract
+  (`eco/1.2.1/views/ace_top.lef`, which the ECO left unchanged) and fails on
+  a copy with one pin moved or deleted (`make check-pins-fault`, in CI). All
+  218 pins and the outline are equal.
+
+The clock tree was planned from a measurement of release 1.2's tree (run
+30). With the 5% derates the skew is `0.1 Lmax + 0.95 S`, with `Lmax` the
+latest arrival and `S` the spread over both edges, without derates: release
+1.2 had 0.224 ns of derate on an `Lmax` of 2.42 ns and 0.363 ns of spread.
+The new tree is 9 to 12 cells deep instead of 24 to 33, since no buffer
+spacing is forced and the slew aim at slow is 0.16 ns. It is built of
+`sg13g2_buf_8` and `sg13g2_buf_16` alone, which pass both edges within 1 ps
+at their rated loads, where `sg13g2_buf_4` passes a rising edge 44 ps late.
+Its own skew bound is 0.08 ns, and the router's tree repair evens it out
+again on the global routes, whose estimate came within 0.04 ns of the routed
+tree, before the limits and hold are repaired once more. The unit and
+register-group gates stay beside their registers, each SRAM keeps its own
+buffer ahead of its clock pins, and the upper half of the tree's levels
+takes the tree builder's double-spacing rule. The specification's Clock tree
+and gating section gives the plan, and runs 31 to 34 the layouts:
+
+| tree design (run) | measured cause | insertion / skew at slow, routed, derates (ns) |
+|---|---|---|
+| release 1.2's settings on the new RTL (31) | | 2.715 / 0.614 |
+| 1, shallow tree with a skew bound of 0.08 ns (31) | 24 to 33 cells deep, 0.27 ns of derate | 2.188 / 0.545 |
+| 2, balance on the global routes (32) | placement estimates 0.23 ns kinder than the routed tree | 2.196 / 0.551 |
+| 3, buffers that pass both edges alike, with 2 (33) | the falling edge 0.05 to 0.18 ns ahead of the rising one | 2.183 / 0.492 |
+| kept, in the working build, with port buffers and hold repaired again (34) | | 2.173 / 0.485 |
+
+Every tree was judged on the global routes (`make clock-grt`) before it
+was routed, and each routed tree by the own clock check and the clock sink
+report (`make clock-branches`). Each edge alone now spreads over about
+0.44 ns with derates. Over both edges the kit's clock gate, of one size
+only, sets the limit: it passes a rising edge about 0.04 ns later than a
+falling one, and the register groups' two-gate paths hold both the latest
+rising edge and the earliest falling one. After three designs the skew of
+0.485 ns misses the target of 0.45 ns by 35 ps and stands in `tb/pending`
+with that reason. It is 0.102 ns under release 1.2.1's 0.587 ns, and every
+other figure of 1.2.1 holds, so 1.3 is released with it open. The larger
+tree buffers cost about 4 mW of standard-cell power, which leaves 1.3 mW
+under the 63.5 mW bar.
+
+The hand-off views in `views/` are release 1.3's, held by the rebuilt check
+of `signoff/ace.toml`. The integration notes give what changed for the chip
+(every layer, the same pins and outline, IDCODE 3, new timing views and
+clock insertion ranges) and what the chip reruns. A trial metal-only ECO on
+the 1.3 layout (`eco/trial-1.3`, run 35) shows that the ECO stage works on
+the new mask set.
+
+`eco/1.2.1/`, `eco/trial/` and `signoff/ace_eco_trial.toml` stay as the
+records of release 1.2's layout. Their netlist patches name release 1.2's
+synthesized, tree and repair nets, so they run only from the commits of
+releases 1.2 and 1.2.1 (see Rebuilding earlier releases). `make signoff`
+signs off release 1.3 alone.
+
+Sign-off: run 36, the first whole run of 1.3 with `--record` on a clean
+checkout of f5dd2d4, gave SIGNOFF PASS with 30 checks (DRC with the kit's
+extra rules included) and all eight own checks passing, in 120 minutes, and
+its figures are in `runs/signoff.csv`. Run 37, `make signoff RELEASE=1` on a
+clean checkout of the release commit f6c41e0, rebuilt the layout byte for
+byte and gave SIGNOFF PASS at the release bars with 31 checks, the record
+check among them, and the own checks passed after it. The own checks on
+damaged inputs ran on run 36's layout (`make check-faults`).
+
+Open, as listed in `tb/pending`: the clock skew target of 0.45 ns (0.485 ns)
+and the placed-cell target of release 1.1 (65,007 with the spares apart
+against at most 62,000).
 
 ## Release 1.2.1 (released, commit 1f8b7ab)
 
@@ -119,7 +206,8 @@ line start (31 offsets), a sweep of the end of `hresetn` alone (33
 offsets), and a queued MBIST run with MBIST_STATUS read between the runs
 and after the second. Run 26 shows that exactly these three fail on release
 1.2's RTL, each on its defect, and that every run passes on the patched RTL.
-CI repeats that (`make eco-cases-fault ECO=1.2.1`). Sign-off's gate
+Since release 1.3 CI shows the same on a copy of the sources with release
+1.2's defects rebuilt (`make defects-cases-fault`). Sign-off's gate
 simulation passes them on the synthesized patched RTL and on the ECO's
 netlist. A review of the fix from the interface and the failing cases
 gives rows 29 to 35 of the design review.
@@ -154,7 +242,9 @@ clusters to the register block, the MBIST controller and the TAP, and to
 the clock leaf, reset and scan enable nets that the two flops join.
 
 The hand-off views of 1.2.1 are in `eco/1.2.1/views/`, held by the rebuilt
-check of the ECO's configuration, and release 1.2's stay in `views/`. The
+check of the ECO's configuration. Release 1.2's were in `views/` up to
+release 1.3, and its LEF abstract, which the ECO left unchanged, is also
+`eco/1.2.1/views/ace_top.lef`. The
 integration notes give what changed for the chip (Metal1 to Metal5 and
 their vias on 44 nets; the same LEF) and what the chip reruns.
 
@@ -179,10 +269,9 @@ eco-check-faults ECO=1.2.1`).
 Open, as listed in `tb/pending`: the placed-cell target of release 1.1,
 65,476 with the spares apart against at most 62,000 (see Release 1.1).
 
-To rebuild release 1.2.1 and release 1.2: check out 1f8b7ab, link
-`build/` to an empty folder, and run `make signoff RELEASE=1` (69 minutes on
-fifteen cores), or `make eco-release ECO=1.2.1` for the layouts and views
-alone.
+To rebuild release 1.2.1 and release 1.2, see Rebuilding earlier releases.
+At its own commit `make signoff RELEASE=1` repeated run 29 until the held
+testbench became release 1.2.1's.
 
 ## Release 1.2 (released, commit 181eec0)
 
@@ -227,11 +316,8 @@ access, the wire-only gap and the clock trunk, the tie-off and the cost
 Open, as listed in `tb/pending`: the placed-cell target of release 1.1,
 65,476 with the spares apart against at most 62,000 (see Release 1.1).
 
-To rebuild release 1.2 alone: `git checkout 181eec0`, link `build/` to an
-empty folder, and run `make signoff RELEASE=1` (about one hour on eight
-threads), then `make eco ECO=trial` and `signoff run
-signoff/ace_eco_trial.toml` for the trial. From release 1.2.1 on, `make
-signoff` signs off release 1.2 beside 1.2.1.
+To rebuild release 1.2, see Rebuilding earlier releases. At the commit of
+release 1.2, `make eco ECO=trial` repeats the trial ECO's layout.
 
 ## Release 1.1 (released, commit b9c3bf2)
 
@@ -279,8 +365,7 @@ signoff RELEASE=1` on a clean checkout of b9c3bf2, gave SIGNOFF PASS with 31
 checks passing and frozen, levels and faults not applicable, the own checks
 all passed on the same layout, and the final DEF is byte for byte run 18's.
 
-To rebuild release 1.1: `git checkout b9c3bf2`, link `build/` to an empty
-folder, and run `make signoff RELEASE=1` (about one hour on eight threads).
+To rebuild release 1.1, see Rebuilding earlier releases.
 
 ## Release 1.0
 
@@ -292,9 +377,24 @@ second whole `make signoff` on a clean checkout of b379d62 in an empty
 build folder, rebuilt it from the RTL to the GDS and the views and gave
 SIGNOFF PASS again, with a final DEF byte for byte that of runs 07 and 08.
 
-To rebuild release 1.0: `git checkout b379d62`, link `build/` to an empty
-folder, and run `make signoff` (about two hours on eight threads); `make
-signoff RELEASE=1` repeats the release run.
+To rebuild release 1.0, see Rebuilding earlier releases.
+
+## Rebuilding earlier releases
+
+The held testbench is now release 1.2.1's, while `tb/ace_tb.sv` at every
+earlier commit is older, so a sign-off run at an earlier commit fails the
+lock check in every configuration. An earlier release is rebuilt from its
+commit and checked against the recorded checksum of its final DEF: check
+out the commit, link `build/` to an empty folder and run the command below.
+Run 38 rebuilt each final DEF so, release 1.2 at 1f8b7ab and without the
+views of 1.1 and 1.0, and every recorded checksum matched.
+
+| release | commit | command | final DEF (SHA-256) | signed off in |
+|---|---|---|---|---|
+| 1.2.1 | 1f8b7ab | `make final views`, then `make eco-release ECO=1.2.1` | `build/eco/1.2.1/final/ace_top.def`, `900d8369...` | run 29 |
+| 1.2 | 181eec0 (or 1f8b7ab) | `make final views` | `092415a1...` | runs 25 and 29 |
+| 1.1 | b9c3bf2 | `make final views` | `9a5fbcf6...` | run 21 |
+| 1.0 | b379d62 | `make final views` | `a5141bca...`, first recorded in run 38 | run 08 |
 
 ## State
 
@@ -307,13 +407,15 @@ commit "Freeze the RTL of release 1.1" closes it. The outline stays release
 macros gives, with the ten supply taps that the specification's limits hold.
 An RTL change needs a reason from a report, a review or a failing test,
 stated in its commit. Release 1.2 changes no RTL. Release 1.2.1 changes it
-by a patch, `eco/1.2.1/rtl.patch`, for the two defects and review row 32,
-and `rtl/` stays release 1.2's, so that its layout can be rebuilt.
+by a patch, `eco/1.2.1/rtl.patch`, for the two defects and review row 32.
+Release 1.3 folds that patch into `rtl/` as released, for design review rows
+29 to 32, and raises the IDCODE to version 3 for the new mask set. The
+layouts of 1.2 and 1.2.1 are rebuilt from their own commits (see Rebuilding
+earlier releases).
 
-Closed in run 29 for release 1.2.1 and release 1.2, with the figures of
-runs 28 and 23, as in release 1.2's run 25, except where an item says
-otherwise. For 1.2.1 the function checks run the patched testbench on the
-patched RTL and on the ECO's netlist:
+Closed in run 37 for release 1.3, with the figures of its record run 36,
+as in runs 29 and 25 for releases 1.2.1 and 1.2, except where an item says
+otherwise:
 
 - Function: the testbench's twelve runs compare every record with the
   reference model and pass in both simulators. Coverage and gate-level
@@ -323,7 +425,7 @@ patched RTL and on the ECO's netlist:
   workload run fails if its cycles per pixel move more than 1% from 1,776,
   the basis of the half-rate pace. Every record's cycle is checked against
   the schedule model wherever the sink is ready (run 20).
-- Mutants: met in runs 20, 21, 23, 25, 28 and 29 with the exact record timing checks, 26 of 30
+- Mutants: met in runs 20, 21, 23, 25, 28, 29, 36 and 37 with the exact record timing checks, 26 of 30
   caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
   as in release 1.0. None of the eight survivors changes what the interface
   lets a test see; the specification's Status section gives each reason.
@@ -331,7 +433,7 @@ patched RTL and on the ECO's netlist:
 - Timing in all four modes at slow and fast with 5% OCV, clocks (latency,
   slew, port skew), electrical limits, constraints and exceptions.
 - Layout: placement, macros, grid, routing, antennas, static IR drop, LVS,
-  and DRC with the kit's deck, its extra rules included in run 23. 0
+  and DRC with the kit's deck, its extra rules included in runs 23 and 36. 0
   violations; the density rules were not checked, since the block has no
   metal fill.
 - Equivalence of the final netlist with the synthesized one and with the
@@ -342,25 +444,25 @@ patched RTL and on the ECO's netlist:
 - Decap: 1.50 nF (430 pF/mm2 of core) placed before detailed routing by the
   drop map, with DRC, LVS and timing clean (runs 06 and 07).
 - The project's own checks on the final netlist: scan shift through all
-  eight chains (7,458 flops in 1.1 and 1.2, 7,612 in 1.0), a four-state
-  simulation with no unknown control output after reset, MBIST through the
-  TAP on all 11 SRAMs with two planted faults reported, clock insertion and
-  skew at slow and fast, gating, power ratios, utilization and, from 1.2,
-  the spare cells. Each of them fails on a damaged input (`make
-  check-faults`; the spare check's part, `make check-spares-fault`, also
-  runs in CI). On 1.2.1's layout they run with its chain lengths (7,460
-  flops), its IDCODE, a queued MBIST run and its patch (`make eco-checks
-  ECO=1.2.1`).
+  eight chains (7,460 flops in 1.2.1 and 1.3, 7,458 in 1.1 and 1.2, 7,612
+  in 1.0), a four-state simulation with no unknown control output after
+  reset, MBIST through the TAP on all 11 SRAMs with two planted faults
+  reported and, from 1.3, a queued run, clock insertion and skew at slow,
+  typical and fast, gating, power ratios, utilization and, from 1.2, the
+  spare cells. Each of them fails on a damaged input (`make check-faults`,
+  run on release 1.3's layout in the working build; the spare check's
+  part, `make check-spares-fault`, and the queued run's fault also run in
+  CI).
 
-The pending list (`tb/pending`) holds the one open item, release 1.1's
-cell target, with release 1.2's figures, which release 1.2.1 keeps.
+The pending list (`tb/pending`) holds two open items: release 1.3's clock
+skew target and release 1.1's cell target, with release 1.3's figures.
 
-The hand-off views of the 1.2 layout are committed in `views/`: the LEF
+The hand-off views of the 1.3 layout are committed in `views/`: the LEF
 abstract, Liberty at slow, typical and fast, the SDC of each mode as the
 timer writes it, the spare table, and the checksums of the GDS, netlists
 and SPEF. Sign-off's rebuilt check held each of them equal to the rebuilt
-one in runs 23 and 25. The LEF abstract keeps 1.0's outline, pins and
-supply straps.
+one in runs 36 and 37. The LEF abstract keeps 1.0's outline, pins and
+supply straps (`make check-pins`).
 
 Size: the requirements estimated about 31,000 placed cells, and release
 1.0 places 73,878 with four lanes, the smallest count that meets 2,048 cycles a
@@ -373,8 +475,9 @@ the breakdown by unit and the reason for each gap, and corrects the planned
 size to about 64,000 synthesized and 74,000 placed cells. Since the lane
 count can no longer move the count towards the estimate, the count is no
 longer an open item for 1.0. Release 1.1 places 66,016 (run 17) against its
-own target of 62,000, which stays open (see Release 1.1), and release 1.2
-places 65,476 with its 1,840 spare cells counted apart.
+own target of 62,000, which stays open (see Release 1.1), release 1.2
+places 65,476 with its 1,840 spare cells counted apart, and release 1.3
+65,007.
 
 Weaknesses found and not closed:
 
@@ -413,12 +516,21 @@ Weaknesses found and not closed:
   rotation unit's second multiplier (67 ps over the 1.1 target, run 17).
   In 1.2 the worst runs inside lane 1, from its issue walker's phase to
   its multiplier's coefficient, 125 ps over the target (run 23).
-- Clock skew with derates at slow is 0.587 ns in 1.2, 13 ps under the
-  limit and 26 ps more than in 1.1, as the tree came out on the new
-  placement (run 23).
+- Clock skew with derates at slow is 0.485 ns in 1.3, 35 ps over the
+  revision's target of 0.45 ns after three tree designs. The clock sink
+  report shows the kit's one clock gate passing the rising edge about
+  0.04 ns after the falling one, and no design tried here moves the
+  falling edge at the root, since a cell that would do so adds its own
+  delay and about as much derate as it saves (run 33).
+- The tree is balanced again by the router's tree repair on the global
+  routes, whose estimate came within 0.04 ns of the routed tree on the
+  layouts of runs 31 to 34; that calibration is not a model, and a later
+  layout may land on either side of it.
 - The hold margin that the repair keeps at the SRAM clock pins (0.06 ns more
   than elsewhere) rests on the difference between the repair's estimate and
-  sign-off's that runs 22 and 23 measured, not on a model of it.
+  sign-off's that runs 22, 23 and 34 measured, not on a model of it.
+- The larger tree buffers leave the standard-cell power 1.3 mW under its
+  bar at full load, the smallest margin of release 1.3.
 - The spare check measures the distance from each logic cell's centre to a
   cluster's centre; the cells of a cluster lie within about 23 um of it.
 - Release 1.2.1's ECO joined two spare flops to an `hclk` leaf and stitched
@@ -475,19 +587,33 @@ equivalence, their versions and the step each one runs are listed in
   on its mutant, the flow through global
   placement, equivalence of the placed netlist with the RTL, early sign-off,
   the floorplan and scan check and the SRAM tie check, each also on a
-  damaged copy, the utilization of the frozen outline, and the spare check
-  on the placed DEF and on its two damaged copies, release 1.2.1's new
-  bench cases on its patched RTL and on release 1.2's, and the own MBIST
-  check's queued run failing on release 1.2's placed netlist. It ends with a line `N
-  passed, N failed`.
-- `make signoff` builds release 1.2's layout to GDS and its hand-off views
-  from the checkout, applies release 1.2.1's ECO and builds its views and
-  patched sources, then runs the sign-off command with every check on each
-  (`signoff/ace.toml` and `eco/1.2.1/signoff.toml`) side by side, each
-  followed by the project's own checks on its layout. `RECORD=1` writes the
-  figures to `runs/signoff.csv`, and `RELEASE=1` holds the runs to the
-  release bars and to that record. `make signoff-eco ECO=1.2.1` signs off
-  the ECO alone.
+  damaged copy, the utilization of the frozen outline, the spare check
+  on the placed DEF and on its damaged copies, the pins of the hand-off LEF
+  against release 1.2's and on two damaged copies, release 1.2.1's three
+  bench cases failing on a copy of the sources with release 1.2's defects
+  and passing on the sources, and the own MBIST check's queued run failing
+  on a netlist synthesized from that copy. It ends with a line `N passed,
+  N failed`.
+- `make signoff` builds the layout to GDS and its hand-off views from the
+  checkout, then runs the sign-off command with every check
+  (`signoff/ace.toml`) and the project's own checks on the layout.
+  `RECORD=1` writes the figures to `runs/signoff.csv`, and `RELEASE=1` holds
+  the run to the release bars and to that record. `make signoff-eco
+  ECO=NAME` signs off an ECO's layout with its own configuration.
+- `make clock-branches` writes one line for each clock sink of the routed
+  layout with its arrivals on both edges, with and without derates, its
+  gates and leaf driver (`scripts/clock_sinks.tcl`), and a breakdown of the
+  skew by edge, gate level, unit, distance and SRAM pins. `make clock-grt`
+  does the same on the layout and parasitics that the global route stage
+  writes, to judge a tree before detailed routing, and `make
+  clock-branches-fault` shows the breakdown stopping on a line cut short.
+- `make check-pins` compares the pins and outline of `views/ace_top.lef`
+  with release 1.2's abstract, and `make check-pins-fault` shows it
+  failing on a copy with a pin moved and one with a pin deleted.
+- `make defects-cases-fault` runs the bench on the sources and on a copy
+  with release 1.2's defects rebuilt (`make defects-source`), and `make
+  defects-synth` synthesizes that copy for the own MBIST check's queued-run
+  fault (`make check-mbist-queue-fault`).
 - `make views` writes the hand-off views to `build/flow/views`: GDS, LEF
   abstract, Liberty and SPEF at slow, typical and fast, the netlist with and
   without supplies, the SDC of each mode, the spare table, and the checksums
@@ -513,8 +639,9 @@ equivalence, their versions and the step each one runs are listed in
   `build/eco/NAME/source` and synthesize it, and `make eco-release` does
   all four. `make eco-checks ECO=NAME` runs the own checks on the ECO's
   layout, and `make eco-cases-fault ECO=NAME` runs the ECO's new bench cases
-  on the patched RTL and on the frozen one (also in CI). `signoff run
-  signoff/ace_eco_trial.toml` signs off the trial ECO.
+  on the patched RTL and on the frozen one. The patches in `eco/1.2.1` and
+  `eco/trial` run only at the commits of releases 1.2 and 1.2.1, and `make
+  eco ECO=trial-1.3` repeats the trial on release 1.3's layout.
 - `python3 scripts/worst_paths.py SIGNOFF_OUT RUN` lists the worst setup and
   hold path of each mode at slow and fast from a sign-off run's timing
   reports, as in the record of run 07.
