@@ -9,6 +9,7 @@
     "rtl/ace_sram_1p_64x64.v",
     "rtl/ace_sram_2p_256x32.v",
     "rtl/ace_sync.v",
+    "rtl/ace_sync_bus.v",
     "rtl/fifo.v",
     "rtl/lane_multiplier.v",
     "rtl/lane_walker.v",

@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and a test-mode bypass.
+// Reset synchronizer that asserts and releases at clock edges, with a test-mode bypass.
 module ace_reset_sync (
     input  wire clk,
     input  wire rst_n,
@@ -9,14 +9,11 @@ module ace_reset_sync (
     reg meta;
     reg stable;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            meta <= 1'b0;
-            stable <= 1'b0;
-        end else begin
-            meta <= 1'b1;
-            stable <= meta;
-        end
+    // The pin is sampled like any other asynchronous level, so the domain enters reset at
+    // a clock edge as well and its ports never change between edges.
+    always @(posedge clk) begin
+        meta <= rst_n;
+        stable <= meta;
     end
 
     // In test mode the reset pin drives the domain directly, so scan controls it

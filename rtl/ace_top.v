@@ -197,7 +197,7 @@ module ace_top #(
     wire             tap_mbist_clear;
     wire             mbist_done;
     wire [SRAMS-1:0] mbist_fail;
-    wire [2:0]       mbist_wake;
+    wire [2:0]       mbist_control;
     wire             bist_en;
     wire             bist_men;
     wire             bist_wen;
@@ -213,6 +213,18 @@ module ace_top #(
     // reset value on a clock edge as well, which two-state simulation needs.
     wire core_reset = ~core_rst_n;
     wire clk_reset = ~clk_rst_n;
+
+    // STREAM PORTS
+    // The handshake outputs fall with rst_n itself, two clock edges before the core enters
+    // reset, so logic in reset never takes a transfer. The port registers are also cleared
+    // at a clock edge, one edge ahead of the reset that the MBIST hold requests.
+    wire ports_open = rst_n | test_mode;
+    wire ports_stop = mbist_hold | core_reset;
+    wire ring_ready;
+    wire fifo_valid;
+
+    assign s_axis_tready = ring_ready & ports_open;
+    assign m_axis_tvalid = fifo_valid & ports_open;
 
     wire clk_ring;
     wire clk_rot;
@@ -265,35 +277,32 @@ module ace_top #(
         .gclk(clk_seq)
     );
 
-    // The controller wakes on the TAP's enable, start or clear, seen through their own
-    // synchronizer here because the one inside mbist sits behind this gate. Start and
-    // clear wake it too, or with the enable low a clear would never reach done and fail,
-    // and start falling would never re-arm the next run.
-    ace_sync #(
-        .WIDTH(3),
-        .RESET(1)
-    ) u_mbist_wake (
+    // The TAP's enable, start and clear cross once, here, ahead of the controller's gate.
+    // Start and clear wake the controller too, or with the enable low a clear would never
+    // reach done and fail, and start falling would never re-arm the next run.
+    ace_sync_bus #(
+        .WIDTH(3)
+    ) u_mbist_sync (
         .clk(clk),
         .rst_n(clk_rst_n),
         .d({tap_mbist_clear, tap_mbist_start, tap_mbist_enable}),
-        .q(mbist_wake)
+        .q(mbist_control)
     );
 
-    // The gate stays open one cycle after the wake falls. mbist's own synchronizer is as
-    // late as this one, and needs that edge to take in the falling level.
+    // The gate stays open one cycle after the levels fall, so the controller takes them in
     reg mbist_wake_tail;
 
     always @(posedge clk or negedge clk_rst_n) begin
         if (!clk_rst_n) begin
             mbist_wake_tail <= 1'b0;
         end else begin
-            mbist_wake_tail <= |mbist_wake;
+            mbist_wake_tail <= |mbist_control;
         end
     end
 
     ace_clock_gate u_gate_mbist (
         .clk(clk),
-        .enable((|mbist_wake) | mbist_wake_tail | mbist_hold | clk_reset),
+        .enable((|mbist_control) | mbist_wake_tail | mbist_hold | clk_reset),
         .scan_en(scan_en),
         .gclk(clk_mbist)
     );
@@ -304,12 +313,13 @@ module ace_top #(
         .clk_read(clk_ring),
         .rst_n(core_rst_n),
         .bist_rst_n(clk_rst_n),
+        .stop(ports_stop),
         .scan_en(scan_en),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tvalid(s_axis_tvalid),
         .s_axis_tlast(s_axis_tlast),
         .s_axis_tuser(s_axis_tuser),
-        .s_axis_tready(s_axis_tready),
+        .s_axis_tready(ring_ready),
         .accept_enable(cfg_enable & cfg_valid),
         .proto_error(ring_proto_error),
         .desc_valid(desc_valid),
@@ -542,12 +552,13 @@ module ace_top #(
         .clk(clk_fifo),
         .rst_n(core_rst_n),
         .bist_rst_n(clk_rst_n),
+        .stop(ports_stop),
         .wr_valid(fifo_wr_valid),
         .wr_data(fifo_wr_data),
         .used(fifo_used),
         .busy(fifo_busy),
         .m_axis_tdata(m_axis_tdata),
-        .m_axis_tvalid(m_axis_tvalid),
+        .m_axis_tvalid(fifo_valid),
         .m_axis_tlast(m_axis_tlast),
         .m_axis_tready(m_axis_tready),
         .bist_en(bist_en),
@@ -704,9 +715,9 @@ module ace_top #(
     ) u_mbist (
         .clk(clk_mbist),
         .rst_n(clk_rst_n),
-        .tap_enable(tap_mbist_enable),
-        .tap_start(tap_mbist_start),
-        .tap_clear(tap_mbist_clear),
+        .enable(mbist_control[0]),
+        .start_level(mbist_control[1]),
+        .clear_level(mbist_control[2]),
         .done(mbist_done),
         .fail(mbist_fail),
         .hold(mbist_hold),

@@ -3,6 +3,7 @@ module fifo (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        bist_rst_n,
+    input  wire        stop,
 
     input  wire        wr_valid,
     input  wire [31:0] wr_data,
@@ -81,21 +82,25 @@ module fifo (
     wire spare_kept = spare_valid & ~pop;
     wire arrive_head = output_valid & head_free & ~(spare_valid & pop);
 
-    // The port register is reset because tlast is taken from it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axis_tvalid <= 1'b0;
-            m_axis_tdata <= 32'd0;
             spare_valid <= 1'b0;
         end else begin
-            m_axis_tvalid <= (m_axis_tvalid & ~pop) | spare_valid | output_valid;
+            m_axis_tvalid <= ((m_axis_tvalid & ~pop) | spare_valid | output_valid) & ~stop;
             spare_valid <= spare_kept | (output_valid & ~arrive_head);
+        end
+    end
 
-            if (pop & spare_valid) begin
-                m_axis_tdata <= spare_data;
-            end else if (arrive_head) begin
-                m_axis_tdata <= sram_dout;
-            end
+    // The port data has no asynchronous reset, so it changes only at clock edges. Stop
+    // clears it at the first edge of a core reset or an MBIST hold.
+    always @(posedge clk) begin
+        if (stop) begin
+            m_axis_tdata <= 32'd0;
+        end else if (pop & spare_valid) begin
+            m_axis_tdata <= spare_data;
+        end else if (arrive_head) begin
+            m_axis_tdata <= sram_dout;
         end
     end
 

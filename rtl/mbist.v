@@ -6,10 +6,10 @@ module mbist #(
     input  wire             clk,
     input  wire             rst_n,
 
-    // TAP control
-    input  wire             tap_enable,
-    input  wire             tap_start,
-    input  wire             tap_clear,
+    // TAP control, synchronized
+    input  wire             enable,
+    input  wire             start_level,
+    input  wire             clear_level,
     output reg              done,
     output reg  [SRAMS-1:0] fail,
 
@@ -37,21 +37,6 @@ module mbist #(
     localparam S_LEAVE = 3'd6;
 
     reg [2:0] state;
-
-    // TAP CROSSING
-    wire enable;
-    wire start_level;
-    wire clear_level;
-
-    ace_sync #(
-        .WIDTH(3),
-        .RESET(1)
-    ) u_sync (
-        .clk(clk),
-        .rst_n(rst_n),
-        .d({tap_clear, tap_start, tap_enable}),
-        .q({clear_level, start_level, enable})
-    );
 
     // A run starts when start is high and has been low since the previous run began
     reg start_armed;

@@ -67,9 +67,8 @@ module regs (
     reg  proto_sticky;
     reg  active_lib_q;
 
-    ace_sync #(
-        .WIDTH(8),
-        .RESET(1)
+    ace_sync_bus #(
+        .WIDTH(8)
     ) u_sync_to_hclk (
         .clk(hclk),
         .rst_n(hresetn),
@@ -119,7 +118,6 @@ module regs (
     reg  [15:0] thresh;
     reg  [1:0]  clear_wait;
     reg  [1:0]  clear_sent;
-    reg  [1:0]  clear_settle;
     reg  [31:0] even_word;
     wire [1:0]  mask;
     wire        pending;
@@ -269,7 +267,7 @@ module regs (
 
     assign config_idle = (config_req == config_ack_h);
     assign config_start = hclk_up & core_up_h & dirty & config_idle;
-    assign mask = clear_wait | clear_sent | clear_settle;
+    assign mask = clear_wait | clear_sent;
 
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
@@ -277,7 +275,6 @@ module regs (
             config_req <= 1'b0;
             clear_wait <= 2'b00;
             clear_sent <= 2'b00;
-            clear_settle <= 2'b00;
         end else begin
             if (write_ctrl | write_window | write_diag | write_thresh | (|status_clear) | ~core_up_h) begin
                 dirty <= 1'b1;
@@ -291,8 +288,8 @@ module regs (
                 config_req <= ~config_req;
             end
 
-            // Cleared sticky bits read 0 until the core side confirms, one cycle after the
-            // acknowledge because the two crossings may resolve a cycle apart.
+            // Cleared sticky bits read 0 until the acknowledge returns, which carries the
+            // core's cleared bits in the same synchronized group.
             if (config_start) begin
                 clear_wait <= status_clear;
             end else begin
@@ -301,7 +298,6 @@ module regs (
             if (config_idle) begin
                 clear_sent <= config_start ? clear_wait : 2'b00;
             end
-            clear_settle <= config_idle ? clear_sent : 2'b00;
         end
     end
 
@@ -357,9 +353,8 @@ module regs (
     wire target_req_c;
     wire core_down_seen_c;
 
-    ace_sync #(
-        .WIDTH(4),
-        .RESET(1)
+    ace_sync_bus #(
+        .WIDTH(4)
     ) u_sync_to_clk (
         .clk(clk),
         .rst_n(rst_n),

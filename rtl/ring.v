@@ -4,6 +4,7 @@ module ring (
     input  wire        clk_read,
     input  wire        rst_n,
     input  wire        bist_rst_n,
+    input  wire        stop,
     input  wire        scan_en,
 
     input  wire [63:0] s_axis_tdata,
@@ -141,7 +142,7 @@ module ring (
             pixel_first <= 1'b0;
             pixel_resync <= 1'b0;
         end else begin
-            s_axis_tready <= ready_next;
+            s_axis_tready <= ready_next & ~stop;
             proto_error <= push_buffer & s_axis_tlast & ~beat_last;
 
             if (push & s_axis_tuser) begin

@@ -27,7 +27,7 @@ UNIT_RULES = [
     (r"^u_tlib\.", "tlib"),
     (r"^u_mbist\.", "mbist and collars"),
     (r"^u_tap\.", "tap"),
-    (r"^(u_gate_\w+|u_clk_reset|u_core_reset|u_mbist_wake)\.", "top-level glue"),
+    (r"^(u_gate_\w+|u_clk_reset|u_core_reset|u_mbist_sync|u_mbist_wake)\.", "top-level glue"),
     (r"^[a-z]\w*(\[\d+\])*\$_", "top-level glue"),
     (r"^ace_top\.", "top-level glue"),
 ]

@@ -113,13 +113,13 @@ reason = "NONSEQ and SEQ transfers are served alike, as are IDLE and BUSY, so on
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done", "u_regs.active_lib_q", "u_regs.cfg_valid", "u_regs.clamp_sticky", "u_regs.config_ack", "u_regs.config_req", "u_regs.core_down_seen", "u_regs.core_up", "u_regs.hclk_down_seen", "u_regs.hclk_up", "u_regs.proto_sticky", "u_regs.target_ack", "u_regs.target_req", "u_tap.control"]
-reason = "levels and toggles that cross between clk, hclk and tck through two-flop synchronizers"
+reason = "levels and toggles that cross between clk, hclk and tck through two-flop synchronizers; a group that one event changes passes a filter that waits for two equal samples"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "the core reset pin is asserted asynchronously and released through the reset synchronizers; test modes bypass them"
+reason = "the reset synchronizers sample the core reset pin for assertion and release, and it clears the two stream handshake outputs through a gate; test modes bypass the synchronizers"
 
 [[crossing]]
 scheme = "qualified"
