@@ -80,18 +80,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +idcode=3ACE0001",
-      "+test=half_rate +idcode=3ACE0001",
-      "+test=idle +idcode=3ACE0001",
-      "+test=bursts +idcode=3ACE0001",
-      "+test=lines +idcode=3ACE0001",
-      "+test=swap +tlib_race=writeback +idcode=3ACE0001",
-      "+test=zeros +idcode=3ACE0001",
-      "+test=step +idcode=3ACE0001",
-      "+test=mbist +sram_fault1=g_lane[3].:dominant_and:90:9:8:1:1 +sram_fault2=g_bank[1].:stuck:33:40:1:1:1 +sram_fault3=u_tlib.:stuck:37:50:0:2:2 +sram_fault4=u_fifo.:or:200:16:17:2:2 +sram_fault5=g_bank[4].:and:255:62:63:4:4 +sram_fault6=g_lane[1].:stuck:0:0:0:4:4 +sram_fault7=g_bank[2].:stuck:100:5:0:5:5 +sram_fault8=g_lane[0].:stuck:17:12:1:5:5 +mbist_restart=1 +idcode=3ACE0001",
-      "+test=resets +reset=core +idcode=3ACE0001",
-      "+test=resets +reset=fabric +tlib_race=hresetn +idcode=3ACE0001",
-      "+test=resets +reset=tap +idcode=3ACE0001"
+      "+test=workload +idcode=4ACE0001",
+      "+test=half_rate +idcode=4ACE0001",
+      "+test=idle +idcode=4ACE0001",
+      "+test=bursts +idcode=4ACE0001",
+      "+test=lines +idcode=4ACE0001",
+      "+test=swap +tlib_race=writeback +idcode=4ACE0001",
+      "+test=zeros +idcode=4ACE0001",
+      "+test=step +idcode=4ACE0001",
+      "+test=mbist +sram_fault1=g_lane[3].:dominant_and:90:9:8:1:1 +sram_fault2=g_bank[1].:stuck:33:40:1:1:1 +sram_fault3=u_tlib.:stuck:37:50:0:2:2 +sram_fault4=u_fifo.:or:200:16:17:2:2 +sram_fault5=g_bank[4].:and:255:62:63:4:4 +sram_fault6=g_lane[1].:stuck:0:0:0:4:4 +sram_fault7=g_bank[2].:stuck:100:5:0:5:5 +sram_fault8=g_lane[0].:stuck:17:12:1:5:5 +mbist_restart=1 +idcode=4ACE0001",
+      "+test=resets +reset=core +idcode=4ACE0001",
+      "+test=resets +reset=fabric +tlib_race=hresetn +idcode=4ACE0001",
+      "+test=resets +reset=tap +idcode=4ACE0001"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,7 +38,7 @@ module tap #(
     localparam [3:0] IR_MBIST_CTRL = 4'b0100;
     localparam [3:0] IR_MBIST_STATUS = 4'b0101;
 
-    localparam [31:0] IDCODE = 32'h3ACE0001;
+    localparam [31:0] IDCODE = 32'h4ACE0001;
 
     // STATE MACHINE
     reg [3:0] state;
