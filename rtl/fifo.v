@@ -72,8 +72,11 @@ module fifo (
             used <= used + {8'd0, wr_valid} - {8'd0, popped};
             access_valid <= read_issue;
             output_valid <= access_valid;
-            assert (!(wr_valid & (stored == 9'd256)));
-            assert (!(output_valid & spare_valid));
+            // Checked only once the reset is known, since it asserts at a clock edge
+            if (rst_n === 1'b1) begin
+                assert (!(wr_valid & (stored == 9'd256)));
+                assert (!(output_valid & spare_valid));
+            end
         end
     end
 

@@ -1077,9 +1077,12 @@ module lane #(
     wire [2:0] vector_fill = {1'b0, count_after_pop} + {1'b0, arrive_count};
 
     always @(posedge clk) begin
-        assert (!(a_men && b_men && a_addr == b_addr));
-        assert (!(take_diag && diag_pending && !write_diag));
-        assert (!(vector_arrive && vector_fill > VECTOR_DEPTH[2:0]));
+        // Checked only once the reset is known, since it asserts at a clock edge
+        if (rst_n === 1'b1) begin
+            assert (!(a_men && b_men && a_addr == b_addr));
+            assert (!(take_diag && diag_pending && !write_diag));
+            assert (!(vector_arrive && vector_fill > VECTOR_DEPTH[2:0]));
+        end
     end
 
 endmodule

@@ -304,7 +304,10 @@ module ring (
                 desc_resync <= event_match & event_0[0];
             end
 
-            assert (!(desc_pop & !desc_valid));
+            // Checked only once the reset is known, since it asserts at a clock edge
+            if (rst_n === 1'b1) begin
+                assert (!(desc_pop & !desc_valid));
+            end
 
             if (load_desc) begin
                 desc_valid <= 1'b1;
@@ -338,7 +341,9 @@ module ring (
             vec_valid <= output_valid | tlib_valid;
             access_select <= request_valid ? (5'd1 << request_bank) : 5'd0;
             output_select <= access_select;
-            assert (!(output_valid & tlib_valid));
+            if (rst_n === 1'b1) begin
+                assert (!(output_valid & tlib_valid));
+            end
         end
     end
 

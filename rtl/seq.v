@@ -849,8 +849,11 @@ module seq #(
 
     // CHECKS
     always @(posedge clk) begin
-        assert (!(result_valid && writing));
-        assert (!(go_now && entry_count == 3'd4));
+        // Checked only once the reset is known, since it asserts at a clock edge
+        if (rst_n === 1'b1) begin
+            assert (!(result_valid && writing));
+            assert (!(go_now && entry_count == 3'd4));
+        end
     end
 
     // CLOCK ENABLES
