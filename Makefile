@@ -8,6 +8,7 @@ SDC_FILES := $(wildcard constraints/*.sdc) flow/ace.sdc
 include tools/tools.mk
 include tools/checks.mk
 include tools/timing.mk
+include tools/directed.mk
 
 # CONTENT HASHES
 # Each stage reads a hash of its own inputs. The hash file is written only
