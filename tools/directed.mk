@@ -87,7 +87,7 @@ define directed_run_all
 	done | tee $(2)/runs.txt
 endef
 
-.PHONY: directed directed-fault directed-figures
+.PHONY: directed directed-fault directed-figures directed-line-margin
 
 directed:
 	rm -rf $(DIRECTED_DIR)/design
@@ -154,7 +154,41 @@ directed-figures:
 	for phase in $(DIRECTED_PHASES); do \
 	    log=$(DIRECTED_DIR)/figures/clk_start_$$phase.log; \
 	    $(DIRECTED_SIM) $(DIRECTED_TOP_OPTIONS) -f $(DIRECTED_DIR)/figures/sources.f --top top_bench \
-	        +test=measure +clk_start=$$phase > $$log 2>&1 || (tail -5 $$log; exit 1); \
-	    grep -q '^BENCH PASS' $$log; \
+	        +test=measure +clk_start=$$phase > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep -q '^BENCH PASS' $$log || { echo "no BENCH PASS in $$log"; exit 1; }; \
 	    grep '^FIGURE' $$log | sed "s/^/clk start $$phase ns: /"; \
+	done
+
+# Configuration writes against a line start on the working tree, one run per clk start. Each
+# run sweeps the first beat over clk edges at DIRECTED_MARGIN_STEPS phases offset by its clk
+# start. The set 'late' repeats the runs with the request and acknowledge of the transfer
+# resolving one edge late in their synchronizers. The last line of a set takes its worst run.
+DIRECTED_MARGIN_STEPS ?= 16
+DIRECTED_MARGIN_LIMIT ?= 40000000
+DIRECTED_MARGIN_LATE ?= u_sync_to_clk:1,u_sync_to_hclk:1
+
+directed-line-margin:
+	rm -rf $(DIRECTED_DIR)/line_margin
+	mkdir -p $(DIRECTED_DIR)/line_margin/plain $(DIRECTED_DIR)/line_margin/late
+	$(call directed_sources,design.json,,$(DIRECTED_DIR)/line_margin/sources.f)
+	for set in plain late; do \
+	    late=; [ $$set = late ] && late=+late=$(DIRECTED_MARGIN_LATE); \
+	    for phase in $(DIRECTED_PHASES); do \
+	        log=$(DIRECTED_DIR)/line_margin/$$set/clk_start_$$phase.log; \
+	        $(DIRECTED_SIM) $(DIRECTED_TOP_OPTIONS) -f $(DIRECTED_DIR)/line_margin/sources.f --top top_bench \
+	            +test=line_margin +clk_start=$$phase +margin_phases=$(DIRECTED_MARGIN_STEPS) \
+	            +time_limit=$(DIRECTED_MARGIN_LIMIT) $$late > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	        grep -q '^BENCH PASS' $$log || exit 1; \
+	        grep '^FIGURE' $$log | sed "s/^/$$set, clk start $$phase ns: /"; \
+	    done; \
+	    cat $(DIRECTED_DIR)/line_margin/$$set/clk_start_*.log | awk -v set=$$set '$$1 == "MARGIN" { \
+	        lines++; \
+	        if ($$7 != "B" && (worst == "" || $$5 > worst)) worst = $$5; \
+	        if ($$7 == "B") taken[lines] = $$5 } \
+	        END { \
+	        if (lines == 0 || worst == "") { print "line margin " set ": no lines on both sides of the change"; exit 1 } \
+	        clear = ""; \
+	        for (line in taken) if (taken[line] > worst && (clear == "" || taken[line] < clear)) clear = taken[line]; \
+	        printf "FIGURE %s, all runs, %d lines: largest gap with a state other than B %.3f ns (%.3f hclk cycles), every line takes B from %.3f ns (%.3f hclk cycles)\n", \
+	            set, lines, worst, worst / 20.0, clear, clear / 20.0 }' || exit 1; \
 	done
