@@ -273,6 +273,7 @@ module top_bench;
   // its last pixel. Inputs change at falling edges, away from the edges that sample them.
   logic source_run = 1'b0;
   int beat_count = 0;
+  int line_pixels = LINE_PIXELS;
 
   always @(posedge clk) begin
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
@@ -282,8 +283,8 @@ module top_bench;
   always @(negedge clk) begin
     s_axis_tvalid <= source_run;
     s_axis_tdata <= {16'(beat_count * 3), 16'(beat_count * 5), 16'(beat_count * 7), 16'(beat_count)};
-    s_axis_tuser <= (beat_count % (8 * LINE_PIXELS)) == 0;
-    s_axis_tlast <= (beat_count % (8 * LINE_PIXELS)) == 8 * LINE_PIXELS - 1;
+    s_axis_tuser <= (beat_count % (8 * line_pixels)) == 0;
+    s_axis_tlast <= (beat_count % (8 * line_pixels)) == 8 * line_pixels - 1;
   end
 
   // STREAM PORT MONITOR
@@ -595,6 +596,179 @@ module top_bench;
     check(1'b1, "figures taken");
   endtask
 
+  // CONFIGURATION AGAINST A LINE START
+  // Two THRESH writes back to back at an idle block, then a line of one pixel whose first
+  // beat is taken a chosen gap after the end of the second write's data phase. The gap is
+  // swept over clk edges at several phases of clk against that end. This is a measurement,
+  // not a test: no port shows which threshold a line latched, so the bench peeks at the
+  // sequencer's latched threshold and accept, and at the core's configuration.
+  int margin_phases = 8;
+  real margin_tolerance = 0.02;
+  realtime first_beat = 0.0;
+  realtime line_accept = 0.0;
+  realtime thresh_arrival = 0.0;
+  int line_ends = 0;
+
+  always @(posedge clk) begin
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && s_axis_tuser === 1'b1)
+      first_beat = $realtime;
+    if (dut.u_seq.accept_first === 1'b1)
+      line_accept = $realtime;
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast === 1'b1)
+      line_ends++;
+  end
+
+  always @(dut.u_regs.cfg_thresh)
+    thresh_arrival = $realtime;
+
+  function automatic real wrap(input real value, input real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  // Outcome 0: the threshold held before, 1: the first write, 2: the second write
+  task automatic margin_case(input real phase, input int edge_index, input logic [15:0] first, input logic [15:0] second,
+                             output real gap, output int outcome, output real arrival, output real latch);
+    realtime write_end;
+    realtime seen_end;
+    real offset;
+    real found;
+    int searches;
+    int ends;
+    int beats;
+    logic [15:0] taken;
+
+    // Falling hclk edge whose write end has the next clk edge at the wanted phase
+    searches = 0;
+    do begin
+      @(negedge hclk);
+      write_end = $realtime + 50.0;
+      found = clk_period - wrap(write_end - clk_rise, clk_period);
+      offset = wrap(found - phase + clk_period / 2.0, clk_period) - clk_period / 2.0;
+      searches++;
+    end while ((offset > margin_tolerance || offset < -margin_tolerance) && searches < 4000);
+    if (searches >= 4000)
+      check(1'b0, $sformatf("no hclk edge found for phase %0.3f ns", phase));
+    gap = found + edge_index * clk_period;
+
+    ends = line_ends;
+    master.clear();
+    master.add(ADDRESS_THRESH, 1'b1, 3'd2, {16'h0, first});
+    master.add(ADDRESS_THRESH, 1'b1, 3'd2, {16'h0, second});
+    fork
+      master.run();
+      begin
+        repeat (3) begin
+          do
+            @(posedge hclk);
+          while (hreadyout !== 1'b1);
+        end
+        seen_end = $realtime;
+      end
+      begin
+        // Raised between two clk edges, so the source offers beat 0 at the falling edge
+        // ahead of the wanted rising edge
+        #(write_end + gap - 0.75 * clk_period - $realtime);
+        beats = beat_count + 8;
+        source_run = 1'b1;
+        while (beat_count != beats) begin
+          @(posedge clk);
+          #0.1;
+        end
+        source_run = 1'b0;
+      end
+    join
+
+    for (int cycle = 0; cycle < 40000 && line_ends == ends; cycle++)
+      @(posedge clk);
+    taken = dut.u_seq.line_thresh;
+    outcome = (taken === second) ? 2 : ((taken === first) ? 1 : 0);
+    arrival = thresh_arrival - write_end;
+    latch = (line_accept - first_beat) / clk_period;
+    if (seen_end != write_end || first_beat - write_end > gap + 0.01 || first_beat - write_end < gap - 0.01
+        || line_ends == ends || line_accept < first_beat)
+      check(1'b0, $sformatf("phase %0.3f ns, gap %0.3f ns: write end %0.3f ns, first beat %0.3f ns, accept %0.3f ns",
+                            phase, gap, seen_end, first_beat, line_accept));
+    $display("MARGIN phase %0.3f gap %0.3f outcome %s threshold arrival %0.3f latch %0.0f", found, gap,
+             outcome == 2 ? "B" : (outcome == 1 ? "A" : "old"), arrival, latch);
+    repeat (6) @(posedge hclk);
+  endtask
+
+  task automatic line_margin();
+    int outcome;
+    real arrival;
+    real latch;
+    real phase;
+    real gap;
+    real worst_gap;
+    real worst_phase;
+    real clear_gap;
+    real taken_gaps[$];
+    real arrival_low;
+    real arrival_high;
+    real latch_low;
+    real latch_high;
+    int cases;
+    int outcomes[3];
+    logic error;
+    bit seen;
+
+    void'($value$plusargs("margin_phases=%d", margin_phases));
+    line_pixels = 1;
+    m_axis_tready = 1'b1;
+    wait_ready("before the line margin");
+    write(ADDRESS_CTRL, 32'h0000_00F1, error);
+    wait_tready("before the line margin", seen);
+
+    worst_gap = -1000.0;
+    worst_phase = 0.0;
+    clear_gap = 1000.0;
+    arrival_low = 1000.0;
+    arrival_high = -1000.0;
+    latch_low = 1000.0;
+    latch_high = -1000.0;
+    cases = 0;
+    outcomes = '{0, 0, 0};
+    for (int step = 0; step < margin_phases; step++) begin
+      phase = wrap(clk_start + step * clk_period / margin_phases, clk_period);
+      for (int edge_index = -5; edge_index <= 26; edge_index++) begin
+        if (phase + edge_index * clk_period < -40.0 || phase + edge_index * clk_period > 200.0)
+          continue;
+        margin_case(phase, edge_index, 16'(16'h2000 + 2 * cases), 16'(16'h2001 + 2 * cases), gap, outcome, arrival,
+                    latch);
+        cases++;
+        outcomes[outcome]++;
+        if (outcome == 2)
+          taken_gaps.push_back(gap);
+        if (outcome != 2 && gap > worst_gap) begin
+          worst_gap = gap;
+          worst_phase = wrap(gap, clk_period);
+        end
+        if (arrival < arrival_low)
+          arrival_low = arrival;
+        if (arrival > arrival_high)
+          arrival_high = arrival;
+        if (latch < latch_low)
+          latch_low = latch;
+        if (latch > latch_high)
+          latch_high = latch;
+      end
+    end
+    $display("FIGURE line margin sweep: %0d lines, %0d phases, gaps -40 to 200 ns, %0d old, %0d A, %0d B", cases,
+             margin_phases, outcomes[0], outcomes[1], outcomes[2]);
+    $display("FIGURE line margin largest gap with a state other than B: %0.3f ns, %0.3f hclk cycles, phase %0.3f ns",
+             worst_gap, worst_gap / 20.0, worst_phase);
+    foreach (taken_gaps[index])
+      if (taken_gaps[index] > worst_gap && taken_gaps[index] < clear_gap)
+        clear_gap = taken_gaps[index];
+    $display("FIGURE line margin smallest gap from which every line takes B: %0.3f ns, %0.3f hclk cycles", clear_gap,
+             clear_gap / 20.0);
+    $display("FIGURE line margin second threshold at the core after the write end: %0.3f to %0.3f ns", arrival_low,
+             arrival_high);
+    $display("FIGURE line margin clk cycles from the first beat to the line start latch: %0.0f to %0.0f", latch_low,
+             latch_high);
+    check(outcomes[2] > 0 && outcomes[0] + outcomes[1] > 0, "the sweep gave lines on both sides of the change");
+  endtask
+
   // SEQUENCE
   initial begin
     #100.0;
@@ -609,13 +783,16 @@ module top_bench;
       "mbist_update": mbist_update();
       "mbist_hold": mbist_hold();
       "measure": measure();
+      "line_margin": line_margin();
       default: check(1'b0, "unknown test");
     endcase
     finish();
   end
 
   initial begin
-    #3000000.0;
+    real limit = 3000000.0;
+    void'($value$plusargs("time_limit=%f", limit));
+    #(limit);
     check(1'b0, "time-out");
     finish();
   end
