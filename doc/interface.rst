@@ -144,6 +144,14 @@ budgets are 3.0 ns on the pixel input, 3.8 ns on the score output, 9 ns on
 AHB-Lite and 20 ns on the TAP and scan ports, for inputs and outputs alike.
 In scan shift all ports belong to the tester with 20 ns.
 
+Clocks
+======
+
+The three clocks are asynchronous to each other. Each may run at any
+frequency up to its rated one (133 MHz for ``clk``, 50 MHz for ``hclk`` and
+20 MHz for ``tck``), with no relation to the others. The figures that this
+document gives in ``hclk`` cycles hold at the rated frequencies.
+
 Pixel input
 ===========
 
@@ -152,15 +160,20 @@ A pixel is 32 bands in eight beats. Beat ``b`` carries bands ``4b`` to
 16-bit number. The scene mean is removed upstream.
 
 A beat is taken in a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are
-both high. ``s_axis_tready`` is registered. It is low while any of these
+both high. ``s_axis_tready`` is registered, and changes only at ``clk``
+edges except when ``rst_n`` falls (see Resets). It is low while any of these
 holds:
 
-- the core is in reset, or has not yet fetched its configuration after a
-  reset,
+- ``rst_n`` is low, the core is in reset, or the core has not yet fetched
+  its configuration after a reset,
 - ``CTRL.ENABLE`` is 0,
 - the MBIST enable is set,
-- no slot of the window ring is free, or the ring holds four line starts or
-  ends that the sequencer has not yet taken.
+- no slot of the window ring is free,
+- the two-entry input buffer is full, which a vector read of the bank that
+  the next beat writes can cause for a cycle,
+- five pixels that start or end a line, a pixel that does both counting
+  once, wait for the sequencer. The last beat of a sixth such pixel then
+  waits in the input buffer, and the buffer fills behind it.
 
 Taking a beat while ``s_axis_tvalid`` is low does nothing, and the source may
 raise or drop ``s_axis_tvalid`` in any cycle.
@@ -175,7 +188,9 @@ their line. A line of one pixel has ``s_axis_tuser`` on beat 0 and
 in the records are 16 bits wide, so they wrap on a line of more than 65,535
 pixels.
 
-The following cases break these rules. Each sets ``STATUS.PROTO``.
+The following cases break these rules. Each sets ``STATUS.PROTO``. A
+``s_axis_tlast`` on a beat other than 7 sets it at that beat, and the other
+three set it when the sequencer reaches that pixel in the stream.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +203,9 @@ The following cases break these rules. Each sets ``STATUS.PROTO``.
        starts with this pixel.
    * - ``s_axis_tuser`` on a beat other than 0
      - The partial pixel is discarded. This beat becomes beat 0 of a new line
-       as above.
+       as above. A line is open only once its first pixel has completed, so
+       a ``s_axis_tuser`` on a later beat of a line's first pixel ends that
+       line with no record.
    * - ``s_axis_tlast`` on a beat other than 7
      - The flag is ignored, and the pixel and line go on.
    * - a pixel with no open line
@@ -255,11 +272,16 @@ Handshake
 
 A record is sent in a cycle where ``m_axis_tvalid`` and ``m_axis_tready`` are
 both high. ``m_axis_tvalid`` stays high, and ``m_axis_tdata`` and
-``m_axis_tlast`` stay unchanged, until the record is taken. Records wait in a
-256-entry FIFO, so the output may be stalled for any number of cycles without
-loss. A stalled output holds back new pixels through the window ring once
-the FIFO cannot take five more records, and then ``s_axis_tready`` falls when
-the ring is full.
+``m_axis_tlast`` stay unchanged, until the record is taken. Only ``rst_n``
+and the entry into MBIST withdraw a record that is offered (see Resets and
+Memory BIST). ``m_axis_tdata`` and ``m_axis_tlast`` change only at ``clk``
+edges, and ``m_axis_tvalid`` does too except when ``rst_n`` falls.
+
+Records wait in a 256-entry FIFO, so the output may be stalled for any
+number of cycles without loss. After a stall the FIFO sends one record every
+two cycles. A stalled output holds back new pixels through the window ring
+once the FIFO cannot take five more records, and then ``s_axis_tready``
+falls when the ring is full.
 
 Record timing
 -------------
@@ -290,9 +312,10 @@ slots 0 to 3 in slot order, then the line end):
    * - the line end alone
      - 10
 
-``tests/cases/records.hex`` holds the offsets of all 32 patterns. The result
-cycles follow these figures, where a beat's cycle is the cycle of its
-handshake and "in time" is the stated condition:
+``tests/cases/records.hex`` holds the offsets of all 32 patterns. At four
+lanes the result cycles follow these figures, where a beat's cycle is the
+cycle of its handshake and "in time" is the stated condition. With five or
+six lanes the offsets of ``records.hex`` hold and the intervals are free.
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +330,8 @@ handshake and "in time" is the stated condition:
    * - the same without a pixel behind it
      - 2,277
      - no further pixel taken before that result
-   * - result to result of two full-window pixels of a line (pixel index at
-       least ``N + G + 2``)
+   * - result to result of two full-window pixels of a line (both with
+       pixel index ``N + G + 2`` or more)
      - 1,776
      - each pixel's last beat at least 66 cycles before the result of the
        pixel two ahead of it, for this pixel and the next
@@ -316,17 +339,24 @@ handshake and "in time" is the stated condition:
      - 1,774
      - as above
    * - result of the line ahead's last pixel to the result of a line's
-       pixel 0
+       pixel 0, line ahead of two or more pixels
      - 2,207
      - pixel 0's last beat at least 72 cycles before that result, and pixel
        1's at most 380 cycles after it
    * - the same for a line of one pixel
      - 2,205
      - pixel 0's last beat as above
+   * - the same two intervals where the line ahead has one pixel
+     - 2,215 and 2,213
+     - as above
 
-The block is idle when the line ahead's end record has been taken. For
-example, when the line ahead's last pixel writes only the line end and the
-new line's pixel 0 detects slot 0 only, the first record of the new line
+The block is idle when the line ahead's end record has been taken before
+pixel 0's first beat. A line behind a line of one pixel also waits until the
+lanes are idle, which gives the last row. Intervals between earlier pixels
+of a line (pixel index below ``N + G + 2``) are free.
+
+For example, when the line ahead's last pixel writes only the line end and
+the new line's pixel 0 detects slot 0 only, the first record of the new line
 leaves 2,207 + 6 - 10 = 2,203 cycles after the end record. Two pixels in
 steady state with the same detections follow each other by 1,776 cycles at
 every record.
@@ -343,9 +373,8 @@ The slave answers word accesses (``hsize`` = 2) with ``hsel`` high and
 change nothing. IDLE and BUSY transfers get a zero-wait OKAY. Unmapped
 addresses read 0 and ignore writes with OKAY. Register reads and writes have
 no wait states and are served whatever the state of the core. Only target
-writes can wait, as described below. Where releases differ, this document
-gives the behaviour of releases 1.2.1 and 1.3, which is the same, and names
-the earlier one. ``hrdata`` is 0 outside the data phase of a read.
+writes wait, as described below. ``hrdata`` is 0 outside the data phase of a
+read.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +433,7 @@ STATUS 0x08 once the core is ready, WINDOW 0x840, DIAG 32 and THRESH 0x8000.
        makes targets 4 to 7 active.
    * - CTRL.TEN
      - 4'hF
-     - Enable of each target slot.
+     - Enable of each target slot. Bit ``4+k`` of CTRL enables slot ``k``.
    * - STATUS.CLAMP
      - 0
      - Sticky. A rotation floored ``x`` since the last clear.
@@ -441,9 +470,11 @@ Configuration
 -------------
 
 The registers live on ``hclk``. Their values cross to the core as held data
-behind a toggle request and acknowledge. A snapshot register is reloaded from
-the registers whenever a register changes and no transfer is in flight, and
-the core takes the snapshot on the synchronized request and then acknowledges.
+behind a toggle request and acknowledge. Every write to CTRL, WINDOW, DIAG or
+THRESH starts a transfer, also one that writes the value already held, and
+so does a STATUS write with bit 0 or 1 set. A transfer starts once no other
+is in flight. A snapshot register is then loaded from the registers, and the
+core takes the snapshot on the synchronized request and then acknowledges.
 A register write during a transfer is accepted with OKAY and no wait, and
 starts another transfer after the acknowledge, so the core ends up with the
 last written values.
@@ -464,9 +495,7 @@ If a line start has already latched the new half, the swap happens: that
 line runs on the new half, PENDING reads 1 once ACTIVE_LIB follows, and the
 next line start swaps back. The register block judges target writes only
 once the written value has reached the core (see Target library), so they
-always see the outcome. In release 1.2 and earlier, PENDING read 0 from the
-write-back on, and a target pair written in the few cycles before a line
-start could get OKAY and go to the half that line read.
+always see the outcome.
 
 Writing 1 to STATUS.CLAMP or STATUS.PROTO clears that bit. The clear crosses
 to the core with the next snapshot transfer, and the bit reads 0 from the end
@@ -491,13 +520,19 @@ a 64-bit write of bands ``4b`` to ``4b+3`` (``b = w div 2``) to the library
 memory, together with the even word written last. The data phase of the odd
 word waits, with ``hreadyout`` low, until the core acknowledges the write.
 
-Every target word, even or odd, first waits with ``hreadyout`` low while the
-core is up and a configuration transfer is due or in flight, and for two
-``hclk`` cycles after its acknowledge. The core then holds CTRL.LIB as the
-register block has it, and ACTIVE_LIB has crossed back, so PENDING gives the
-half that the next line will take. The wait is 6 to 12 ``hclk`` cycles after
-a register write, a STATUS clear included, and none when no register has
-changed. Release 1.2 and earlier had no such wait.
+The register block decides every target word in the first cycle of its
+data phase, so each word has one wait state with ``hreadyout`` low. After it
+an even word with no transfer due gets OKAY, and a refused word gets the two
+cycles of ERROR.
+
+The decision itself waits, with ``hreadyout`` low, while the core is up and a
+configuration transfer is due or in flight, and for two ``hclk`` cycles after
+its acknowledge. The core then holds CTRL.LIB as the register block has it,
+and ACTIVE_LIB has crossed back, so PENDING gives the half that the next line
+will take. With the deciding cycle included, ``hreadyout`` is low for 8
+``hclk`` cycles at the rated clocks when the word follows a register write,
+a STATUS clear included, and for the deciding cycle alone when no register
+has been written.
 
 .. list-table::
    :header-rows: 1
@@ -509,39 +544,39 @@ changed. Release 1.2 and earlier had no such wait.
      - waits with ``hreadyout`` low until two ``hclk`` cycles after the
        acknowledge, then as below
    * - while STATUS.PENDING is 1
-     - ERROR, nothing changes
+     - ERROR after the wait state, nothing changes
    * - while the core is in reset or in MBIST
-     - ERROR at once, nothing changes
-   * - odd word waiting when ``rst_n`` is asserted
-     - ERROR when the synchronized core reset flag rises. The pair has
-       been written if ``rst_n`` came in the last few ``hclk`` cycles
-       before the core's acknowledge reached the register block, and is
-       lost otherwise.
+     - ERROR after the wait state, nothing changes
+   * - odd word waiting when ``rst_n`` is asserted or MBIST is entered
+     - ERROR, unless the core has written the pair and its acknowledge
+       reaches the register block ahead of the core reset, which gives
+       OKAY. At the rated clocks a word whose pair the core has not written
+       when ``rst_n`` falls or the MBIST hold begins always gets ERROR.
+       After ERROR the pair may or may not have been written, since the
+       core runs on for two ``clk`` edges before its reset.
    * - in the first cycles after ``hresetn``
      - waits with ``hreadyout`` low until the register block sees the core
-       (about 6 ``hclk`` cycles) and the default configuration has reached
-       it, then as above
-   * - otherwise
-     - OKAY
+       and the default configuration has reached it, then as above
+   * - even word, otherwise
+     - OKAY after the wait state
+   * - odd word, otherwise
+     - OKAY once the core has written the pair
 
 A target write gets ERROR while the core is in reset, until the register
 block sees the core up again, a few ``hclk`` cycles after the core reset is
 released. The core then fetches the configuration, and target writes wait
 for it, so STATUS.CORE_READY reads 1 before the first target write after
-``rst_n`` gets OKAY. In release 1.2 and earlier a target write could get
-OKAY a few ``hclk`` cycles before CORE_READY read 1. The core reset reaches the
-register block through a two-flop synchronizer, so an even target word
-written in the first two ``hclk`` cycles after ``rst_n`` falls can still get
-OKAY. An even word is only held, and the odd word that would complete its
-pair gets ERROR, so the library memory does not change while the core is in
-reset.
+``rst_n`` gets OKAY. The core reset begins two ``clk`` edges after ``rst_n``
+falls and reaches the register block a few ``hclk`` cycles later, so an even
+word decided in between can still get OKAY. An even word is only held, and
+the odd word that would complete its pair gets ERROR, so the library memory
+does not change while the core is in reset.
 
 After ``hresetn`` the core-side fields of STATUS (CLAMP, PROTO, PENDING,
 CORE_READY and ACTIVE_LIB) read 0 until the register block sees the core
 again, a few ``hclk`` cycles after the reset ends. Software waits for
-STATUS.CORE_READY before it reads them. CLAMP and PROTO are held in the
-core, so after ``hresetn`` alone they read the core's sticky bits again,
-and a clear that had not yet crossed to the core is lost.
+STATUS.CORE_READY before it reads them. What CLAMP and PROTO then read is
+given under Resets.
 
 Test access
 ===========
@@ -558,17 +593,20 @@ boundary register.
      - data register
    * - IDCODE
      - 4'b0001
-     - 32 bits, ``32'h3ACE0001`` in release 1.3, ``32'h2ACE0001`` in
-       release 1.2.1 and ``32'h1ACE0001`` before. Selected after a TAP
-       reset.
+     - 32 bits, ``32'h4ACE0001`` in release 1.4, ``32'h3ACE0001`` in
+       release 1.3, ``32'h2ACE0001`` in release 1.2.1 and ``32'h1ACE0001``
+       before. Selected after a TAP reset.
    * - MBIST_CTRL
      - 4'b0100
      - 4 bits, ``[0]`` enable, ``[1]`` start, ``[2]`` clear, ``[3]``
-       reserved.
+       reserved. Capture-DR loads the value last updated, with bit 3 as 0,
+       so an update without a shift changes nothing.
    * - MBIST_STATUS
      - 4'b0101
-     - 16 bits read only, ``[0]`` done, ``[1]`` any fail, ``[12:2]`` fail of
-       each memory (ring banks 0 to 4, lanes 0 to 3, FIFO, target library).
+     - 16 bits read only, ``[0]`` done, ``[1]`` any fail, ``[8+LANES:2]``
+       the fail bits of ring banks 0 to 4, lanes 0 to ``LANES-1``, the FIFO
+       and the target library in that order (``[12:2]`` at four lanes).
+       The bits above read 0.
    * - BYPASS
      - 4'b1111
      - 1 bit. All other codes select it as well.
@@ -578,24 +616,33 @@ Memory BIST
 
 While the MBIST enable is set, the core is held in reset, takes no pixel and
 sends no record, and all memories are driven by the BIST controller at core
-speed. The memories switch to their BIST inputs 8 cycles after the hold
-begins and back 8 cycles before it ends, always while no memory is enabled.
+speed. At the first ``clk`` edge of the hold ``s_axis_tready`` and
+``m_axis_tvalid`` fall and ``m_axis_tdata`` is cleared, one edge before the
+core reset begins. The memories switch to their BIST inputs 8 cycles after
+the hold begins and back 8 cycles before it ends, always while no memory is
+enabled.
+
+The controller sees each update of MBIST_CTRL whole, provided that two
+updates are at least two ``clk`` cycles apart. At the rated clocks this
+always holds, because an update takes at least four ``tck`` cycles.
 
 A run starts when MBIST_CTRL.start is 1 and has been 0 since the previous run
 began, so an enable and a start in one update of the data register work, and a
 start left at 1 starts nothing more. A start written with the enable waits
-until the memories are in BIST mode. A rising clear clears done and fail, and
-each run start clears the sticky fail bits of the memories. A run is March C-
-over all 11 memories at once with a solid and a checkerboard background, 5,632
-access cycles. A lane memory is written and read on port A and then read on
-port B. Done and fail cross back to ``tck``, and MBIST_STATUS holds the fail
-bits taken when done rose. The fail bits of a run stay until the next run
-ends or a clear comes between runs, so a run that begins at once after
-another (a queued start, see Requests that meet) cannot clear them before
-the TAP has taken them. Done is then high for one ``clk`` cycle only, and
-MBIST_STATUS may show the first run's result for about one ``tck`` cycle or
-not at all. A tester that queues a run reads the status after the second
-run ends. Reset clears enable, start and clear.
+until the memories are in BIST mode. ``rst_n`` also resets the controller's
+record of the last start, so a start still at 1 begins a run when the core
+reset ends, once the enable has brought the memories into BIST mode again. A
+rising clear clears done and fail, and each run start clears the sticky fail
+bits of the memories. A run is March C- over all 11 memories at once with a
+solid and a checkerboard background, 5,632 access cycles. A lane memory is
+written and read on port A and then read on port B. Done and fail cross back
+to ``tck``, and MBIST_STATUS holds the fail bits taken when done rose. The
+fail bits of a run stay until the next run ends or a clear comes between runs,
+so a run that begins at once after another (a queued start, see Requests that
+meet) cannot clear them before the TAP has taken them. Done is then high for
+one ``clk`` cycle only, and MBIST_STATUS may show the first run's result for
+about one ``tck`` cycle or not at all. A tester that queues a run reads the
+status after the second run ends. A TAP reset clears enable, start and clear.
 
 The March test overwrites all memories, the target library included, so the
 library must be written again after MBIST. Leaving MBIST resets the core, so
@@ -610,10 +657,23 @@ reset record and discards input until a beat with ``s_axis_tuser``.
 Resets
 ======
 
-Each reset is asserted asynchronously. ``rst_n`` is released through a
-synchronizer on ``clk``, ``hresetn`` is released synchronously by the fabric
-and acts directly, and ``trst_n`` acts directly on the TAP. In test mode all
-reset pins act directly.
+``hresetn`` is asserted asynchronously and released synchronously to
+``hclk`` by the fabric, and acts directly. ``trst_n`` acts directly on the
+TAP. ``rst_n`` is sampled on ``clk`` by a two-flop synchronizer, for
+assertion and release alike. The core clock domain (the core logic and the
+MBIST controller) enters reset at the second rising edge of ``clk`` after
+``rst_n`` falls and leaves it at the second rising edge after ``rst_n``
+rises, so ``clk`` must run while ``rst_n`` is low, for at least two rising
+edges. In test mode all reset pins act directly.
+
+``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as ``rst_n`` falls, two
+edges before the logic behind them is reset, so no transfer is ever taken by
+logic in reset. This is the only change of the stream outputs that is not at
+a ``clk`` edge. A neighbour that samples them at an edge close to the fall
+may take either level. A record taken there is whole, because
+``m_axis_tdata`` and ``m_axis_tlast`` change only at ``clk`` edges, and a
+beat taken there is lost with its pixel. ``m_axis_tdata``, and with it
+``m_axis_tlast``, is cleared at the edge after the core reset begins.
 
 .. list-table::
    :header-rows: 1
@@ -623,11 +683,11 @@ reset pins act directly.
      - while asserted
      - after release
    * - ``rst_n``
-     - The core clock domain is reset and the FIFO is emptied, so records not
-       yet sent are lost. ``s_axis_tready`` and ``m_axis_tvalid`` are 0.
-       The registers keep their values. A target write gets ERROR. An odd
-       word that was waiting may have been written although it gets
-       ERROR.
+     - The core clock domain is reset and the FIFO is emptied, so pixels
+       not yet scored and records not yet sent are lost.
+       ``s_axis_tready`` and ``m_axis_tvalid`` are 0. The registers keep
+       their values. A target write gets ERROR once the core reset has
+       reached the register block (see Target library).
      - The core fetches the whole configuration before ``s_axis_tready``
        rises. The first record is a reset record. Input is discarded until a
        beat with ``s_axis_tuser``. ACTIVE_LIB is 0, so PENDING equals
@@ -635,14 +695,19 @@ reset pins act directly.
    * - ``hresetn``
      - The registers and the handshake return to their reset values, and the
        AHB outputs give OKAY with ``hreadyout`` high. The core goes on with the
-       configuration it holds.
+       configuration it holds. The held even target word is kept. An odd
+       target word whose data phase ``hresetn`` cuts short may or may not
+       have been written.
      - The first access is taken in the first cycle. The default
        configuration crosses to the core, ENABLE acts when it arrives, and
        the other fields at the next line start. A swap that the core has
        already latched stands, and CTRL.LIB 0 swaps back at the following
        line start. Target writes wait until the default configuration has
        reached the core, so they see PENDING against the half the next
-       line takes. CLAMP and PROTO read the core's sticky bits again.
+       line takes. ``hresetn`` alone never makes the core take the last
+       snapshot or target pair again. CLAMP and PROTO are held in the core,
+       so they read its sticky bits again, and a clear that had not yet
+       crossed to the core is lost.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset with IDCODE selected, and the MBIST
        enable is clear. A running MBIST is aborted.
@@ -672,18 +737,19 @@ Requests that meet
        it is done.
    * - TLIB write during a configuration transfer
      - Waits until two ``hclk`` cycles after the acknowledge, then is
-       decided. Release 1.2 and earlier decided at once.
+       decided.
    * - TLIB write during a pending swap
      - ERROR after any wait for a transfer, nothing changes.
    * - TLIB write while the core is in reset
-     - ERROR, nothing changes.
+     - ERROR after the wait state, nothing changes.
    * - register write during a configuration transfer
      - OKAY without wait. A new transfer follows the acknowledge.
    * - configuration change against a line start
      - The order is free. A change that reaches the core before the
        sequencer starts loading the first pixel of a line applies to that
-       line, otherwise to the next one. A change meant for a given line is
-       written before the first beat of that line is sent.
+       line, otherwise to the next one. A change meant for a given line
+       ends at least 5 ``hclk`` cycles (at the rated
+       clocks) before the first beat of that line is sent.
    * - CTRL.LIB written while PENDING is 1
      - Written back to ACTIVE_LIB before the core latches the new half at a
        line start, PENDING clears and no swap happens. After that latch the
@@ -696,9 +762,7 @@ Requests that meet
    * - MBIST start while a run is going
      - Ignored while the run goes on. If start was 0 at any time after the
        run began, a start at 1 begins another run when this one ends, and
-       MBIST_STATUS gives the second run's result when it ends. In release
-       1.2 and earlier no second run followed when start rose again before
-       the first run ended.
+       MBIST_STATUS gives the second run's result when it ends.
    * - MBIST clear while a run is going
      - Ignored.
    * - MBIST enabled while pixels flow

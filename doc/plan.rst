@@ -602,56 +602,99 @@ Clocks, resets and modes
      - 50 ns (20 MHz)
      - tester or board
 
-The three clocks are asynchronous. Uncertainty is 0.23 ns for setup and 0.05
-ns for hold on all three clocks. Timing is signed off at slow (1.08 V, 125 C)
-and fast, with 5% OCV.
+The three clocks are asynchronous. Each may run at any frequency up to the
+one in the table, with no relation to the others, and figures given in
+``hclk`` cycles hold at the rated frequencies. Uncertainty is 0.23 ns for
+setup and 0.05 ns for hold on all three clocks. Timing is signed off at slow
+(1.08 V, 125 C) and fast, with 5% OCV.
 
 The crossings are few and narrow:
 
 - configuration and target-library writes from ``hclk`` to ``clk``, as held
   data behind a synchronized toggle request and acknowledge,
-- status and the core reset flag from ``clk`` to ``hclk``, each bit through
-  an ``ace_sync``,
-- the MBIST enable and start from ``tck`` to ``clk``, and done and fail back,
-  through ``ace_sync``.
+- from ``hclk`` to ``clk``, the requests with the fabric's reset flag, and
+  from ``clk`` to ``hclk``, the acknowledges with the core reset flag,
+  CLAMP, PROTO, ACTIVE_LIB and CORE_READY, each direction as one group,
+- the MBIST enable, start and clear from ``tck`` to ``clk`` as one group,
+  and done back through an ``ace_sync``, with the fail bits as held data.
+
+Every group of bits that one event can change together crosses through an
+``ace_sync_bus``. It is a two-flop synchronizer followed by a filter that
+passes the group only after two successive receiving edges have sampled it
+alike, so the receiving logic never sees a mix of old and new bits. This
+costs one receiving cycle more latency, or two when the bits resolve on
+neighbouring edges. The sending side must hold each value for at least two
+receiving cycles. Every handshake does, because each side holds its request
+or acknowledge until the other side answers. For MBIST_CTRL it requires at
+least two ``clk`` cycles between TAP updates, which holds at the rated
+clocks because an update takes at least four ``tck`` cycles of 50 ns.
 
 A held-data crossing is timed only by the asynchronous clock groups, because
 its data is loaded before the request toggles and held until the acknowledge
-returns, while the request reaches the other side through two flops. The
-held registers are the configuration snapshot and the target write register
-in the register block, and the fail bits of the MBIST controller, which the
-TAP loads only on the rising edge of the synchronized done.
+returns, while the request reaches the other side through the synchronizer
+and its filter. The held registers are the configuration snapshot and the
+target write register in the register block, and the fail bits of the MBIST
+controller, which the TAP loads only on the rising edge of the synchronized
+done.
 
 Resets
 ------
 
-Each clock has its own active-low reset, asserted asynchronously.
+Each clock has its own active-low reset.
 
-- ``rst_n`` is released through an ``ace_reset_sync`` on ``clk``.
-- ``hresetn`` acts directly on the register block. AHB-Lite releases it
-  synchronously to ``hclk``, so a synchronizer would only delay the first
-  access, which AHB-Lite cannot refuse.
-- ``trst_n`` resets the TAP directly. ``tms`` is high at release by the
-  convention of IEEE 1149.1, so the TAP stays in Test-Logic-Reset.
+- ``rst_n`` is sampled by an ``ace_reset_sync`` on ``clk``, two flops
+  without a reset of their own, for assertion as well as release. The core
+  clock domain (the core logic and the MBIST controller) enters reset at the
+  second rising edge of ``clk`` after ``rst_n`` falls and leaves it at the
+  second rising edge after ``rst_n`` rises. ``clk`` must therefore run while
+  ``rst_n`` is low, for at least two edges.
+- ``hresetn`` is asserted asynchronously and acts directly on the register
+  block. AHB-Lite releases it synchronously to ``hclk``, so a synchronizer
+  would only delay the first access, which AHB-Lite cannot refuse.
+- ``trst_n`` is asserted asynchronously and resets the TAP directly.
+  ``tms`` is high at release by the convention of IEEE 1149.1, so the TAP
+  stays in Test-Logic-Reset.
 
 In test mode the reset pins act directly, through a bypass in each reset
-synchronizer. No port accepts a transfer while the logic behind it is in
-reset.
+synchronizer.
+
+No port accepts a transfer while the logic behind it is in reset. At the
+stream ports ``s_axis_tready`` and ``m_axis_tvalid`` are their port
+registers ANDed with ``rst_n | test_mode``. They fall as soon as ``rst_n``
+falls, two edges before the logic behind them is reset, and this is the only
+change of the stream outputs that is not at a ``clk`` edge. At the edges in
+between, the ring may still take a beat on its own port register, which the
+source does not see taken, and the FIFO may still drop a record that the
+sink does not see. Both are lost in the reset, as is a beat taken before
+``rst_n`` fell. ``m_axis_tdata``, with ``m_axis_tlast`` as its bit 31, has no
+asynchronous reset and changes only at ``clk`` edges. It is cleared at the
+edge after the core reset begins and at the first edge of an MBIST hold. At
+that edge the two handshake registers are cleared as well, so on entry into
+MBIST the handshake outputs fall one edge before the core reset.
 
 A reset of one domain alone does the following.
 
 ``rst_n`` alone
    The whole ``clk`` domain is reset: ring, lanes, rotation and score units,
    FIFO, sequencer, target library control, MBIST controller and the core
-   side of the register block. Records in the FIFO are lost. While the core
-   is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and a target
-   write from AHB-Lite gets ERROR. A target write already waiting on the
-   handshake ends with ERROR when the synchronized reset flag rises. The
-   registers keep their values. After release the core fetches the whole
-   configuration and the library select over the handshake before
-   ``s_axis_tready`` rises. The core's half returns to 0, so the first
-   line takes the half that CTRL.LIB selects, and a swap that was pending
-   is carried out at that line start. The first record is a reset record with
+   side of the register block. Records in the FIFO are lost.
+   ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the fall of ``rst_n``,
+   and a target write from AHB-Lite gets ERROR once the core reset has
+   crossed to the register block. An odd target word waiting on the
+   handshake gets ERROR, unless the core has written its pair and the
+   acknowledge passes the crossing ahead of the core reset. Both cross in
+   one group, so the register block sees them in the order the core set
+   them. An acknowledge that the core gives after ``rst_n`` falls lasts at
+   most two ``clk`` cycles (15 ns) before the core reset, less than the
+   ``hclk`` cycle (20 ns) between the two samples that the filter compares.
+   At the rated clocks a word whose pair the core has not written when
+   ``rst_n`` falls therefore always gets ERROR, and its pair may or may not
+   have been written. Entry into MBIST gives the same. The registers keep
+   their values. After release the core fetches the whole configuration and
+   the library select over the handshake before ``s_axis_tready`` rises.
+   The core's half returns to 0, so the first line takes the half that
+   CTRL.LIB selects, and a swap that was pending is carried out at that
+   line start. The first record is a reset record with
    ``m_axis_tlast``, so the packetizer closes any line it had open. Input
    beats are discarded until a beat with ``s_axis_tuser``, which is always
    beat 0, so a reset in the middle of a pixel or a line cannot misalign the
@@ -667,14 +710,14 @@ A reset of one domain alone does the following.
    CTRL.LIB returns to 0 while the core may still hold LIB 1 for its next
    line. If a line start latches half 1 before the default configuration
    arrives, that line runs on half 1, ACTIVE_LIB reads 1 with PENDING set,
-   and the next line start returns to half 0. From release 1.2.1 a target
-   write waits until the default configuration has reached the core and
-   two ``hclk`` cycles after, so PENDING is judged on the half that the next
-   line takes and no write reaches the half a line reads. In release 1.2
-   and earlier a target pair written in the first cycles after the release
-   could go to half 1 with OKAY while a line read it. CLAMP and PROTO are
-   sticky bits of the core, so they read its value again, and a clear that
-   had not yet crossed is lost.
+   and the next line start returns to half 0. A target write waits until
+   the default configuration has reached the core and two ``hclk`` cycles
+   after, so PENDING is judged on the half that the next line takes and no
+   write reaches the half a line reads. The fabric's reset flag and the
+   requests fall together and cross in one group, so ``hresetn`` alone never
+   makes the core take the last snapshot or target pair again. CLAMP and
+   PROTO are sticky bits of the core, so they read its value again, and a
+   clear that had not yet crossed is lost.
 
 ``trst_n`` alone
    The TAP goes to Test-Logic-Reset with IDCODE selected, and the MBIST
@@ -687,15 +730,15 @@ synchronizer whose input is ``rst_n`` forced low while MBIST holds the core, so
 leaving MBIST is a core reset.
 
 Register accesses are served while the core is in reset. A target write gets
-ERROR from the cycle ``rst_n`` falls until the register block sees the core
-up again, a few ``hclk`` cycles after the core reset is released. After
-``hresetn`` a target write waits with ``hreadyout`` low until the register
-block sees the core side again (about 6 ``hclk`` cycles) and is then decided.
-From release 1.2.1 every target write also waits while the core is up and a
-configuration transfer is due or in flight, and for two ``hclk`` cycles after
-its acknowledge, which covers the return of ACTIVE_LIB through the same
-synchronizer. STATUS.CORE_READY therefore reads 1 before the first target
-write after a core reset gets OKAY.
+ERROR from the cycle in which the register block sees the core reset, a few
+``hclk`` cycles after ``rst_n`` falls, until it sees the core up again, a few
+``hclk`` cycles after the core reset is released. After ``hresetn`` a target
+write waits with ``hreadyout`` low until the register block sees the core
+side again and is then decided. Every target write also waits while the core
+is up and a configuration transfer is due or in flight, and for two ``hclk``
+cycles after its acknowledge, which covers the return of ACTIVE_LIB through
+the same synchronizer. STATUS.CORE_READY therefore reads 1 before the first
+target write after a core reset gets OKAY.
 
 Modes
 -----
@@ -737,7 +780,10 @@ lane SRAM is written and read on port A and then read on port B. The BIST
 enable changes only while ``MEN`` is low on all ports, because a change
 while the gated clock is low and the BIST clock high would give a false edge.
 Stopping MBIST, whether by clearing the enable or by a TAP reset,
-re-initializes the core as ``rst_n`` does.
+re-initializes the core as ``rst_n`` does. The controller takes the enable,
+start and clear through one group crossing ahead of its clock gate, so it
+sees each TAP update whole. The gate stays open for one cycle after they
+fall, so that the controller takes the fall in.
 
 Scan is inserted by the flow. Each rising-edge flop on ``clk`` and ``hclk``
 becomes a scan flop, and they are stitched by location into eight chains of
@@ -1100,18 +1146,24 @@ first.
      - 1,774
      - as above
    * - result of a line's first pixel after the result of the last pixel of
-       the line ahead
+       the line ahead, line ahead of two or more pixels
      - 2,207
      - pixel 0's last beat at least 72 cycles before that result, and pixel
        1's at most 380 cycles after it
    * - the same for a line of one pixel
      - 2,205
      - pixel 0 as above
+   * - the same two figures where the line ahead has one pixel
+     - 2,215 and 2,213
+     - as above
 
-The figures hold the stages above and nothing else. Where a condition fails,
-the pixel waits for its input and the figure is a lower bound. The
-testbench takes each pixel's result cycle from its first record and the
-offsets, and checks every record's offset and every figure whose condition
+The last row follows from the Accept stage, where a line behind a line of one
+pixel also waits for idle lanes. The model gives these two figures when a line
+of one pixel is put ahead, but its run does not write them, and ``timing.hex``
+does not hold them. The figures hold the stages above and nothing else. Where
+a condition fails, the pixel waits for its input and the figure is a lower
+bound. The testbench takes each pixel's result cycle from its first record and
+the offsets, and checks every record's offset and every figure whose condition
 holds exactly, in every run and line with the sink ready and no line clamp.
 
 The earlier schedule model of the lanes (``model/schedule.py``, kept for the
