@@ -50,12 +50,15 @@ check-models:
 	$(CHECK_PYTHON) $(OWN)/sim_models.py $(CHECK_DIR)/models
 
 # SCAN SHIFT
+# SCAN_PLUSARGS is for the fault runs only.
+SCAN_PLUSARGS ?=
+
 .PHONY: check-scan
 check-scan: check-models
 	rm -rf $(CHECK_DIR)/scan
 	mkdir -p $(CHECK_DIR)/scan
 	lengths=$$($(CHECK_PYTHON) $(OWN)/check_scan.py plusargs --stitch $(CHECK_STITCH)) || lengths=; \
-	$(call check_step,$(CHECK_DIR)/scan/sim,$(NETLIST_SIM) $(CHECK_NETLIST) $(OWN)/scan_shift_bench.v --top scan_shift_bench $$lengths)
+	$(call check_step,$(CHECK_DIR)/scan/sim,$(NETLIST_SIM) $(CHECK_NETLIST) $(OWN)/scan_shift_bench.v --top scan_shift_bench $$lengths $(SCAN_PLUSARGS))
 	$(CHECK_PYTHON) $(OWN)/check_scan.py verdict --folder $(CHECK_DIR)/scan --netlist $(CHECK_NETLIST) \
 	    --stitch $(CHECK_STITCH) --liberty $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ECO_PATCH_ARGUMENT)
 
@@ -175,6 +178,7 @@ checks:
 
 # CHECKS ON DAMAGED INPUTS
 # Each check must fail on a damaged copy of its input: a cut scan chain,
+# a scan output strobed in the cycle in which scan_en falls,
 # control flops without reset, a faulty SRAM taken for a good one, a slow
 # wire to one SRAM clock pin, plain AND gates in place of clock gates, an idle run with the
 # workload's activity, a floorplan with half its rows, a die wider than the frozen outline,
@@ -212,6 +216,7 @@ check-faults: check-extract
 	! $(CHECK_MAKE) check-utilization CHECK_DIR=$(FAULT_DIR)/outline CHECK_DEF=$(FAULT_DIR)/wide_die.def > $(FAULT_DIR)/outline.log 2>&1
 	grep -E '^FAULT die .* is not the frozen outline' $(FAULT_DIR)/outline/utilization/report.txt
 	$(CHECK_MAKE) check-spares-fault FAULT_DIR=$(FAULT_DIR)
+	$(CHECK_MAKE) check-scan-fault FAULT_DIR=$(FAULT_DIR)
 	$(if $(filter 1,$(MBIST_QUEUE)),$(CHECK_MAKE) check-mbist-queue-fault FAULT_DIR=$(FAULT_DIR))
 	@echo "every check failed on its damaged input"
 
@@ -227,6 +232,16 @@ check-mbist-queue-fault: $(MBIST_QUEUE_NETLIST) $(MBIST_QUEUE_DESIGN)
 	    CHECK_DESIGN=$(MBIST_QUEUE_DESIGN) MBIST_QUEUE=1 > $(FAULT_DIR)/queue.log 2>&1
 	grep -E '^FAULT run queued: MBIST_STATUS done read 1 at [0-9]+ ns, after the first run ended' \
 	    $(FAULT_DIR)/queue/mbist/report.txt
+
+# The scan check alone on a run of its bench that strobes scan_out in the
+# cycle in which scan_en falls, against the rule that the shift constraints
+# of scan_en rest on
+.PHONY: check-scan-fault
+check-scan-fault:
+	mkdir -p $(FAULT_DIR)
+	! $(CHECK_MAKE) check-scan CHECK_DIR=$(FAULT_DIR)/strobe SCAN_PLUSARGS=+early_strobe > $(FAULT_DIR)/strobe.log 2>&1
+	grep -E '^FAULT [0-9]+ of [0-9]+ strobes of scan_out came in the cycle in which scan_en changed' \
+	    $(FAULT_DIR)/strobe/scan/report.txt
 
 # The spare check alone on its damaged inputs, which need no extraction
 .PHONY: check-spares-fault
