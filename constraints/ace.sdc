@@ -42,13 +42,13 @@ set_output_delay {*}$outside -max $test_budget $core_scan_outputs
 set_output_delay {*}$outside -min 0.0 $core_scan_outputs
 
 # CORE RESET
-# Outside test mode rst_n reaches only the reset synchronizer, which it clears
-# at once and which releases the core two clocks later. In test mode it reaches
-# every core flop directly and is timed as an input.
+# Outside test mode rst_n reaches the reset synchronizers, which sample it, and
+# the gates of s_axis_tready and m_axis_tvalid, which it clears at once. In test
+# mode it reaches every core flop directly and is timed as an input.
 if {$reset_synchronized} {
     # The reset pin is asynchronous to clk, so its path is bounded like a crossing
     set_max_delay $crossing_bound -from [get_ports rst_n] -ignore_clock_latency
-    # Its release is caught by the synchronizer, so it has no hold check
+    # The synchronizers sample it and the port gates pass it on, so it has no hold check
     set_false_path -hold -from [get_ports rst_n]
 } else {
     set_input_delay {*}$outside -max $test_budget [get_ports rst_n]
@@ -83,12 +83,18 @@ set_output_delay {*}$outside -min 0.0 [get_ports tdo]
 
 # CROSSINGS
 # The three clocks are asynchronous. Every crossing passes a synchronizer or is
-# held data behind a synchronized handshake.
+# held data behind a synchronized handshake. In shift the tester drives clk and
+# hclk as one 40 ns clock, which the budget of scan_en against both implies, so
+# the paths between them are timed over its cycle rather than bounded. Their
+# hold stays cut, and the hold of scan_en is checked against each flop's clock.
 foreach {launch capture} {clk hclk hclk clk clk tck tck clk} {
-    # A crossing is bounded to one core period, not timed as a synchronous path
-    set_max_delay $crossing_bound -from [get_clocks $launch] -to [get_clocks $capture] -ignore_clock_latency
     # The receiving synchronizer or handshake makes hold meaningless here
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    if {$tester_clock && "tck" ni [list $launch $capture]} {
+        continue
+    }
+    # A crossing is bounded to one core period, not timed as a synchronous path
+    set_max_delay $crossing_bound -from [get_clocks $launch] -to [get_clocks $capture] -ignore_clock_latency
 }
 
 # VARIATION

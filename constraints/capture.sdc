@@ -8,6 +8,7 @@ set ahb_budget 9.0
 set test_budget 20.0
 set crossing_bound 7.5
 set reset_synchronized 0
+set tester_clock 0
 
 # Test mode selects the reset bypasses
 set_case_analysis 1 [get_ports test_mode]

@@ -759,9 +759,10 @@ Modes
      -
    * - shift
      - 1
-     - 1
+     - timed
      - 40, 50, 40 ns
-     - all ports belong to the tester with 20 ns
+     - all ports belong to the tester with 20 ns, ``clk`` and ``hclk`` in
+       phase
    * - capture
      - 1
      - 0
@@ -793,8 +794,20 @@ first stage of a synchronizer stays directly before its second stage, so no
 chain ends on it. The TAP flops on ``tck`` are not scanned, and the RTL has no
 falling-edge flop on ``clk`` or ``hclk``, because the chains have no lockup
 latches. Each scan output is its last flop ANDed with ``scan_en``, so it is
-constant outside shift. The clock gates take ``scan_en`` as their test
-enable.
+constant outside shift. The clock gates on ``clk`` and ``hclk`` take
+``scan_en`` as their test enable. The TAP's gates on ``tck`` keep a tie,
+since no TAP flop is scanned.
+
+Shift mode times ``scan_en`` as an input with the tester's 20 ns at both
+corners, to every scan flop, clock gate test enable and scan output gate,
+so the switch between shift and capture is checked at each of them. The
+other modes hold it at 0. The path from ``scan_en`` to ``scan_out`` gets two
+cycles, because the tester strobes ``scan_out`` only in a cycle that began
+with ``scan_en`` already at its new value. The own scan shift check asserts
+that rule at every strobe and holds ``scan_out`` at 0 while ``scan_en`` is
+low. The flow times ``scan_en`` with five ``clk`` cycles less its input
+delay (17.6 ns) and two ``hclk`` cycles, so that its buffer tree is built
+for the shift budget.
 
 ``rst_n`` is timed as an asynchronous input with a bound of 7.5 ns in the
 functional and BIST modes, held at 1 by case analysis in capture, and timed
@@ -1305,8 +1318,8 @@ four quadrants. The unit clock gates (ring read side, each lane, rotation
 unit, score unit, FIFO, target library, MBIST controller and sequencer) sit at
 the first level below the trunk, and synthesis adds register-bank gates from
 the enables inside the units. Only the AXI input handshake, the synchronizers
-and the pixel arrival logic are ungated. The test enable of each gate is
-``scan_en``.
+and the pixel arrival logic are ungated. The test enable of each gate on
+``clk`` and ``hclk`` is ``scan_en``.
 
 Insertion delay must stay at or below 3.0 ns to each flop and SRAM clock pin
 (``A_CLK``, ``B_CLK`` and the BIST clock pins), with skew at most 0.6 ns,

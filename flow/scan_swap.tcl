@@ -55,10 +55,17 @@ if {[llength $kept]} {
 puts "scan: $swapped flops swapped to scan flops"
 
 # CLOCK GATES
-# The test enable of every gate, the ones that synthesis added too, is scan_en,
-# so shift clocks every scan flop.
+# The test enable of every gate on clk and hclk, the ones that synthesis added
+# too, is scan_en, so shift clocks every scan flop. The TAP's gates on tck keep
+# their tie, since no TAP flop is scanned and scan_en is asynchronous to tck.
 set gates 0
-set clock_gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : ""} }] ?*]
+set clock_gates {}
+foreach cell [get_cells -filter "ref_name==sg13g2_slgcp_1" *] {
+    set clocks [lmap clock [get_property [get_pins -of_objects $cell -filter "name==CLK"] clocks] { get_name $clock }]
+    if {"clk" in $clocks || "hclk" in $clocks} {
+        lappend clock_gates [sta::sta_to_db_inst $cell]
+    }
+}
 foreach inst $clock_gates {
     set test_enable [$inst findITerm SCE]
     set old [$test_enable getNet]

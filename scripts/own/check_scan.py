@@ -64,11 +64,19 @@ def verdict(arguments):
         check.fault(f"the simulation ended with status {status}")
     seen = {}
     done = None
+    pause = None
+    strobes = None
     with open(log) as handle:
         for line in handle:
             match = re.match(r"SCAN chain (\d+) length (\d+) compared (\d+) mismatches (\d+) unknown (\d+) first_miss (-?\d+)", line)
             if match:
                 seen[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+            match = re.match(r"SCAN PAUSE cycles (\d+) compared (\d+) nonzero (\d+)", line)
+            if match:
+                pause = [int(value) for value in match.groups()]
+            match = re.match(r"SCAN STROBES checked (\d+) after_change (\d+)", line)
+            if match:
+                strobes = [int(value) for value in match.groups()]
             match = re.match(r"SCAN DONE chains (\d+) failed (\d+)", line)
             if match:
                 done = (int(match.group(1)), int(match.group(2)))
@@ -78,7 +86,8 @@ def verdict(arguments):
         check.fault("the simulation printed no result")
 
     check.note(f"netlist {arguments.netlist}, stitch report {arguments.stitch}")
-    check.note("shift with test_mode = 1 and scan_en = 1, 40 ns clock, from an unknown state, one sequence per chain")
+    check.note("shift with test_mode = 1 and scan_en = 1, 40 ns clock, from an unknown state, one sequence per chain, "
+               "with scan_en low for a few cycles halfway through and the clocks stopped meanwhile")
     check.note("")
     check.note("| chain | length | bits compared | mismatches | unknown | first mismatch (cycle) |")
     check.note("|---|---|---|---|---|---|")
@@ -94,6 +103,29 @@ def verdict(arguments):
             check.fault(f"chain {chain}: {mismatches} bits differ, {unknown} unknown, first at cycle {first}")
         if compared < MIN_COMPARED:
             check.fault(f"chain {chain}: only {compared} bits compared")
+
+    # SCAN ENABLE
+    # The shift constraints give scan_en two cycles to scan_out on the strobe
+    # rule that these counts hold.
+    check.note("")
+    if pause is None:
+        check.fault("the simulation printed no result for the pause with scan_en low")
+    else:
+        cycles, compared, nonzero = pause
+        check.note(f"scan_en low for {cycles} cycles: {compared} scan output bits strobed, {nonzero} not 0")
+        if compared < (cycles - 1) * CHAINS:
+            check.fault(f"only {compared} scan output bits strobed while scan_en was low")
+        if nonzero:
+            check.fault(f"{nonzero} scan output bits were not 0 while scan_en was low")
+    if strobes is None:
+        check.fault("the simulation printed no strobe count")
+    else:
+        checked, after_change = strobes
+        check.note(f"strobes checked against the rule {checked}, in the cycle in which scan_en changed {after_change}")
+        if checked < MIN_COMPARED:
+            check.fault(f"only {checked} strobes checked against the rule")
+        if after_change:
+            check.fault(f"{after_change} of {checked} strobes of scan_out came in the cycle in which scan_en changed")
 
     # EVERY SCAN FLOP IN A CHAIN
     try:

@@ -94,6 +94,36 @@ module scan_shift_bench;
         advance = {state[29:0], state[30] ^ state[27]};
     endfunction
 
+    // STROBE RULE
+    // A tester cycle begins at the time of a rising edge, whether or not the
+    // clock pulses. The shift constraints give the path from scan_en through
+    // the output gates to scan_out two cycles, so scan_out is strobed only
+    // where scan_en has kept its value since its cycle began.
+    realtime cycle_began = 0.0;
+    realtime scan_en_changed = 0.0;
+    integer  strobes = 0;
+    integer  strobes_after_change = 0;
+    reg      early_strobe;              // fault run: strobe right after scan_en falls
+
+    initial begin
+        early_strobe = $test$plusargs("early_strobe");
+    end
+
+    always @(scan_en) begin
+        scan_en_changed = $realtime;
+    end
+
+    task check_strobe;
+        begin
+            strobes = strobes + 1;
+            if (scan_en_changed >= cycle_began) begin
+                strobes_after_change = strobes_after_change + 1;
+                $display("SCAN ERROR scan_out strobed at %0.1f ns, %0.1f ns after scan_en changed in the same cycle",
+                         $realtime, $realtime - scan_en_changed);
+            end
+        end
+    endtask
+
     // SHIFT
     // Inputs change at the falling edge; outputs are sampled just before the
     // rising edge, so the bit shifted in before edge k leaves at edge k + length.
@@ -103,6 +133,55 @@ module scan_shift_bench;
     integer unknown [0:CHAINS-1];
     integer first_miss [0:CHAINS-1];
     integer failed;
+    reg     strobed;
+
+    // PAUSE
+    // Halfway through the comparison scan_en falls for a few tester cycles
+    // with the clocks stopped, so the chains keep their bits, and every scan
+    // output must read 0 at each strobe while it is low. It rises again one
+    // cycle ahead of the next shift.
+    localparam PAUSE_CYCLES = 3;
+    integer pause_cycle;
+    integer pause_compared = 0;
+    integer pause_nonzero = 0;
+    integer low;
+
+    task strobe_low;
+        begin
+            check_strobe;
+            for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+                pause_compared = pause_compared + 1;
+                if (scan_out[chain] !== 1'b0) begin
+                    pause_nonzero = pause_nonzero + 1;
+                end
+            end
+        end
+    endtask
+
+    task pause;
+        begin
+            scan_en = 1'b0;
+            #(PERIOD / 2 - 1);
+            if (early_strobe) begin
+                strobe_low;
+            end
+            #1;
+            cycle_began = $realtime;
+            for (low = 0; low < PAUSE_CYCLES; low = low + 1) begin
+                #(PERIOD / 2);
+                if (low == PAUSE_CYCLES - 1) begin
+                    scan_en = 1'b1;
+                end
+                #(PERIOD / 2 - 1);
+                if (low < PAUSE_CYCLES - 1) begin
+                    strobe_low;
+                end
+                #1;
+                cycle_began = $realtime;
+            end
+            #(PERIOD / 2);
+        end
+    endtask
 
     initial begin
         #1;
@@ -118,15 +197,21 @@ module scan_shift_bench;
             $finish;
         end
 
+        pause_cycle = longest + 128;
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+            if (cycle == pause_cycle) begin
+                pause;
+            end
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
                 sequence[chain] = advance(sequence[chain]);
                 scan_in[chain] = sequence[chain][0];
                 history[chain][cycle] = sequence[chain][0];
             end
             #(PERIOD / 2 - 1);
+            strobed = 1'b0;
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
                 if (cycle >= length[chain]) begin
+                    strobed = 1'b1;
                     compared[chain] = compared[chain] + 1;
                     if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1) begin
                         unknown[chain] = unknown[chain] + 1;
@@ -139,7 +224,11 @@ module scan_shift_bench;
                     end
                 end
             end
+            if (strobed) begin
+                check_strobe;
+            end
             #1;
+            cycle_began = $realtime;
             clk = 1'b1;
             hclk = 1'b1;
             #(PERIOD / 2);
@@ -156,6 +245,8 @@ module scan_shift_bench;
                 failed = failed + 1;
             end
         end
+        $display("SCAN PAUSE cycles %0d compared %0d nonzero %0d", PAUSE_CYCLES, pause_compared, pause_nonzero);
+        $display("SCAN STROBES checked %0d after_change %0d", strobes, strobes_after_change);
         $display("SCAN DONE chains %0d failed %0d", CHAINS, failed);
         $finish;
     end
