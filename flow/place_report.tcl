@@ -23,26 +23,43 @@ if {[regexp {WARNING|ERROR} $messages]} {
     error "the flow's constraints do not read cleanly"
 }
 # The spare flops hold their clock pins on a tie cell, so they are the only
-# unclocked registers allowed.
+# unclocked registers allowed. The timer lists an endpoint that only a
+# set_max_delay from an asynchronous input bounds (the first stage of the
+# core reset synchronizer) as unconstrained, so such an endpoint passes when
+# a bounded path reaches it.
 with_output_to_variable messages { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock }
 set gaps {}
 set spare_clocks 0
+set bounded 0
 set unclocked 0
+set unconstrained 0
 foreach line [split $messages "\n"] {
     if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
         set unclocked 1
+        set unconstrained 0
+    } elseif {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+        set unconstrained 1
+        set unclocked 0
     } elseif {$unclocked && [regexp {^\s+(\S+)$} $line - pin]} {
         if {[string match spare_c*_flop*/CLK $pin]} {
             incr spare_clocks
         } else {
             lappend gaps $line
         }
+    } elseif {$unconstrained && [regexp {^\s+(\S+)$} $line - pin]} {
+        set paths [find_timing_paths -to [get_pins $pin] -path_delay max]
+        if {[llength $paths] && [[lindex $paths 0] is_path_delay]} {
+            incr bounded
+        } else {
+            lappend gaps $line
+        }
     } elseif {[string trim $line] ne ""} {
         set unclocked 0
+        set unconstrained 0
         lappend gaps $line
     }
 }
-puts "flow checks: $spare_clocks spare flop clock pins held on ties"
+puts "flow checks: $spare_clocks spare flop clock pins held on ties, $bounded endpoints bounded by a maximum delay alone"
 if {[llength $gaps]} {
     puts [join $gaps "\n"]
     error "the flow's constraints leave gaps"
