@@ -121,8 +121,8 @@ check-floorplan: $(RESULTS)/3_place.odb
 	PLACED_ODB=$(RESULTS)/3_place.odb $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -v '^PASS'
 
 # The floorplan check must fail on a damaged copy: a turned SRAM, a pin on the
-# wrong edge, a cut chain, a spare flop on a chain and the score unit's
-# registers out of their place.
+# wrong edge, a cut chain, a spare flop on a chain, the score unit's
+# registers out of their place and a TAP clock gate on scan_en.
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(RESULTS)/3_place.odb
 	PLACED_ODB=$(RESULTS)/3_place.odb FAULT_ODB=$(BUILD)/fault.odb $(PNR) scripts/fault_floorplan.tcl > $(BUILD)/fault.log 2>&1
@@ -132,6 +132,7 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	grep -E '^FAIL chain [0-9] runs from' $(BUILD)/check_fault.log
 	grep -E "^FAIL [0-9]+% of the score unit's" $(BUILD)/check_fault.log
 	grep -E '^FAIL spare flop spare_c40_flop0 is on a chain' $(BUILD)/check_fault.log
+	grep -E '^FAIL 1 clock gates on tck take scan_en as their test enable' $(BUILD)/check_fault.log
 
 # SRAM TIE CELLS
 # Every pin that an SRAM wrapper ties off must sit on the net of one tie cell

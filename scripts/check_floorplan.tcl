@@ -381,14 +381,26 @@ foreach clock {clk hclk} {
     }
 }
 result [expr {$plain == 0}] "$plain flops on clk and hclk are left out of scan"
+# Gates on clk and hclk open in shift through scan_en. The TAP's gates on tck
+# keep a tie, since no TAP flop is scanned and scan_en is asynchronous to tck.
 set gates_off 0
+set tap_gates_on 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match spare_* [$inst getName]]
-            && [through_buffers [[$inst findITerm SCE] getNet]] ne [$block findNet scan_en]} {
-        incr gates_off
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set clocks [lmap clock [get_property [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name==CLK"] clocks] { get_name $clock }]
+    set takes_scan_en [expr {[through_buffers [[$inst findITerm SCE] getNet]] eq [$block findNet scan_en]}]
+    if {"clk" in $clocks || "hclk" in $clocks} {
+        if {!$takes_scan_en} {
+            incr gates_off
+        }
+    } elseif {$takes_scan_en} {
+        incr tap_gates_on
     }
 }
-result [expr {$gates_off == 0}] "$gates_off clock gates have a test enable other than scan_en"
+result [expr {$gates_off == 0}] "$gates_off clock gates on clk and hclk have a test enable other than scan_en"
+result [expr {$tap_gates_on == 0}] "$tap_gates_on clock gates on tck take scan_en as their test enable"
 
 puts "$checks checks, $failures failed"
 if {$failures} {

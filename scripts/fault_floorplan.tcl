@@ -55,4 +55,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A TAP clock gate on tck given scan_en as its test enable
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[[$inst findITerm CLK] getNet] getName] eq "tck"} {
+        [$inst findITerm SCE] disconnect
+        [$inst findITerm SCE] connect [$block findNet scan_en]
+        break
+    }
+}
+
 write_db $::env(FAULT_ODB)
