@@ -2,9 +2,9 @@
 # The benches of tb/directed run in poppy on the sources of a design JSON, with ace_sync
 # taken from tb/directed/ace_sync.sv. Its plusarg +late=INSTANCE:BIT makes that bit of every
 # matching synchronizer resolve one receiving edge late. 'make directed' runs every test on
-# the working tree. 'make directed-fault' runs them on release 1.3's sources, taken from
-# DIRECTED_BASE with git show, and passes only where every test fails with its expected
-# line. A run passes on exit 0 with the bench's BENCH PASS line and no FAIL line.
+# the working tree. 'make directed-fault' runs them on release 1.3's sources, rebuilt from
+# the working tree's by a committed patch, and passes only where every test fails with its
+# expected line. A run passes on exit 0 with the bench's BENCH PASS line and no FAIL line.
 DIRECTED_DIR := build/directed
 DIRECTED_BASE ?= 2c7841d
 DIRECTED_THREADS ?= 2
@@ -106,15 +106,21 @@ directed:
 	echo "directed: $$failed of $(words $(DIRECTED_TESTS)) tests failed on the working tree"; \
 	test $$failed = 0
 
+# Release 1.3's sources are the working tree's with DIRECTED_PATCH applied, so
+# that the run needs no history. make directed-patch writes the patch again
+# after a change of the RTL, from the commit DIRECTED_BASE.
+DIRECTED_PATCH := tests/cases/release_1.3_sources.patch
+
+.PHONY: directed-patch
+directed-patch:
+	git diff -R $(DIRECTED_BASE) -- design.json rtl > $(DIRECTED_PATCH)
+
 # Release 1.3's own design JSON names its sources
 directed-fault:
 	rm -rf $(DIRECTED_DIR)/base
 	mkdir -p $(DIRECTED_DIR)/base
-	git show $(DIRECTED_BASE):design.json > $(DIRECTED_DIR)/base/design.json
-	for name in $$(python3 -c 'import json; print(" ".join(json.load(open("$(DIRECTED_DIR)/base/design.json"))["files"]))'); do \
-	    mkdir -p $$(dirname $(DIRECTED_DIR)/base/$$name); \
-	    git show $(DIRECTED_BASE):$$name > $(DIRECTED_DIR)/base/$$name; \
-	done
+	cp -r design.json rtl $(DIRECTED_DIR)/base/
+	patch -p1 -s -f -d $(DIRECTED_DIR)/base < $(DIRECTED_PATCH)
 	$(call directed_sources,$(DIRECTED_DIR)/base/design.json,$(DIRECTED_DIR)/base/,$(DIRECTED_DIR)/base/sources.f)
 	$(call directed_run_all,$(DIRECTED_DIR)/base/sources.f,$(DIRECTED_DIR)/base)
 	missed=0; \
