@@ -604,3 +604,77 @@ Rows 43 and 44 come from the plan of the clock tree.
        margin of 0.06 ns, which was measured again on the new tree.
      - ``signoff run --only slack`` on run 34's layout (+0.094 ns) and the
        record run
+
+Review of release 1.4
+---------------------
+
+After release 1.4's RTL, constraints and documents stood, a reviewer with no
+part in them read the requirements, the specification's Clocks, Resets and
+Modes sections and the interface, worked cases through the RTL and
+simulated the register block alone with delays on the crossings. Rows 45 to
+49 are the faults shown. The layout of the record run (run 42) was already
+fixed, so each fix is a rule in the documents or stays open, as the row
+says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 24 8 28 37
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 45
+     - ``rst_n`` low across two edges but inside the setup window of each
+       may be sampled high at both, so the core is never reset, while the
+       gated ``s_axis_tready`` was low at an edge at which the ring's own
+       register took the beat; the corrector sends it again and it is taken
+       twice. A pulse that ends just after the core reset asserts lets the
+       handshake outputs rise between edges before the reset clears their
+       registers.
+     - major
+     - The documents require ``rst_n`` low for at least four rising edges
+       of a running ``clk``, which both synchronizers then sample low, and
+       the reset clears the port registers before ``rst_n`` rises. The gate
+       stays, since the held testbench requires both handshake outputs low
+       at every edge at which ``rst_n`` is low. Nothing in the block
+       enforces the pulse width.
+     - open: no test applies a short pulse
+   * - 46
+     - ``u_clk_reset`` and ``u_core_reset`` sample ``rst_n`` on their own,
+       so a glitch can reset the SRAM wrappers' read registers and the MBIST
+       controller without the core, which then takes a stale read.
+     - major
+     - Under the pulse rule of row 45 both synchronizers assert, at most one
+       edge apart, and the handshake outputs are low meanwhile, so nothing
+       leaves the block. Sampling the pin once for both is left to the next
+       revision of the RTL.
+     - open: reasoning only
+   * - 47
+     - The filter of ``ace_sync_bus`` needs the bits of one change to reach
+       the first stages within less than one receiving period, but the
+       crossing bound of 7.5 ns allows one bit 7.5 ns and another 0.2 ns, so
+       a mix could be sampled twice and pass.
+     - minor
+     - The specification states the need. In release 1.4's layout every path
+       into these first stages takes at most 0.47 ns at slow. A bound of
+       its own in the constraints is left to the next layout.
+     - timing query on run 41's layout; open for the constraints
+   * - 48
+     - With crossing paths of 6 ns the wait of a target word after a
+       register write is 9 ``hclk`` cycles at some phases, not the 8 that
+       the interface gave.
+     - minor
+     - The interface gives 8 for release 1.4, whose crossing paths are
+       under 0.5 ns, and names 9 for long paths.
+     - ``make directed-figures`` (zero delay); the reviewer's delayed copy
+   * - 49
+     - The specification said that the sending side holds each value of a
+       group for two receiving cycles, but CLAMP, PROTO and the acknowledges
+       can change on neighbouring ``clk`` edges.
+     - minor
+     - The specification now says that states shorter than two receiving
+       cycles may be skipped, and that every bit whose change must be seen
+       is held until it is answered.
+     - the directed tests (no harm found)

@@ -530,7 +530,9 @@ configuration transfer is due or in flight, and for two ``hclk`` cycles after
 its acknowledge. The core then holds CTRL.LIB as the register block has it,
 and ACTIVE_LIB has crossed back, so PENDING gives the half that the next line
 will take. With the deciding cycle included, ``hreadyout`` is low for 8
-``hclk`` cycles at the rated clocks when the word follows a register write,
+``hclk`` cycles at the rated clocks when the word follows a register write
+(9 if the crossing paths took several nanoseconds, which they do not in
+release 1.4),
 a STATUS clear included, and for the deciding cycle alone when no register
 has been written.
 
@@ -663,8 +665,12 @@ TAP. ``rst_n`` is sampled on ``clk`` by a two-flop synchronizer, for
 assertion and release alike. The core clock domain (the core logic and the
 MBIST controller) enters reset at the second rising edge of ``clk`` after
 ``rst_n`` falls and leaves it at the second rising edge after ``rst_n``
-rises, so ``clk`` must run while ``rst_n`` is low, for at least two rising
-edges. In test mode all reset pins act directly.
+rises. ``rst_n`` must stay low for at least four rising edges of a running
+``clk``. Both reset synchronizers then sample it low, and the core reset has
+cleared the port registers before ``rst_n`` rises again. A shorter pulse or
+a glitch may reset the MBIST controller without the core, or neither, and
+the handshake outputs may then rise between edges or a beat be taken twice.
+In test mode all reset pins act directly.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as ``rst_n`` falls, two
 edges before the logic behind them is reset, so no transfer is ever taken by

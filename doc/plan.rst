@@ -623,11 +623,16 @@ Every group of bits that one event can change together crosses through an
 passes the group only after two successive receiving edges have sampled it
 alike, so the receiving logic never sees a mix of old and new bits. This
 costs one receiving cycle more latency, or two when the bits resolve on
-neighbouring edges. The sending side must hold each value for at least two
-receiving cycles. Every handshake does, because each side holds its request
-or acknowledge until the other side answers. For MBIST_CTRL it requires at
-least two ``clk`` cycles between TAP updates, which holds at the rated
-clocks because an update takes at least four ``tck`` cycles of 50 ns.
+neighbouring edges. A state of the group that lasts less than two
+receiving cycles may be skipped, so every bit whose change must be seen is
+held until it is answered: each request and acknowledge stays until the
+other side answers, and the sticky bits stay until they are cleared. For
+MBIST_CTRL this requires at least two ``clk`` cycles between TAP updates,
+which holds at the rated clocks because an update takes at least four
+``tck`` cycles of 50 ns. The filter also needs the bits of one change to
+reach the first stages within less than one receiving period of each other.
+The crossing bound of 7.5 ns does not enforce that. In release 1.4's layout
+every path into these first stages takes at most 0.47 ns at slow (run 41).
 
 A held-data crossing is timed only by the asynchronous clock groups, because
 its data is loaded before the request toggles and held until the acknowledge
@@ -646,8 +651,12 @@ Each clock has its own active-low reset.
   without a reset of their own, for assertion as well as release. The core
   clock domain (the core logic and the MBIST controller) enters reset at the
   second rising edge of ``clk`` after ``rst_n`` falls and leaves it at the
-  second rising edge after ``rst_n`` rises. ``clk`` must therefore run while
-  ``rst_n`` is low, for at least two edges.
+  second rising edge after ``rst_n`` rises. ``rst_n`` must therefore stay
+  low for at least four rising edges of a running ``clk``, so that both
+  synchronizers (``u_clk_reset`` and ``u_core_reset``) sample it low and the
+  core reset has cleared the stream port registers before it rises again.
+  Each synchronizer samples the pin on its own, so a shorter pulse can reach
+  one and not the other.
 - ``hresetn`` is asserted asynchronously and acts directly on the register
   block. AHB-Lite releases it synchronously to ``hclk``, so a synchronizer
   would only delay the first access, which AHB-Lite cannot refuse.
@@ -1407,8 +1416,10 @@ Over both edges the clock gates set the limit: a path through two gates
 reaches its sink with the falling edge 0.08 ns ahead of the rising one, one
 gate 0.04 ns and none about 0.02 ns behind, and the two-gate paths of the
 register groups below the unit gates hold both the latest rising edge and
-the earliest falling one. The skew stays open against the target (see
-Status).
+the earliest falling one. Release 1.4's layout, with the same tree settings
+on its own placement, reaches 0.439 ns (runs 41 and 42), so the target is
+met there. We did not trace which part of the new placement gave the
+difference.
 
 ``hclk`` and ``tck`` enter on the south edge beside the register block and
 the TAP and drive only those units and the receiving side of their
@@ -1711,6 +1722,21 @@ rebuilt on a copy of the sources (``tests/cases/release_1.2_defects.patch``
 takes back the ``mbist.v`` and ``regs.v`` changes and keeps the IDCODE), on
 which the bench must fail exactly release 1.2.1's three cases and the own
 MBIST check's queued run must fail, while both pass on the sources.
+
+Revision 1.4
+------------
+
+Release 1.4 is a full-mask revision that mends the resets of one domain
+alone and the timing of ``scan_en``. Every group of bits that one event
+changes crosses through an ``ace_sync_bus`` (see Clocks), the core reset
+asserts at a ``clk`` edge and the stream ports act on ``rst_n`` as given
+under Resets, and shift mode times ``scan_en`` (see Modes). The IDCODE
+version rises to 4 (``32'h4ACE0001``). The AHB ID register keeps
+``32'hACE0_0100``. The outline, the supply taps and every pin keep release
+1.2's places, layers and sizes, which ``make check-pins`` holds. The clock
+tree is built as in release 1.3. The directed simulations of
+``tb/directed`` must pass on the sources and fail on release 1.3's, each on
+its own fault (``make directed``, ``make directed-fault``).
 
 Sizes and margins
 =================
@@ -2489,8 +2515,9 @@ from these runs. Each is repeated by the command or check named with it.
      - full load 84.2 mW (SRAMs 13.7 mW), idle standard cells 7.2% of full
        load, half rate 46.7 mW, 55.5% of full load
 
-Four of the 30 mutants over all modules survive the testbench of release
-1.1. None of them changes what the interface lets a test see:
+Four of the 30 mutants over all modules survive the testbench in release
+1.4's draw (run 42). None of them changes what the interface lets a test
+see:
 
 - ``rtl/tlib.v``, the target library's SRAM read enable never reset. The
   register reloads 0 from its own logic at the first clock edge in reset,
@@ -2500,10 +2527,15 @@ Four of the 30 mutants over all modules survive the testbench of release
   load half a cycle early with the value they would load at the edge, and
   nothing reads them in between, so no port differs. Run 14 shows this with
   checkers bound into the design, which the bench may not hold.
-- ``rtl/lane.v``, the row interlock of lane 2 (``solve_ready`` stuck at 1)
-  and of lane 1 (a bit of ``local_row`` stuck at 1 in ``regfile_busy``). At
-  LANES = 4 the rotation unit's fixed delays keep each solve three or more
-  cycles behind the write of the row it reads, so the interlocks never act.
+- ``rtl/lane.v``, the row interlock of lane 2 (``solve_ready`` stuck at 1).
+  At LANES = 4 the rotation unit's fixed delays keep each solve three or
+  more cycles behind the write of the row it reads, so the interlock never
+  acts. Release 1.1's draw also left lane 1's interlock (a bit of
+  ``local_row`` stuck at 1 in ``regfile_busy``), for the same reason.
+- ``rtl/ace_sram_2p_256x32.v``, lane 1's port B read register in BIST, with
+  the BIST read enable stuck at 1. BIST enables port B only for the reads of
+  the last March element, so the read enable is 1 whenever port B is
+  enabled, and the register loads as before.
 
 Four of the 20 mutants in control logic survive, for these reasons:
 

@@ -1,5 +1,56 @@
 # Change log
 
+## 1.4 (2026-12-25, signed off in run 42, not yet release-run)
+
+Full-mask revision that mends the resets of one domain alone and times the
+scan enable, on release 1.2's outline, supply taps and pins. Layout of
+commit bf40039, whose record run 42 gives the figures; release 1.3's from
+run 37 beside them.
+
+| figure | 1.3 | 1.4 |
+|---|---|---|
+| IDCODE | `32'h3ACE0001` | `32'h4ACE0001` |
+| crossings of bits that one event changes | separate synchronizer flops | `ace_sync_bus`, a group passed after two equal samples |
+| core reset at `rst_n` | asserted at once | at the second `clk` edge; `s_axis_tready` and `m_axis_tvalid` fall with `rst_n` |
+| `scan_en` in sign-off | constant in every mode | timed in shift at slow and fast |
+| setup at slow / hold at fast | +0.390 / +0.094 ns | +0.598 / +0.098 ns |
+| clock insertion / skew with derates at slow | 2.173 / 0.485 ns | 2.022 / 0.439 ns |
+| standard-cell power at full load, typical | 62.2 mW | 61.0 mW |
+| flops behind clock gates | 97.0% | 96.4% (7,276 of 7,546) |
+| utilization / spare reach | 51.96% / 140.7 um | 52.02% / 139.5 um |
+| placed cells, spares apart | 65,007 | 66,377 |
+| scan chains | 7,460 flops | 7,484 flops |
+
+- RTL: `ace_sync_bus` for both register-block directions and for the MBIST
+  controls, which cross once ahead of the controller's gate; the reset
+  synchronizers sample their input; the stream handshake outputs gated by
+  `rst_n | test_mode`, `m_axis_tdata` without asynchronous reset and
+  cleared at a clock edge, the port registers cleared one edge ahead of the
+  reset that the MBIST hold requests; design assertions checked once the
+  reset is known; IDCODE version 4. The held testbench passes unchanged.
+- Directed simulations with a synchronizer model that delays chosen bits
+  (`tb/directed`, `make directed`, `make directed-fault`, both in CI), and
+  measurements of the target-word waits and the line-start margin (`make
+  directed-figures`, `make directed-line-margin`).
+- Constraints: shift mode times `scan_en`, with `clk` and `hclk` in phase
+  and two cycles from `scan_en` to `scan_out`; the flow bounds `scan_en`
+  for repair; the TAP's clock gates keep their tie. The own scan check
+  asserts the strobe rule and has a fault run (`make check-scan-fault`).
+- Flow checks: the placed-design check passes an endpoint that only a
+  maximum delay bounds, and the floorplan check holds the TAP's gates off
+  `scan_en`, with a damaged copy for it.
+- Documents: the interface's false figures corrected and its gaps filled
+  (one wait state for every target word, 8 `hclk` cycles after a register
+  write, 2,215 cycles behind a line of one pixel, five waiting line events,
+  a change at least 5 `hclk` cycles before a line's first beat, the input
+  buffer, the FIFO after a stall, open lines, PROTO timing, the timing
+  indices and lanes, MBIST_STATUS and MBIST_CTRL, the start record across
+  `rst_n`, TEN, `hresetn` against held words, the clocks' frequency rule),
+  and the new reset and crossing behaviour in the interface, specification
+  and integration notes.
+- Clock skew now meets release 1.3's target of 0.45 ns, and the row left
+  `tb/pending`; the placed-cell target of release 1.1 stays open.
+
 ## 1.3 (2026-12-24, released)
 
 Released full-mask revision with release 1.2.1's function, SIGNOFF PASS at

@@ -9,16 +9,19 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.3 (commit f6c41e0) is the released design: a full-mask revision with release
-1.2.1's function, its RTL and testbench patches folded into the sources and
-the IDCODE raised to version 3, on release 1.2's outline, supply taps and
-pins, with a clock tree rebuilt for margin. Its clock skew with derates at
-slow is 0.485 ns, against release 1.2.1's 0.587 ns, and it holds every
-other figure of release 1.2.1. Release 1.2.1 (commit 1f8b7ab), a metal-only
-ECO of release 1.2's layout that fixed two defects at the ports, release 1.2
-(commit 181eec0), which added 80 clusters of spare cells, release 1.1
-(commit b9c3bf2) and release 1.0 (commit b379d62) are the releases before
-it.
+um. Release 1.4 (layout of commit bf40039, signed off in run 42) is the
+current design: a full-mask revision that mends the resets of one clock
+domain alone and times the scan enable, on release 1.2's outline, supply
+taps and pins. Every group of bits that one event changes now crosses the
+clock domains as one group, the core reset asserts at a clock edge, the
+stream ports act on `rst_n` without untimed changes of their data, shift mode
+times `scan_en`, and the IDCODE rises to version 4. Release 1.4 has not had
+a release run (`make signoff RELEASE=1`) yet. Release 1.3 (commit f6c41e0),
+a full-mask revision with release 1.2.1's function and a rebuilt clock
+tree, release 1.2.1 (commit 1f8b7ab), a metal-only ECO of release 1.2's
+layout that fixed two defects at the ports, release 1.2 (commit 181eec0),
+which added 80 clusters of spare cells, release 1.1 (commit b9c3bf2) and
+release 1.0 (commit b379d62) are the releases before it.
 
 ![Layout of release 1.3 (run 36): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
 
@@ -75,6 +78,56 @@ tree's larger buffers cost about 4 mW, followed by hold at fast, 94 ps. The
 clock skew keeps 0.115 ns under the specification's 0.6 ns but misses the
 revision's own target of 0.45 ns, and stands in `tb/pending` (see Release
 1.3).
+
+## Release 1.4 (layout of commit bf40039, run 42)
+
+Release 1.4 is a full-mask revision for four faults of release 1.3 that
+appear when one domain is reset alone, which the interface allows in
+mid-traffic, and one sign-off gap. Each fault and its mend:
+
+| fault in release 1.3 | cause | mend in release 1.4 |
+|---|---|---|
+| an odd target word waiting at `rst_n` or at the MBIST hold could get OKAY with its pair never written | `core_up` and `target_ack` cross to `hclk` through separate synchronizer flops and meet again in the wait state | both register-block synchronizers are an `ace_sync_bus`, which passes a group only after two equal samples |
+| `hresetn` alone could make the core take the last configuration again and clear CLAMP or PROTO a second time, or write a target pair twice | `hclk_up` with `config_req` and `target_req`, the same way in the other direction | as above |
+| an MBIST_CTRL update that changes the enable and the start together could start a run | the controls crossed through the wake gate's synchronizer and the controller's own, whose outputs met again | one `ace_sync_bus` ahead of the controller's gate |
+| `rst_n` cleared the 34 stream outputs asynchronously at untimed points of a cycle | asynchronous assertion of the core reset on the port registers | the core reset asserts at the second `clk` edge after `rst_n` falls, `s_axis_tready` and `m_axis_tvalid` fall with `rst_n` itself, and `m_axis_tdata` changes only at clock edges |
+| `scan_en` was timed in no mode | case analysis on it in every mode | shift mode times it with its 20 ns budget, and the flow repairs it |
+
+The handshake outputs still fall at the moment `rst_n` falls, not at a clock
+edge, because the held testbench requires both low at every clock edge at
+which `rst_n` is low. They fall two edges before the logic behind them is
+reset, so no transfer is taken by logic in reset, and a record taken at
+the edge nearest the fall is whole. The interface's Resets section states
+the behaviour, and the integration notes what the chip must do (keep `clk`
+`rst_n` low for at least four rising edges of a running `clk`).
+
+- Directed simulations (`tb/directed`) use a synchronizer model that lets a
+  chosen bit resolve one receiving edge late, which plain RTL simulation
+  never shows. `make directed` passes all four tests on the sources, and
+  `make directed-fault` sees each fail on release 1.3's sources with its
+  expected line (run 39). Both run in CI. `make directed-figures` and `make
+  directed-line-margin` give the target-word waits and the line-start rule
+  that the interface states.
+- The four-state simulation of the held testbench showed the core's unknown
+  state before its first reset edge tripping the design's assertions, which
+  now run only once the reset is known.
+- In shift, `scan_en` meets setup by +15.72 ns and hold by +0.19 ns (run 41).
+  Its path to `scan_out` gets two cycles, on the rule that the tester
+  strobes `scan_out` only in a cycle that began with `scan_en` at its new
+  value, which the own scan check asserts at every strobe and fails on when
+  the bench strobes early (`make check-scan-fault`). The TAP's clock gates on
+  `tck` keep their tie. The flow had built `scan_en`'s tree without its
+  setup, 35 levels and 13 ns, and now bounds it (run 40).
+- The interface and specification were corrected where they were false or
+  silent: one wait state for every target word, 8 `hclk` cycles after a
+  register write, the line start behind a line of one pixel (2,215 cycles),
+  five waiting line events, a configuration change at least 5 `hclk` cycles
+  before the line's first beat, and the other gaps listed in the change log.
+
+Sign-off: run 42, `make signoff RECORD=1` on a clean checkout of bf40039.
+The commits after it change documents, records and CI checks, not the
+layout. `eco/trial-1.3` runs only at release 1.3's commit f6c41e0, and
+`eco/1.2.1` and `eco/trial` at the commits of releases 1.2 and 1.2.1.
 
 ## Release 1.3 (released, commit f6c41e0)
 
@@ -140,8 +193,7 @@ other figure of 1.2.1 holds, so 1.3 is released with it open. The larger
 tree buffers cost about 4 mW of standard-cell power, which leaves 1.3 mW
 under the 63.5 mW bar.
 
-The hand-off views in `views/` are release 1.3's, held by the rebuilt check
-of `signoff/ace.toml`. The integration notes give what changed for the chip
+Release 1.3's hand-off views are in `views/` at its commit. The integration notes give what changed for the chip
 (every layer, the same pins and outline, IDCODE 3, new timing views and
 clock insertion ranges) and what the chip reruns. A trial metal-only ECO on
 the 1.3 layout (`eco/trial-1.3`, run 35) shows that the ECO stage works on
@@ -150,8 +202,8 @@ the new mask set.
 `eco/1.2.1/`, `eco/trial/` and `signoff/ace_eco_trial.toml` stay as the
 records of release 1.2's layout. Their netlist patches name release 1.2's
 synthesized, tree and repair nets, so they run only from the commits of
-releases 1.2 and 1.2.1 (see Rebuilding earlier releases). `make signoff`
-signs off release 1.3 alone.
+releases 1.2 and 1.2.1 (see Rebuilding earlier releases). At 1.3's commit
+`make signoff` signs off release 1.3 alone.
 
 Sign-off: run 36, the first whole run of 1.3 with `--record` on a clean
 checkout of f5dd2d4, gave SIGNOFF PASS with 30 checks (DRC with the kit's
@@ -381,9 +433,9 @@ To rebuild release 1.0, see Rebuilding earlier releases.
 
 ## Rebuilding earlier releases
 
-The held testbench is now release 1.2.1's, while `tb/ace_tb.sv` at every
-earlier commit is older, so a sign-off run at an earlier commit fails the
-lock check in every configuration. An earlier release is rebuilt from its
+The held testbench is release 1.2.1's, which releases 1.3 and 1.4 keep,
+while `tb/ace_tb.sv` at every commit before release 1.3 is older, so a
+sign-off run at those commits fails the lock check in every configuration. An earlier release is rebuilt from its
 commit and checked against the recorded checksum of its final DEF: check
 out the commit, link `build/` to an empty folder and run the command below.
 Run 38 rebuilt each final DEF so, release 1.2 at 1f8b7ab and without the
@@ -391,6 +443,7 @@ views of 1.1 and 1.0, and every recorded checksum matched.
 
 | release | commit | command | final DEF (SHA-256) | signed off in |
 |---|---|---|---|---|
+| 1.3 | f6c41e0 (or 2c7841d) | `make final views` | `b1539c54...`, rebuilt again at 2c7841d for run 40 | runs 36 and 37 |
 | 1.2.1 | 1f8b7ab | `make final views`, then `make eco-release ECO=1.2.1` | `build/eco/1.2.1/final/ace_top.def`, `900d8369...` | run 29 |
 | 1.2 | 181eec0 (or 1f8b7ab) | `make final views` | `092415a1...` | runs 25 and 29 |
 | 1.1 | b9c3bf2 | `make final views` | `9a5fbcf6...` | run 21 |
