@@ -33,6 +33,10 @@ CURRENT_TOLERANCE = 0.005
 DROP_TOLERANCE_V = 6e-6
 
 
+class LoopContinue(Exception):
+    """A continue command inside a foreach body."""
+
+
 class Failure(Exception):
     pass
 
@@ -236,6 +240,26 @@ class Objects:
         self.names = names
 
 
+def split_conjunction(text):
+    """Splits a condition at each && outside brackets, braces and quotes."""
+    terms, depth, quoted, start, index = [], 0, False, 0, 0
+    while index < len(text):
+        character = text[index]
+        if character == '"':
+            quoted = not quoted
+        elif not quoted and character in "[{":
+            depth += 1
+        elif not quoted and character in "]}":
+            depth -= 1
+        elif not quoted and depth == 0 and text.startswith("&&", index):
+            terms.append(text[start:index])
+            start = index + 2
+            index += 1
+        index += 1
+    terms.append(text[start:])
+    return terms
+
+
 def split_list(text):
     words = []
     position = 0
@@ -401,6 +425,7 @@ class Constraints:
         self.delays = {}
         self.false_paths = {}
         self.bounds = {}
+        self.multicycles = {}
         self.internal_cases = []
         self.derates = {}
 
@@ -446,6 +471,16 @@ class Constraints:
         fail(f"{where}: an object is used as text")
 
     def condition(self, text, where):
+        terms = split_conjunction(text)
+        if len(terms) > 1:
+            return all(self.condition(term, where) for term in terms)
+        membership = re.fullmatch(r'\s*"([^"]*)"\s+(ni|in)\s+(\[.*\])\s*', text, flags=re.S)
+        if membership:
+            items = self.substitute(parse_substitutions(membership.group(3), where), where)
+            if not isinstance(items, list):
+                items = split_list(self.text(items, where))
+            found = membership.group(1) in [self.text(item, where) for item in items]
+            return found if membership.group(2) == "in" else not found
         value = self.text(self.substitute(parse_substitutions(text, where), where), where).strip()
         match = re.fullmatch(r"(!*)\s*(-?\d+)", value)
         if not match:
@@ -514,8 +549,15 @@ class Constraints:
             for start in range(0, len(items), len(names)):
                 for offset, variable in enumerate(names):
                     self.variables[variable] = items[start + offset]
-                self.run_script(arguments[2], where)
+                try:
+                    self.run_script(arguments[2], where)
+                except LoopContinue:
+                    pass
             return ""
+        if name == "continue" and not arguments:
+            raise LoopContinue()
+        if name == "list":
+            return [self.text(argument, where) for argument in arguments]
         if name == "source" and len(arguments) == 1:
             return self.command_source(self.text(arguments[0], where), where)
         if name == "at_mean_arrival" and "at_mean_arrival" in self.helpers and len(arguments) == 1:
@@ -559,6 +601,8 @@ class Constraints:
             return self.command_false_path(arguments, where, comment)
         if name in ("set_max_delay", "set_min_delay"):
             return self.command_bound(name, arguments, where, comment)
+        if name == "set_multicycle_path":
+            return self.command_multicycle(arguments, where, comment)
         fail(f"{where}: command '{name}' is not read by this script")
 
     def command_if(self, arguments, where):
@@ -645,6 +689,18 @@ class Constraints:
                     entry = self.false_paths.setdefault(port, {"checks": set(), "reason": comment})
                     entry["checks"] |= checks
                     entry["reason"] = entry["reason"] or comment
+        return ""
+
+    def command_multicycle(self, arguments, where, comment):
+        options, rest = self.options(arguments, ("-setup", "-hold"), ("-from", "-to", "-through"), where)
+        if len(rest) != 1 or not re.fullmatch(r"\d+", self.text(rest[0], where)):
+            fail(f"{where}: set_multicycle_path needs one whole number of cycles")
+        for key in ("-from", "-to"):
+            if key in options:
+                target = self.objects(options[key], ("ports", "clocks", "pins"), where)
+                for port in target.names if target.kind == "ports" else []:
+                    side = "setup" if "-setup" in options or "-hold" not in options else "hold"
+                    self.multicycles.setdefault(port, {})[side] = (int(rest[0]), comment)
         return ""
 
     def command_bound(self, name, arguments, where, comment):
