@@ -404,3 +404,39 @@ unless stated.
      - 0
      - as run 36
      - 1,075,107 with spares
+   * - 39 reset-crossing RTL, first layout, working build
+     - GDS, sign-off with --only of crossings, structure, timing, clocks and electrical (PASS), own checks
+     - +0.280 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 56,513 synthesized
+     - not recorded
+   * - 40 scan_en timed in shift, on release 1.3's RTL in an experiment tree
+     - GDS, sign-off with --only sdc, constrained, exceptions, slack, electrical and clocks (PASS)
+     - +0.472 (sign-off)
+     - 0
+     - +0.042 (sign-off, shift removal at fast)
+     - not recorded
+     - 0 (router)
+     - not counted
+     - not recorded
+   * - 41 release 1.4's layout in the working build, commit 937675a
+     - GDS, sign-off with --only of 8 groups (PASS), own checks and their faults
+     - +0.598 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - not recorded
+     - 0 (router)
+     - 66,377 placed and 1,840 spares
+     - 1,081,295 with spares
+   * - 42 record run of release 1.4, commit bf40039
+     - GDS and whole sign-off with --record (SIGNOFF PASS, 30 checks), own checks
+     - +0.598 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - not recorded
+     - 0
+     - 66,377 placed and 1,840 spares, 56,491 synthesized
+     - 1,081,295 with spares
