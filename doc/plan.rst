@@ -2498,6 +2498,31 @@ from these runs. Each is repeated by the command or check named with it.
        checkout of commit f6c41e0 (run 37)
      - SIGNOFF PASS at the release bars, 31 checks, with run 36's layout
        byte for byte and its figures, and the own checks pass after it
+   * - directed crossing and reset tests, ``make directed`` and ``make
+       directed-fault`` (run 39)
+     - the four tests pass on release 1.4's sources and fail on release
+       1.3's, each with its expected line
+   * - target-word waits and the line-start margin, ``make
+       directed-figures`` and ``make directed-line-margin``
+     - 8 ``hclk`` cycles after a register write, one wait state otherwise,
+       and a line takes a change that ends 5 ``hclk`` cycles before its
+       first beat (4.12 cycles needed with the transfer's bits one edge
+       late)
+   * - ``scan_en`` timed in shift on release 1.3's layout (run 40)
+     - the TAP's gates and the clock pairing found, the flow's bound added;
+       sdc, constrained, exceptions, slack, electrical and clocks pass
+   * - release 1.4's layout in the working build (run 41)
+     - setup +0.598 ns, hold +0.098 ns, ``scan_en`` setup +15.72 ns and hold
+       +0.19 ns in shift, insertion 2.022 ns and skew 0.439 ns at slow with
+       derates; the own checks pass and fail on their damaged inputs
+   * - record run of release 1.4, ``make signoff RECORD=1`` on a clean
+       checkout of commit bf40039 (run 42)
+     - SIGNOFF PASS, 30 checks, DRC with the kit's extra rules included, and
+       the own checks pass: setup +0.598 ns, hold +0.098 ns, clock insertion
+       2.022 ns and skew 0.439 ns at slow with derates, 61.0 mW of standard
+       cells at full load, idle 5.6%, half rate 53.0%, 96.4% of flops gated,
+       IR drop 0.64%, utilization 52.02%, spare reach 139.6 um, chains of
+       7,484 flops, 66,377 placed cells with the spares apart
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

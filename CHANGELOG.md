@@ -1,6 +1,6 @@
 # Change log
 
-## 1.4 (2026-12-25, signed off in run 42, not yet release-run)
+## 1.4 (2026-12-25, signed off in run 42, no release run yet)
 
 Full-mask revision that mends the resets of one domain alone and times the
 scan enable, on release 1.2's outline, supply taps and pins. Layout of
@@ -17,7 +17,7 @@ run 37 beside them.
 | clock insertion / skew with derates at slow | 2.173 / 0.485 ns | 2.022 / 0.439 ns |
 | standard-cell power at full load, typical | 62.2 mW | 61.0 mW |
 | flops behind clock gates | 97.0% | 96.4% (7,276 of 7,546) |
-| utilization / spare reach | 51.96% / 140.7 um | 52.02% / 139.5 um |
+| utilization / spare reach | 51.96% / 140.7 um | 52.02% / 139.6 um |
 | placed cells, spares apart | 65,007 | 66,377 |
 | scan chains | 7,460 flops | 7,484 flops |
 

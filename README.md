@@ -23,9 +23,10 @@ layout that fixed two defects at the ports, release 1.2 (commit 181eec0),
 which added 80 clusters of spare cells, release 1.1 (commit b9c3bf2) and
 release 1.0 (commit b379d62) are the releases before it.
 
-![Layout of release 1.3 (run 36): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
+![Layout of release 1.4 (runs 41 and 42): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
 
-The picture shows the routed layout of release 1.3 (run 36), drawn by `make
+The picture shows the routed layout of release 1.4 (runs 41 and 42, one
+final DEF), drawn by `make
 picture` with only the macros, the clock tree's wires and a white cross at
 the centre of each of the 80 spare clusters. The trunk leaves the `clk` pin
 at the middle of the south edge and climbs the middle column, and its upper
@@ -49,35 +50,31 @@ edge.
 
 ## Targets and results
 
-Release 1.3's figures are from run 37, `make signoff RELEASE=1` on a clean
-checkout of the release commit f6c41e0, with the project's own checks on the
-layout. Run 36, the first whole run of 1.3 with `--record`, built the same
-layout byte for byte and gave the same figures. Release 1.2.1's are from run
-29 (commit 1f8b7ab). The bars of 1.3 are release 1.2.1's figures and the
-targets that the revision set itself.
+Release 1.4's figures are from run 42, `make signoff RECORD=1` on a clean
+checkout of bf40039, with the project's own checks on the same layout.
+Release 1.3's are from its release run 37 (commit f6c41e0). The bars of 1.4
+are release 1.3's, with 1.3's own skew target.
 
-| target | specification | release 1.3 bar | release 1.2.1 (run 29) | release 1.3 (run 37) |
+| target | specification | release 1.4 bar | release 1.3 (run 37) | release 1.4 (run 42) |
 |---|---|---|---|---|
-| core clock at slow (1.08 V, 125 C) | 7.518 ns | setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.275 ns, hold +0.074 ns | setup +0.390 ns at slow, hold +0.094 ns at fast, over four modes (sign-off) |
-| cycles per pixel, four targets, four lanes | at most 2,048 | as 1.2.1 | 1,776 | 1,776 (sign-off bench check) |
-| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | at most 3.0 ns | 2.546 ns at slow | 2.173 ns at slow, 1.454 ns at typical, 1.033 ns at fast, with derates (own check) |
-| clock skew over both edges, with derates | at most 0.6 ns | at most 0.45 ns at slow | 0.587 ns at slow | 0.485 ns at slow, 0.350 ns at typical, 0.278 ns at fast (own check): target missed, open |
-| standard-cell power at full load, typical | at most 63.5 mW | at most 63.5 mW | 58.3 mW | 62.2 mW; SRAMs 13.7 mW, total 75.9 mW (own check) |
-| idle standard-cell power | at most 15% of full load | as the specification | 5.0% | 4.7% (own check) |
-| total power at half rate | at most 60% of full load | as the specification | 52.5% | 52.8% (own check) |
-| flops behind clock gates | at least 90% | at least 90% | 97.0% | 97.0%, 7,295 of 7,522 (own check) |
-| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within the limit | 0.59% VDD, 0.52% VSS | 0.64% on VDD and 0.57% on VSS at full load (sign-off) |
-| die area, pins and supply taps | at most 3,720,000 um2 | release 1.2's outline, taps and pins | 3,719,802 um2 | the same outline and all 218 pins on the same layer, place and size (`make check-pins`) |
-| utilization of the frozen outline | at most 53.5% | at most 53.5% | 51.91% with the spares | 51.96% with the spares (own check) |
-| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 141.6 um at most | 80 clusters, 140.7 um at most (own check) |
-| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 65,476 with the spares apart | 65,007 with the spares apart: target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars, 32 checks | SIGNOFF PASS at the release bars, 31 checks (run 37) |
+| core clock at slow (1.08 V, 125 C) | 7.518 ns | setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.390 ns, hold +0.094 ns | setup +0.598 ns at slow, hold +0.098 ns at fast, over four modes, `scan_en` timed in shift (sign-off) |
+| cycles per pixel, four targets, four lanes | at most 2,048 | as 1.3 | 1,776 | 1,776 (sign-off bench check) |
+| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | at most 3.0 ns | 2.173 ns at slow | 2.022 ns at slow, 1.359 ns at typical, 0.985 ns at fast, with derates (own check) |
+| clock skew over both edges, with derates | at most 0.6 ns | at most 0.45 ns at slow | 0.485 ns at slow | 0.439 ns at slow, 0.315 ns at typical, 0.256 ns at fast (own check) |
+| standard-cell power at full load, typical | at most 63.5 mW | at most 63.5 mW | 62.2 mW | 61.0 mW; SRAMs 13.7 mW, total 74.7 mW (own check) |
+| idle standard-cell power | at most 15% of full load | as the specification | 4.7% | 5.6% (own check) |
+| total power at half rate | at most 60% of full load | as the specification | 52.8% | 53.0% (own check) |
+| flops behind clock gates | at least 90% | at least 90% | 97.0% | 96.4%, 7,276 of 7,546 (own check) |
+| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within the limit | 0.64% VDD, 0.57% VSS | 0.64% on VDD and 0.54% on VSS at full load (sign-off) |
+| die area, pins and supply taps | at most 3,720,000 um2 | release 1.2's outline, taps and pins | the same | the same outline and all 218 pins on the same layer, place and size (`make check-pins`) |
+| utilization of the frozen outline | at most 53.5% | at most 53.5% | 51.96% with the spares | 52.02% with the spares (own check) |
+| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 140.7 um at most | 80 clusters, 139.6 um at most (own check) |
+| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 65,007 with the spares apart | 66,377 with the spares apart: target missed, open |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks (run 37) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 42); no release run yet |
 
-The smallest margin is the standard-cell power at full load, since the
-tree's larger buffers cost about 4 mW, followed by hold at fast, 94 ps. The
-clock skew keeps 0.115 ns under the specification's 0.6 ns but misses the
-revision's own target of 0.45 ns, and stands in `tb/pending` (see Release
-1.3).
+The smallest margins are hold at fast, 98 ps, and the standard-cell power
+at full load, 2.5 mW under its bar. The clock skew meets release 1.3's
+target by 11 ps.
 
 ## Release 1.4 (layout of commit bf40039, run 42)
 
@@ -124,9 +121,13 @@ the behaviour, and the integration notes what the chip must do (keep `clk`
   five waiting line events, a configuration change at least 5 `hclk` cycles
   before the line's first beat, and the other gaps listed in the change log.
 
-Sign-off: run 42, `make signoff RECORD=1` on a clean checkout of bf40039.
-The commits after it change documents, records and CI checks, not the
-layout. `eco/trial-1.3` runs only at release 1.3's commit f6c41e0, and
+Sign-off: run 42, `make signoff RECORD=1` on a clean checkout of bf40039,
+gave SIGNOFF PASS with 30 checks (DRC with the kit's extra rules included)
+and all eight own checks passing on the same layout, in 108 minutes, and
+its figures are in `runs/signoff.csv`. `make check-faults` ran on the same
+final DEF in the working build (run 41). No release run (`make signoff
+RELEASE=1`) has been made for 1.4. The commits after bf40039 change
+documents, records and CI checks, not the layout. `eco/trial-1.3` runs only at release 1.3's commit f6c41e0, and
 `eco/1.2.1` and `eco/trial` at the commits of releases 1.2 and 1.2.1.
 
 ## Release 1.3 (released, commit f6c41e0)
@@ -187,7 +188,7 @@ report (`make clock-branches`). Each edge alone now spreads over about
 only, sets the limit: it passes a rising edge about 0.04 ns later than a
 falling one, and the register groups' two-gate paths hold both the latest
 rising edge and the earliest falling one. After three designs the skew of
-0.485 ns misses the target of 0.45 ns by 35 ps and stands in `tb/pending`
+0.485 ns missed the target of 0.45 ns by 35 ps and stood in `tb/pending`
 with that reason. It is 0.102 ns under release 1.2.1's 0.587 ns, and every
 other figure of 1.2.1 holds, so 1.3 is released with it open. The larger
 tree buffers cost about 4 mW of standard-cell power, which leaves 1.3 mW
@@ -214,9 +215,9 @@ byte and gave SIGNOFF PASS at the release bars with 31 checks, the record
 check among them, and the own checks passed after it. The own checks on
 damaged inputs ran on run 36's layout (`make check-faults`).
 
-Open, as listed in `tb/pending`: the clock skew target of 0.45 ns (0.485 ns)
-and the placed-cell target of release 1.1 (65,007 with the spares apart
-against at most 62,000).
+Open at release 1.3: the clock skew target of 0.45 ns (0.485 ns), met in
+release 1.4, and the placed-cell target of release 1.1 (65,007 with the
+spares apart against at most 62,000).
 
 ## Release 1.2.1 (released, commit 1f8b7ab)
 
@@ -462,13 +463,15 @@ An RTL change needs a reason from a report, a review or a failing test,
 stated in its commit. Release 1.2 changes no RTL. Release 1.2.1 changes it
 by a patch, `eco/1.2.1/rtl.patch`, for the two defects and review row 32.
 Release 1.3 folds that patch into `rtl/` as released, for design review rows
-29 to 32, and raises the IDCODE to version 3 for the new mask set. The
-layouts of 1.2 and 1.2.1 are rebuilt from their own commits (see Rebuilding
-earlier releases).
+29 to 32, and raises the IDCODE to version 3 for the new mask set. Release
+1.4 changes `rtl/` for the faults in its section, each commit giving the
+failing case, and raises the IDCODE to version 4. The layouts of earlier
+releases are rebuilt from their own commits (see Rebuilding earlier
+releases).
 
-Closed in run 37 for release 1.3, with the figures of its record run 36,
-as in runs 29 and 25 for releases 1.2.1 and 1.2, except where an item says
-otherwise:
+Closed in run 42 for release 1.4, the record run on a clean checkout of
+bf40039, as in runs 36 and 37 for release 1.3 and runs 29 and 25 for
+releases 1.2.1 and 1.2, except where an item says otherwise:
 
 - Function: the testbench's twelve runs compare every record with the
   reference model and pass in both simulators. Coverage and gate-level
@@ -478,7 +481,7 @@ otherwise:
   workload run fails if its cycles per pixel move more than 1% from 1,776,
   the basis of the half-rate pace. Every record's cycle is checked against
   the schedule model wherever the sink is ready (run 20).
-- Mutants: met in runs 20, 21, 23, 25, 28, 29, 36 and 37 with the exact record timing checks, 26 of 30
+- Mutants: met in runs 20, 21, 23, 25, 28, 29, 36, 37 and 42 with the exact record timing checks, 26 of 30
   caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
   as in release 1.0. None of the eight survivors changes what the interface
   lets a test see; the specification's Status section gives each reason.
@@ -486,7 +489,7 @@ otherwise:
 - Timing in all four modes at slow and fast with 5% OCV, clocks (latency,
   slew, port skew), electrical limits, constraints and exceptions.
 - Layout: placement, macros, grid, routing, antennas, static IR drop, LVS,
-  and DRC with the kit's deck, its extra rules included in runs 23 and 36. 0
+  and DRC with the kit's deck, its extra rules included in runs 23, 36 and 42. 0
   violations; the density rules were not checked, since the block has no
   metal fill.
 - Equivalence of the final netlist with the synthesized one and with the
@@ -497,24 +500,29 @@ otherwise:
 - Decap: 1.50 nF (430 pF/mm2 of core) placed before detailed routing by the
   drop map, with DRC, LVS and timing clean (runs 06 and 07).
 - The project's own checks on the final netlist: scan shift through all
-  eight chains (7,460 flops in 1.2.1 and 1.3, 7,458 in 1.1 and 1.2, 7,612
-  in 1.0), a four-state simulation with no unknown control output after
+  eight chains (7,484 flops in 1.4, 7,460 in 1.2.1 and 1.3, 7,458 in 1.1
+  and 1.2, 7,612 in 1.0), with `scan_en` low for three cycles and every
+  strobe held to the shift constraints' rule from 1.4, a four-state simulation with no unknown control output after
   reset, MBIST through the TAP on all 11 SRAMs with two planted faults
   reported and, from 1.3, a queued run, clock insertion and skew at slow,
   typical and fast, gating, power ratios, utilization and, from 1.2, the
   spare cells. Each of them fails on a damaged input (`make check-faults`,
-  run on release 1.3's layout in the working build; the spare check's
-  part, `make check-spares-fault`, and the queued run's fault also run in
-  CI).
+  run on release 1.4's layout in the working build, run 41; the spare
+  check's part, `make check-spares-fault`, and the queued run's fault also
+  run in CI).
+- The directed crossing and reset tests pass on the sources and fail on
+  release 1.3's (`make directed`, `make directed-fault`, run 39 and CI).
 
-The pending list (`tb/pending`) holds two open items: release 1.3's clock
-skew target and release 1.1's cell target, with release 1.3's figures.
+The pending list (`tb/pending`) holds one open item, release 1.1's cell
+target, with release 1.4's figure. Release 1.3's clock skew target of
+0.45 ns is met in release 1.4 (0.439 ns). Design review rows 45 to 47 stay
+open as the review table says.
 
-The hand-off views of the 1.3 layout are committed in `views/`: the LEF
-abstract, Liberty at slow, typical and fast, the SDC of each mode as the
-timer writes it, the spare table, and the checksums of the GDS, netlists
-and SPEF. Sign-off's rebuilt check held each of them equal to the rebuilt
-one in runs 36 and 37. The LEF abstract keeps 1.0's outline, pins and
+The hand-off views of the 1.4 layout are committed in `views/`: the LEF
+abstract, Liberty at slow, typical and fast, each from a timer session of
+its own, the SDC of each mode as the timer writes it, the spare table, and
+the checksums of the GDS, netlists and SPEF. Sign-off's rebuilt check held
+each of them equal to the rebuilt one in run 42. The LEF abstract keeps 1.0's outline, pins and
 supply straps (`make check-pins`).
 
 Size: the requirements estimated about 31,000 placed cells, and release
@@ -529,8 +537,8 @@ size to about 64,000 synthesized and 74,000 placed cells. Since the lane
 count can no longer move the count towards the estimate, the count is no
 longer an open item for 1.0. Release 1.1 places 66,016 (run 17) against its
 own target of 62,000, which stays open (see Release 1.1), release 1.2
-places 65,476 with its 1,840 spare cells counted apart, and release 1.3
-65,007.
+places 65,476 with its 1,840 spare cells counted apart, release 1.3
+65,007 and release 1.4 66,377.
 
 Weaknesses found and not closed:
 
@@ -550,12 +558,31 @@ Weaknesses found and not closed:
   extraction model's capacitance by 12%.
 - No testbench run shows that the MBIST clock must stay on one cycle after
   its wake falls; the need follows from the synchronizer depths.
-- An even target word written in the first two `hclk` cycles after `rst_n`
-  falls can get OKAY, since the core reset reaches the register block
-  through a synchronizer. Its odd word gets ERROR, so the library does not
-  change, and the interface says so, but no bench run covers that window.
-  Nor does any run cover an odd word that gets ERROR although its pair was
-  written, when `rst_n` comes just before the core's acknowledge.
+- An even target word decided in the few `hclk` cycles after `rst_n` falls
+  can get OKAY, since the core reset begins two `clk` edges later and then
+  crosses to the register block. Its odd word gets ERROR, so the library
+  does not change, and the interface says so, but no bench run covers that
+  window. Nor does any run cover an odd word that gets ERROR although its
+  pair was written.
+- `s_axis_tready` and `m_axis_tvalid` fall with `rst_n` itself, not at a
+  clock edge, because the held testbench requires both low at every edge at
+  which `rst_n` is low. A neighbour that samples the fall may take either
+  level, and its own flop may go metastable (design review row 45).
+- `rst_n` must stay low for four rising edges of `clk`. A shorter pulse or a
+  glitch can reset one of the two reset synchronizers and not the other, or
+  neither, and a beat can then be taken twice. Nothing in the block enforces
+  the pulse, and no test applies one (rows 45 and 46).
+- The filter of `ace_sync_bus` needs the bits of one change to arrive within
+  one receiving period. The 7.5 ns crossing bound does not enforce it; the
+  layout meets it with paths of at most 0.47 ns (row 47).
+- The synchronizer model of the directed tests delays a chosen bit by one
+  edge on every change and runs without cell delays; it does not draw the
+  skew at random for each event.
+- The held testbench times every line start at 2,207 cycles, and no run
+  times a line start behind a line of one pixel, where the interface gives
+  2,215.
+- The two cycles from `scan_en` to `scan_out` in shift rest on the tester's
+  strobe rule, which the own scan bench asserts for its own strobes only.
 - Decap goes where the flow's drop map, with default switching activity,
   puts it: 65% of it lies in the lanes, the rotation and score units and the
   ring's read side, and the rest in the other units and the clock tree.
@@ -569,12 +596,12 @@ Weaknesses found and not closed:
   rotation unit's second multiplier (67 ps over the 1.1 target, run 17).
   In 1.2 the worst runs inside lane 1, from its issue walker's phase to
   its multiplier's coefficient, 125 ps over the target (run 23).
-- Clock skew with derates at slow is 0.485 ns in 1.3, 35 ps over the
-  revision's target of 0.45 ns after three tree designs. The clock sink
-  report shows the kit's one clock gate passing the rising edge about
-  0.04 ns after the falling one, and no design tried here moves the
-  falling edge at the root, since a cell that would do so adds its own
-  delay and about as much derate as it saves (run 33).
+- Clock skew with derates at slow is 0.439 ns in 1.4, 11 ps under release
+  1.3's target of 0.45 ns, with 1.3's tree settings on a new placement
+  (0.485 ns in 1.3). Which part of the placement gave the difference was
+  not traced, so a later layout may land above the target again. The kit's
+  one clock gate still passes the rising edge about 0.04 ns after the
+  falling one (run 33).
 - The tree is balanced again by the router's tree repair on the global
   routes, whose estimate came within 0.04 ns of the routed tree on the
   layouts of runs 31 to 34; that calibration is not a model, and a later
@@ -582,8 +609,8 @@ Weaknesses found and not closed:
 - The hold margin that the repair keeps at the SRAM clock pins (0.06 ns more
   than elsewhere) rests on the difference between the repair's estimate and
   sign-off's that runs 22, 23 and 34 measured, not on a model of it.
-- The larger tree buffers leave the standard-cell power 1.3 mW under its
-  bar at full load, the smallest margin of release 1.3.
+- The standard-cell power at full load is 61.0 mW in 1.4, 2.5 mW under its
+  bar (62.2 mW in 1.3).
 - The spare check measures the distance from each logic cell's centre to a
   cluster's centre; the cells of a cluster lie within about 23 um of it.
 - Release 1.2.1's ECO joined two spare flops to an `hclk` leaf and stitched
@@ -602,8 +629,11 @@ Weaknesses found and not closed:
   faults. The fail bits' race of design review row 32 needs the TAP's
   synchronizer to catch a done of one `clk` cycle, which no bench forces;
   the fix rests on the RTL and on equivalence.
-- No test measures the wait of a target write after a register write (6 to
-  12 `hclk` cycles, design review row 34).
+- The wait of a target write after a register write (8 `hclk` cycles) and
+  the line-start margin of a configuration change (5 `hclk` cycles) are
+  measured by `make directed-figures` and `make directed-line-margin`
+  without cell delays, and no pass or fail test holds them (design review
+  rows 34 and 48).
 - The netlist patch was written by hand from the synthesized patched RTL.
   Sign-off's equivalence and RTL checks prove it, and the gate simulation
   runs the patched bench on it, but nothing derives it.
@@ -637,7 +667,8 @@ equivalence, their versions and the step each one runs are listed in
 - `make ci` runs the checks of continuous integration: sign-off of the
   sources, the testbench, its mutants and coverage, the schedule model
   against the committed timing files, the line-start case on the RTL and
-  on its mutant, the flow through global
+  on its mutant, the directed crossing and reset tests on the sources and
+  on release 1.3's, the flow through global
   placement, equivalence of the placed netlist with the RTL, early sign-off,
   the floorplan and scan check and the SRAM tie check, each also on a
   damaged copy, the utilization of the frozen outline, the spare check
@@ -660,6 +691,13 @@ equivalence, their versions and the step each one runs are listed in
   does the same on the layout and parasitics that the global route stage
   writes, to judge a tree before detailed routing, and `make
   clock-branches-fault` shows the breakdown stopping on a line cut short.
+- `make directed` runs the directed simulations of `tb/directed` on the
+  sources, in which the synchronizer model lets chosen bits resolve one
+  edge late, and `make directed-fault` runs them on release 1.3's sources
+  (rebuilt by `tests/cases/release_1.3_sources.patch`, which `make
+  directed-patch` writes) and passes only where each fails with its
+  expected line. `make directed-figures` and `make directed-line-margin`
+  print the target-word waits, the reset delays and the line-start margin.
 - `make check-pins` compares the pins and outline of `views/ace_top.lef`
   with release 1.2's abstract, and `make check-pins-fault` shows it
   failing on a copy with a pin moved and one with a pin deleted.
@@ -680,7 +718,9 @@ equivalence, their versions and the step each one runs are listed in
   the own checks (`CHECK_DIR`). `make integration-tables-fault` shows it
   stopping on a DEF without pins and on an IR file with a line cut out.
 - `make check-faults` runs each own check on a damaged copy of its input
-  and fails unless every one of them fails.
+  and fails unless every one of them fails. Its scan part, `make
+  check-scan-fault`, runs the scan bench with a strobe in the cycle in
+  which `scan_en` changes.
 - `make check-spares` checks the spare cells of the final layout, and `make
   check-spares-fault` shows it failing on a layout without one cluster and
   on one with a spare input off its tie.
@@ -694,7 +734,8 @@ equivalence, their versions and the step each one runs are listed in
   layout, and `make eco-cases-fault ECO=NAME` runs the ECO's new bench cases
   on the patched RTL and on the frozen one. The patches in `eco/1.2.1` and
   `eco/trial` run only at the commits of releases 1.2 and 1.2.1, and `make
-  eco ECO=trial-1.3` repeats the trial on release 1.3's layout.
+  eco ECO=trial-1.3` repeats the trial on release 1.3's layout, at release
+  1.3's commit f6c41e0 only, since its patch names that layout's nets.
 - `python3 scripts/worst_paths.py SIGNOFF_OUT RUN` lists the worst setup and
   hold path of each mode at slow and fast from a sign-off run's timing
   reports, as in the record of run 07.
