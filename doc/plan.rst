@@ -2115,8 +2115,8 @@ Clock insertion
 The farthest sinks lie about 2.5 mm of path from the clock pin. We estimate
 2.4 to 2.9 ns at slow with derate against the 3.0 ns limit, which is the
 tightest margin of the plan until it is measured at the first placement.
-Release 1.2 measured 2.546 ns, and release 1.3's shallower tree 2.173 ns
-(run 34).
+Release 1.2 measured 2.546 ns, release 1.3's shallower tree 2.173 ns (run
+34), and the same tree on release 1.4's placement 2.022 ns (run 42).
 
 Static IR drop
 --------------
