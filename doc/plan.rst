@@ -2523,6 +2523,10 @@ from these runs. Each is repeated by the command or check named with it.
        cells at full load, idle 5.6%, half rate 53.0%, 96.4% of flops gated,
        IR drop 0.64%, utilization 52.02%, spare reach 139.6 um, chains of
        7,484 flops, 66,377 placed cells with the spares apart
+   * - release run of release 1.4, ``signoff run --release`` on a clean
+       checkout of commit fe7278d (run 43)
+     - SIGNOFF PASS at the release bars, 31 checks, with run 42's layout
+       byte for byte and its figures
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

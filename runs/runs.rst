@@ -440,3 +440,12 @@ unless stated.
      - 0
      - 66,377 placed and 1,840 spares, 56,491 synthesized
      - 1,081,295 with spares
+   * - 43 release run of release 1.4, commit fe7278d
+     - GDS and whole sign-off with --release (SIGNOFF PASS, 31 checks)
+     - +0.598 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - not recorded
+     - 0
+     - as run 42
+     - 1,081,295 with spares

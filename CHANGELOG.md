@@ -1,11 +1,12 @@
 # Change log
 
-## 1.4 (2026-12-25, signed off in run 42, no release run yet)
+## 1.4 (2026-12-25, released)
 
 Full-mask revision that mends the resets of one domain alone and times the
-scan enable, on release 1.2's outline, supply taps and pins. Layout of
-commit bf40039, whose record run 42 gives the figures; release 1.3's from
-run 37 beside them.
+scan enable, on release 1.2's outline, supply taps and pins. Released in
+run 43 (SIGNOFF PASS at the release bars, release commit fe7278d), with the
+figures of record run 42 (commit bf40039, the same layout); release 1.3's
+from run 37 beside them.
 
 | figure | 1.3 | 1.4 |
 |---|---|---|

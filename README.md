@@ -9,14 +9,13 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.4 (layout of commit bf40039, signed off in run 42) is the
-current design: a full-mask revision that mends the resets of one clock
+um. Release 1.4 (commit fe7278d, released in run 43) is the released
+design: a full-mask revision that mends the resets of one clock
 domain alone and times the scan enable, on release 1.2's outline, supply
 taps and pins. Every group of bits that one event changes now crosses the
 clock domains as one group, the core reset asserts at a clock edge, the
 stream ports act on `rst_n` without untimed changes of their data, shift mode
-times `scan_en`, and the IDCODE rises to version 4. Release 1.4 has not had
-a release run (`make signoff RELEASE=1`) yet. Release 1.3 (commit f6c41e0),
+times `scan_en`, and the IDCODE rises to version 4. Release 1.3 (commit f6c41e0),
 a full-mask revision with release 1.2.1's function and a rebuilt clock
 tree, release 1.2.1 (commit 1f8b7ab), a metal-only ECO of release 1.2's
 layout that fixed two defects at the ports, release 1.2 (commit 181eec0),
@@ -51,7 +50,10 @@ edge.
 ## Targets and results
 
 Release 1.4's figures are from run 42, `make signoff RECORD=1` on a clean
-checkout of bf40039, with the project's own checks on the same layout.
+checkout of bf40039, with the project's own checks on the same layout. Run
+43, `signoff run --release` on a clean checkout of the release commit
+fe7278d, built the same layout byte for byte and held every recorded
+figure.
 Release 1.3's are from its release run 37 (commit f6c41e0). The bars of 1.4
 are release 1.3's, with 1.3's own skew target.
 
@@ -70,13 +72,13 @@ are release 1.3's, with 1.3's own skew target.
 | utilization of the frozen outline | at most 53.5% | at most 53.5% | 51.96% with the spares | 52.02% with the spares (own check) |
 | spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 140.7 um at most | 80 clusters, 139.6 um at most (own check) |
 | placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 65,007 with the spares apart | 66,377 with the spares apart: target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks (run 37) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 42); no release run yet |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars, 31 checks (run 37) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 42); SIGNOFF PASS at the release bars, 31 checks (run 43) |
 
 The smallest margins are hold at fast, 98 ps, and the standard-cell power
 at full load, 2.5 mW under its bar. The clock skew meets release 1.3's
 target by 11 ps.
 
-## Release 1.4 (layout of commit bf40039, run 42)
+## Release 1.4 (released, commit fe7278d)
 
 Release 1.4 is a full-mask revision for four faults of release 1.3 that
 appear when one domain is reset alone, which the interface allows in
@@ -125,9 +127,13 @@ Sign-off: run 42, `make signoff RECORD=1` on a clean checkout of bf40039,
 gave SIGNOFF PASS with 30 checks (DRC with the kit's extra rules included)
 and all eight own checks passing on the same layout, in 108 minutes, and
 its figures are in `runs/signoff.csv`. `make check-faults` ran on the same
-final DEF in the working build (run 41). No release run (`make signoff
-RELEASE=1`) has been made for 1.4. The commits after bf40039 change
-documents, records and CI checks, not the layout. `eco/trial-1.3` runs only at release 1.3's commit f6c41e0, and
+final DEF in the working build (run 41). Run 43, `signoff run --release` on
+a clean checkout of the release commit fe7278d, rebuilt the layout byte for
+byte and gave SIGNOFF PASS at the release bars with 31 checks, the record
+check among them. It ran the command alone, so the own checks were not
+repeated there. The commits between bf40039 and fe7278d change documents,
+records and CI checks, not the layout, and the commits after fe7278d only
+records and documents. `eco/trial-1.3` runs only at release 1.3's commit f6c41e0, and
 `eco/1.2.1` and `eco/trial` at the commits of releases 1.2 and 1.2.1.
 
 ## Release 1.3 (released, commit f6c41e0)
@@ -469,8 +475,8 @@ failing case, and raises the IDCODE to version 4. The layouts of earlier
 releases are rebuilt from their own commits (see Rebuilding earlier
 releases).
 
-Closed in run 42 for release 1.4, the record run on a clean checkout of
-bf40039, as in runs 36 and 37 for release 1.3 and runs 29 and 25 for
+Closed in run 43 for release 1.4, with the figures of its record run 42 on
+a clean checkout of bf40039, as in runs 36 and 37 for release 1.3 and runs 29 and 25 for
 releases 1.2.1 and 1.2, except where an item says otherwise:
 
 - Function: the testbench's twelve runs compare every record with the
