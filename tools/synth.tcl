@@ -35,6 +35,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1
+set synthesis 1
 read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
 
 # BUILD
