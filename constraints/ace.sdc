@@ -97,6 +97,25 @@ foreach {launch capture} {clk hclk hclk clk clk tck tck clk} {
     set_max_delay $crossing_bound -from [get_clocks $launch] -to [get_clocks $capture] -ignore_clock_latency
 }
 
+# SYNCHRONIZER GROUPS
+# The filter behind a group synchronizer passes a group only when two edges
+# sample it alike, so the bits of one change must resolve on one receiving
+# edge or on two neighbouring ones. The paths into the first stages are held
+# to 1.5 ns, setup included. With the skew limit of 0.6 ns in the sending and
+# in the receiving tree, the bits of one change then reach their flops within
+# 2.7 ns of each other, against a receiving period of at least 7.518 ns.
+set group_bound 1.5
+# Synthesis maps no logic on these wires, so it reads the constraints without them
+if {![info exists synthesis]} {
+    foreach {launch capture synchronizer} {hclk clk u_regs.u_sync_to_clk clk hclk u_regs.u_sync_to_hclk tck clk u_mbist_sync} {
+        if {$tester_clock && "tck" ni [list $launch $capture]} {
+            continue
+        }
+        # A tighter crossing bound on the group's first stages, for the filter
+        set_max_delay $group_bound -from [get_clocks $launch] -to [get_pins $synchronizer.u_sync.meta*/D] -ignore_clock_latency
+    }
+}
+
 # VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
