@@ -21,7 +21,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 OWN := scripts/own
 CHECK_PYTHON := python3 -B
-CHECK_NAMES := scan xprop mbist clock gating power utilization spares
+CHECK_NAMES := scan xprop mbist clock gating power utilization spares groups
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 KIT_SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHECK_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
@@ -169,6 +169,26 @@ check-spares:
 	    --netlist $(CHECK_NETLIST) $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --liberty ,$(TYPICAL_LIBS)) \
 	    $(ECO_PATCH_ARGUMENT)
 
+# SYNCHRONIZER GROUPS
+# The paths into the first stages of every group synchronizer, in each mode
+# and corner, with the constraints read from CHECK_SDC_ROOT (the working
+# tree by default). CHECK_SPEF=estimate times a placed layout with estimated
+# wires and ideal clocks.
+GROUP_RUNS ?= func:slow func:fast bist:slow bist:fast capture:slow capture:fast shift:slow shift:fast
+CHECK_SDC_ROOT ?=
+group_spef = $(if $(filter estimate,$(CHECK_SPEF)),estimate,$(abspath $(CHECK_SPEF)))
+
+.PHONY: check-groups
+check-groups: check-extract
+	rm -rf $(CHECK_DIR)/groups
+	mkdir -p $(CHECK_DIR)/groups
+	$(foreach run,$(GROUP_RUNS),\
+	    $(call check_step,$(CHECK_DIR)/groups/$(subst :,_,$(run)),CHECK_MODE=$(call mbist_field,1,$(run)) \
+	        CHECK_CORNER=$(call mbist_field,2,$(run)) CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_SPEF=$(group_spef) \
+	        CHECK_SDC_ROOT=$(CHECK_SDC_ROOT) CHECK_OUT=$(abspath $(CHECK_DIR)/groups/$(subst :,_,$(run)).txt) \
+	        $(TIMER) $(OWN)/sync_groups.tcl);)
+	$(CHECK_PYTHON) $(OWN)/check_groups.py --folder $(CHECK_DIR)/groups $(addprefix --run ,$(GROUP_RUNS))
+
 # ALL CHECKS
 .PHONY: checks
 checks:
@@ -182,7 +202,8 @@ checks:
 # control flops without reset, a faulty SRAM taken for a good one, a slow
 # wire to one SRAM clock pin, plain AND gates in place of clock gates, an idle run with the
 # workload's activity, a floorplan with half its rows, a die wider than the frozen outline,
-# a layout without the spare cluster in the north-west corner, and a spare input taken off its tie.
+# a layout without the spare cluster in the north-west corner, a spare input taken off its tie,
+# constraints without the group bound and a slow wire into a group synchronizer's first stage.
 # On an ECO layout a used spare's pin is also moved off the net that the patch gives it, and
 # with MBIST_QUEUE=1 the queued run is shown failing with release 1.2's defects.
 FAULT_DIR = $(CHECK_DIR)/faults
@@ -217,8 +238,35 @@ check-faults: check-extract
 	grep -E '^FAULT die .* is not the frozen outline' $(FAULT_DIR)/outline/utilization/report.txt
 	$(CHECK_MAKE) check-spares-fault FAULT_DIR=$(FAULT_DIR)
 	$(CHECK_MAKE) check-scan-fault FAULT_DIR=$(FAULT_DIR)
+	$(CHECK_MAKE) check-groups-fault FAULT_DIR=$(FAULT_DIR)
 	$(if $(filter 1,$(MBIST_QUEUE)),$(CHECK_MAKE) check-mbist-queue-fault FAULT_DIR=$(FAULT_DIR))
 	@echo "every check failed on its damaged input"
+
+# The group check on a copy of the constraints without the group bound, and
+# on parasitics with a slow wire into one first stage. CHECK_SPEF=estimate
+# leaves the second out.
+GROUP_FAULT_RUNS ?= func:slow
+GROUP_FAULT_PIN := u_regs.u_sync_to_clk.u_sync.meta[0]
+
+.PHONY: check-groups-fault
+check-groups-fault: check-extract
+	rm -rf $(FAULT_DIR)/unbound $(FAULT_DIR)/slow_group
+	mkdir -p $(FAULT_DIR)/unbound
+	cp -r constraints $(FAULT_DIR)/unbound/
+	sed -i '/set_max_delay $$group_bound/d' $(FAULT_DIR)/unbound/constraints/ace.sdc
+	! grep -q 'set_max_delay $$group_bound' $(FAULT_DIR)/unbound/constraints/ace.sdc
+	! $(CHECK_MAKE) check-groups CHECK_DIR=$(FAULT_DIR)/unbound CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC_ROOT=$(abspath $(FAULT_DIR)/unbound) \
+	    GROUP_RUNS='$(GROUP_FAULT_RUNS)' > $(FAULT_DIR)/unbound.log 2>&1
+	grep -E '^FAULT func slow: u_regs\.u_sync_to_clk\.u_sync\.meta\S+/D is bounded by 7\.5000 ns, not by the group bound 1\.5 ns' \
+	    $(FAULT_DIR)/unbound/groups/groups/report.txt
+ifneq ($(CHECK_SPEF),estimate)
+	mkdir -p $(FAULT_DIR)/slow_group
+	$(CHECK_PYTHON) $(OWN)/damage.py slow-pin $(CHECK_SPEF) $(FAULT_DIR)/slow_group/ace_top.spef \
+	    --instance '$(GROUP_FAULT_PIN)' --pin D
+	! $(CHECK_MAKE) check-groups CHECK_DIR=$(FAULT_DIR)/slow_group CHECK_SPEF=$(FAULT_DIR)/slow_group/ace_top.spef \
+	    GROUP_RUNS='$(GROUP_FAULT_RUNS)' > $(FAULT_DIR)/slow_group.log 2>&1
+	grep -E '^FAULT func slow: u_regs\.u_sync_to_clk spans [0-9.]+ ns' $(FAULT_DIR)/slow_group/groups/groups/report.txt
+endif
 
 # The queued run on a netlist synthesized with release 1.2's defects, which
 # loses the second start
