@@ -1,31 +1,55 @@
 `timescale 1ns/1ps
 
-// Chosen synchronizer bits that resolve one receiving edge late, from the plusarg +late.
+// Chosen synchronizer bits that resolve one or two receiving edges late, from the plusargs
+// +late and +late2, and the delay of every synchronizer input, from +sync_delay.
 package late_bits;
 
   // +late=INSTANCE:BIT[:BIT...][,INSTANCE:BIT...] names bits of every ace_sync whose
-  // instance path contains INSTANCE
+  // instance path contains INSTANCE. +late2 names bits two edges late in the same form.
   string entries[$];
-  int matched[string];
+  string names[$];
+  int edges[$];
+  int matched[$];
+  real input_delay = 0.0;
+  int errors = 0;
   bit parsed = 1'b0;
 
-  function automatic void parse();
-    string text;
+  function automatic void report(string message);
+    $error("%s", message);
+    errors++;
+  endfunction
+
+  // Entries of one plusarg, split at the commas
+  function automatic void split(string name, int late_edges, string text);
     int start;
-    if (parsed)
-      return;
-    parsed = 1'b1;
-    if (!$value$plusargs("late=%s", text))
-      return;
     start = 0;
     for (int position = 0; position <= text.len(); position++) begin
       if (position == text.len() || text.getc(position) == ",") begin
         if (position > start) begin
           entries.push_back(text.substr(start, position - 1));
-          matched[text.substr(start, position - 1)] = 0;
+          names.push_back(name);
+          edges.push_back(late_edges);
+          matched.push_back(0);
         end
         start = position + 1;
       end
+    end
+  endfunction
+
+  function automatic void parse();
+    string text;
+    if (parsed)
+      return;
+    parsed = 1'b1;
+    if ($value$plusargs("late=%s", text))
+      split("late", 1, text);
+    if ($value$plusargs("late2=%s", text))
+      split("late2", 2, text);
+    if ($value$plusargs("sync_delay=%f", input_delay)) begin
+      if (input_delay < 0.0)
+        report($sformatf("sync_delay: %0.3f ns is negative", input_delay));
+      else
+        $display("INFO synchronizer inputs delayed by %0.3f ns", input_delay);
     end
   endfunction
 
@@ -49,17 +73,20 @@ package late_bits;
     end
   endfunction
 
-  // Mask of the late bits of one instance. A bit outside its width is an error.
-  function automatic longint unsigned mask(string path, int width);
+  // Mask of the bits of one instance that resolve late_edges edges late. A bit outside its
+  // width is an error.
+  function automatic longint unsigned mask(string path, int width, int late_edges = 1);
     string parts[$];
     longint unsigned result;
     int index;
     parse();
     result = 0;
     foreach (entries[entry]) begin
+      if (edges[entry] != late_edges)
+        continue;
       fields(entries[entry], parts);
       if (parts.size() < 2 || parts[0].len() == 0) begin
-        $error("late: entry '%s' is not INSTANCE:BIT", entries[entry]);
+        report($sformatf("%s: entry '%s' is not INSTANCE:BIT", names[entry], entries[entry]));
         continue;
       end
       if (!contains(path, parts[0]))
@@ -67,28 +94,33 @@ package late_bits;
       for (int part = 1; part < parts.size(); part++) begin
         index = parts[part].atoi();
         if (parts[part].len() == 0 || index < 0 || index >= width || index >= 64) begin
-          $error("late: bit '%s' of entry '%s' does not exist in %s", parts[part], entries[entry], path);
+          report($sformatf("%s: bit '%s' of entry '%s' does not exist in %s", names[entry], parts[part], entries[entry],
+                           path));
           continue;
         end
         result[index] = 1'b1;
       end
-      matched[entries[entry]]++;
+      matched[entry]++;
     end
     if (result != 0)
-      $display("INFO late bits %0h of %s", result, path);
+      $display("INFO %s bits %0h of %s", late_edges == 1 ? "late" : "late2", result, path);
     return result;
   endfunction
 
-  // Called by the bench once every synchronizer has asked for its mask
+  // Transport delay of every synchronizer input in ns
+  function automatic real delay();
+    parse();
+    return input_delay;
+  endfunction
+
+  // Called by the bench once every synchronizer has asked for its mask. Counts the entries
+  // that match no synchronizer and every error reported before.
   function automatic int unmatched();
     parse();
-    unmatched = 0;
-    foreach (entries[entry]) begin
-      if (matched[entries[entry]] == 0) begin
-        $error("late: entry '%s' matches no synchronizer", entries[entry]);
-        unmatched++;
-      end
-    end
+    foreach (entries[entry])
+      if (matched[entry] == 0)
+        report($sformatf("%s: entry '%s' matches no synchronizer", names[entry], entries[entry]));
+    return errors;
   endfunction
 
 endpackage
