@@ -657,18 +657,24 @@ says.
        crossing bound of 7.5 ns allows one bit 7.5 ns and another 0.2 ns, so
        a mix could be sampled twice and pass.
      - minor
-     - The specification states the need. In release 1.4's layout every path
-       into these first stages takes at most 0.47 ns at slow. A bound of
-       its own in the constraints is left to the next layout.
-     - timing query on run 41's layout; open for the constraints
+     - Release 1.4.1 bounds every path into a group synchronizer's first
+       stages to 1.5 ns, in every mode in which its clocks are
+       asynchronous, and the flow's placement and repair see the bound.
+       With the skew limit of both trees, the bits of one change reach
+       their flops within 2.7 ns of each other.
+     - the own group check on the record layout (run 45), and in CI on the
+       placed layout, each with its fault runs; ``make directed-skew``
+       shows the failures that a bit two edges late gives
    * - 48
      - With crossing paths of 6 ns the wait of a target word after a
        register write is 9 ``hclk`` cycles at some phases, not the 8 that
        the interface gave.
      - minor
-     - The interface gives 8 for release 1.4, whose crossing paths are
-       under 0.5 ns, and names 9 for long paths.
-     - ``make directed-figures`` (zero delay); the reviewer's delayed copy
+     - The group bound of row 47 leaves at most 2.2 ns of crossing delay
+       each way over the round trip, and the wait stays 8 up to 4.9 ns
+       each way, so the interface gives 8 alone.
+     - ``make directed-figures`` over 32 phases at 0 and 2.2 ns each way,
+       and single runs up to 5.0 ns
    * - 49
      - The specification said that the sending side holds each value of a
        group for two receiving cycles, but CLAMP, PROTO and the acknowledges

@@ -530,9 +530,7 @@ configuration transfer is due or in flight, and for two ``hclk`` cycles after
 its acknowledge. The core then holds CTRL.LIB as the register block has it,
 and ACTIVE_LIB has crossed back, so PENDING gives the half that the next line
 will take. With the deciding cycle included, ``hreadyout`` is low for 8
-``hclk`` cycles at the rated clocks when the word follows a register write
-(9 if the crossing paths took several nanoseconds, which they do not in
-release 1.4),
+``hclk`` cycles at the rated clocks when the word follows a register write,
 a STATUS clear included, and for the deciding cycle alone when no register
 has been written.
 
