@@ -114,6 +114,12 @@ if {![info exists synthesis]} {
         # A tighter crossing bound on the group's first stages, for the filter
         set_max_delay $group_bound -from [get_clocks $launch] -to [get_pins $synchronizer.u_sync.meta*/D] -ignore_clock_latency
     }
+    if {$reset_synchronized} {
+        # The two reset synchronizers sample rst_n apart, and their resets must
+        # assert and release at most one clk edge apart, so their first stages
+        # take the same bound from the pin
+        set_max_delay $group_bound -from [get_ports rst_n] -to [get_pins {u_clk_reset.meta*/D u_core_reset.meta*/D}] -ignore_clock_latency
+    }
 }
 
 # VARIATION
