@@ -14,15 +14,25 @@ UNCERTAINTY_NS = 0.23 + 0.05
 # timed as synchronous paths there
 SYNCHRONOUS = {("shift", "clk", "hclk"), ("shift", "hclk", "clk")}
 
+# The reset synchronizers sample rst_n in the modes that keep them; test
+# modes bypass them and time rst_n as an input or hold it
+RESET_GROUP = "rst_n"
+RESET_MODES = {"func", "bist"}
+
 
 def design_groups(folder):
-    """Width of every ace_sync_bus instance in the RTL, by instance name."""
+    """Width of every ace_sync_bus instance in the RTL, by instance name, and
+    the reset synchronizers as the group rst_n."""
     groups = {}
+    resets = 0
     for path in sorted(glob.glob(os.path.join(folder, "*.v"))):
         with open(path) as handle:
             text = handle.read()
         for width, name in re.findall(r"\bace_sync_bus\s*#\s*\(\s*\.WIDTH\((\d+)\)\s*\)\s*(\w+)\s*\(", text):
             groups[name] = int(width)
+        resets += len(re.findall(r"^\s*ace_reset_sync\s+\w+\s*\(", text, flags=re.M))
+    if resets:
+        groups[RESET_GROUP] = resets
     return groups
 
 
@@ -66,6 +76,9 @@ def judge(check, label, mode, bound, periods, bits, expected):
             continue
         group = matches[0]
         stages = found[group]
+        if group == RESET_GROUP and mode not in RESET_MODES:
+            check.note(f"{label}: {group} bypasses its synchronizers in this mode")
+            continue
         if len(stages) != width:
             check.fault(f"{label}: {group} has {len(stages)} first stages, the RTL gives {width}")
         try:
@@ -81,7 +94,11 @@ def judge(check, label, mode, bound, periods, bits, expected):
             high = low = None
             for pin, fields in stages:
                 if fields["path"] == "none":
-                    check.fault(f"{label}: no timed path reaches {pin}")
+                    # A first stage that the mode's case analysis holds constant needs no bound
+                    if fields.get("constant") in ("0", "1"):
+                        check.note(f"{label}: {pin} is held at {fields['constant']} in this mode")
+                    else:
+                        check.fault(f"{label}: no timed path reaches {pin}")
                     continue
                 if synchronous:
                     if fields["path"] != "check":

@@ -40,6 +40,11 @@ foreach inst [get_cells -hierarchical *.u_sync.meta*] {
     if {[llength [get_cells -quiet $group.previous*]] == 0} continue
     dict lappend groups $group $inst
 }
+# The two reset synchronizers sample rst_n apart and form a group of their own
+foreach inst [get_cells -hierarchical *_reset.meta*] {
+    if {[llength [get_pins -quiet -of_objects $inst -filter "name==D"]] == 0} continue
+    dict lappend groups rst_n $inst
+}
 dict for {group cells} $groups {
     foreach inst $cells {
         set data [get_pins -of_objects $inst -filter "name==D"]
@@ -51,11 +56,20 @@ dict for {group cells} $groups {
         set clock_min [get_property $clock_pin arrival_min_rise]
         set ends [find_timing_paths -to $data -path_delay max]
         if {[llength $ends] == 0} {
-            puts $report "BIT $group [get_full_name $data] receiving=[join $receiving ,] path=none"
+            puts $report "BIT $group [get_full_name $data] receiving=[join $receiving ,] path=none constant=[sta::pin_sim_logic_value $data]"
             continue
         }
         set end [lindex $ends 0]
-        set launch [get_name [get_property $end startpoint_clock]]
+        set launch [get_property $end startpoint_clock]
+        if {$launch eq "" || $launch eq "NULL"} {
+            # From an unclocked input the pin's own change is the earliest
+            # arrival, and the bounded path's is the latest
+            set launch [get_full_name [get_property $end startpoint]]
+            set arrival_max [expr {[$end data_arrival_time] * 1e9}]
+            set arrival_min 0.0
+        } else {
+            set launch [get_name $launch]
+        }
         set kind check
         set bound none
         if {[$end is_path_delay]} {
