@@ -262,7 +262,7 @@ check-groups-fault: check-extract
 ifneq ($(CHECK_SPEF),estimate)
 	mkdir -p $(FAULT_DIR)/slow_group
 	$(CHECK_PYTHON) $(OWN)/damage.py slow-pin $(CHECK_SPEF) $(FAULT_DIR)/slow_group/ace_top.spef \
-	    --instance '$(GROUP_FAULT_PIN)' --pin D
+	    --instance '$(GROUP_FAULT_PIN)' --pin D --factor 100000
 	! $(CHECK_MAKE) check-groups CHECK_DIR=$(FAULT_DIR)/slow_group CHECK_SPEF=$(FAULT_DIR)/slow_group/ace_top.spef \
 	    GROUP_RUNS='$(GROUP_FAULT_RUNS)' > $(FAULT_DIR)/slow_group.log 2>&1
 	grep -E '^FAULT func slow: u_regs\.u_sync_to_clk spans [0-9.]+ ns' $(FAULT_DIR)/slow_group/groups/groups/report.txt
