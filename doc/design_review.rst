@@ -648,8 +648,9 @@ says.
      - major
      - Under the pulse rule of row 45 both synchronizers assert, at most one
        edge apart, and the handshake outputs are low meanwhile, so nothing
-       leaves the block. Sampling the pin once for both is left to the next
-       revision of the RTL.
+       leaves the block. From release 1.4.1 the group bound of row 47 on
+       both first stages keeps them within one edge. Sampling the pin once
+       for both is left to the next revision of the RTL.
      - open: reasoning only
    * - 47
      - The filter of ``ace_sync_bus`` needs the bits of one change to reach
@@ -659,7 +660,8 @@ says.
      - minor
      - Release 1.4.1 bounds every path into a group synchronizer's first
        stages to 1.5 ns, in every mode in which its clocks are
-       asynchronous, and the flow's placement and repair see the bound.
+       asynchronous, and the paths from ``rst_n`` into both reset
+       synchronizers alike. The flow's placement and repair see the bound.
        With the skew limit of both trees, the bits of one change reach
        their flops within 2.7 ns of each other.
      - the own group check on the record layout (run 45), and in CI on the

@@ -3,10 +3,11 @@ Layouts with the group bound (44)
 =========================================
 
 Release 1.4's sources with a bound of 1.5 ns on every path into the first
-stages of the three group synchronizers (commit c0ac66f and the views commit
-4254847), laid out in the working build at eight threads (``make final``),
-each judged by ``signoff run --only timing`` and the own clock and group
-checks. Three layouts were made. The third is release 1.4.1's.
+stages of the three group synchronizers (commit c0ac66f), and then on the
+paths from ``rst_n`` into both reset synchronizers too (commit 4455c66),
+laid out in the working build at eight threads (``make final``), each judged
+by ``signoff run --only timing`` and the own clock and group checks. Four
+layouts were made. The fourth is release 1.4.1's.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +28,10 @@ checks. Three layouts were made. The third is release 1.4.1's.
      - +0.160 / +0.081 ns
      - PASS
      - 0.477 ns
+   * - 44d: as 44c, with the reset synchronizers bounded
+     - +0.591 / +0.0415 ns
+     - PASS
+     - 0.448 ns
 
 With the bound in its reading, synthesis gave a netlist that differs from
 release 1.4's throughout, although the bound touches only wires from a
@@ -47,7 +52,7 @@ step was not kept.
 to map on those wires, and keeps it in the constraints that placement, the
 tree's repair and the routing repairs read. Its synthesized netlist is
 release 1.4's byte for byte, and the final DEF has SHA-256
-``f168432655f7f359...``::
+``f168432655f7f359...`` (views commit 4254847)::
 
     figures: period_ns=7.518 setup_slack_ns=0.15956 hold_slack_ns=0.081253 ... exceptions=20 excepted_endpoints=8831 max_delays_ns=9 multicycles=3
     CHECK clock PASS clk_insertion_ns 2.092 clk_skew_ns 0.477 typ_insertion_ns 1.431 typ_skew_ns 0.377 fast_insertion_ns 1.047 fast_skew_ns 0.318
@@ -55,8 +60,30 @@ release 1.4's byte for byte, and the final DEF has SHA-256
 The skew misses release 1.3's target of 0.45 ns by 27 ps. Its latest sinks
 are ring bank 4's SRAM clock pins (2.092 ns, behind the delay buffer that
 the repair puts ahead of every SRAM clock pin) and its earliest the falling
-edges at lane 2's store registers (1.615 ns). No further layout was tried
-for it. Release 1.4's layout had 0.439 ns and setup +0.598 ns.
+edges at lane 2's store registers (1.615 ns). Release 1.4's layout had
+0.439 ns and setup +0.598 ns.
+
+The two reset synchronizers sample ``rst_n`` apart, and the crossing bound
+of 7.5 ns let them see it up to two edges apart, against design review
+row 46's reasoning. 44d gives both first stages the group bound from the
+pin (0.44 and 0.95 ns in 44c). Its synthesized netlist is again release
+1.4's, and its final DEF has SHA-256 ``bbbaf8bda6e3295b...``::
+
+    figures: period_ns=7.518 setup_slack_ns=0.59123 hold_slack_ns=0.041515 ... exceptions=21 excepted_endpoints=8834 max_delays_ns=9 multicycles=3
+    CHECK clock PASS clk_insertion_ns 2.029 clk_skew_ns 0.448 typ_insertion_ns 1.348 typ_skew_ns 0.307 fast_insertion_ns 0.971 fast_skew_ns 0.243
+
+Its worst hold is in shift at fast, from ``rst_n``, a test input there with
+a hold budget of 0, to ``u_clk_reset``'s first stage, now 0.1 ns from the
+pin::
+
+    0.8383   data required time
+   -0.8798   data arrival time
+    0.0415   slack (MET)
+
+The flow's constraints are the functional mode's, which cut the hold of
+``rst_n``, so no repair saw the path. The hold bar of +0.045 ns is missed by
+3.5 ps, which stands in ``tb/pending``. 44d is kept: its setup and skew are
+release 1.4's, where 44c missed the skew target by 27 ps.
 
 Group check
 -----------
@@ -73,8 +100,13 @@ intended on both damaged inputs::
 
 On layout 44c the check passed in every mode and corner, with the widest
 group ``u_regs.u_sync_to_clk`` at 0.768 ns at slow, and on its placed DEF
-with estimated wires, as CI runs it, at 0.501 ns. Its fault run on the
-placed DEF failed on the constraints without the bound.
+with estimated wires, as CI runs it, at 0.501 ns. On 44d, with the reset
+synchronizers as a group of their own in func and bist, the widest group is
+``rst_n`` at 1.040 ns at slow (0.984 ns on the placed DEF). On 44d's shorter
+wire, 10,000 times the resistance left ``u_regs.u_sync_to_clk`` at 6.313 ns,
+inside the period, so the fault run now multiplies it by 100,000 (55.393
+ns, FAULT). On the placed DEF the constraints' fault failed as intended,
+and on the routed one both did.
 
 Directed figures
 ----------------
