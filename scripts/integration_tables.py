@@ -707,11 +707,16 @@ class Constraints:
         options, rest = self.options(arguments, ("-ignore_clock_latency",), ("-from", "-to", "-through"), where)
         if len(rest) != 1:
             fail(f"{where}: {name} needs one value")
+        # A bound that also names its end pins covers only part of a port's paths
+        pins = 0
+        if "-to" in options:
+            target = self.objects(options["-to"], ("ports", "clocks", "pins"), where)
+            pins = len(target.names) if target.kind == "pins" else 0
         for key in ("-from", "-to"):
             if key in options:
                 target = self.objects(options[key], ("ports", "clocks", "pins"), where)
                 for port in target.names if target.kind == "ports" else []:
-                    self.bounds.setdefault(port, {})[name] = (float(rest[0]), comment)
+                    self.bounds.setdefault(port, {}).setdefault(name, []).append((float(rest[0]), pins, comment))
         return ""
 
     # BUDGET OF A PORT
@@ -741,8 +746,12 @@ class Constraints:
             return text, None
         bounds = self.bounds.get(port, {})
         if "set_max_delay" in bounds:
-            value, reason = bounds["set_max_delay"]
-            return f"bound {figure(value)} ns, no clock", reason or None
+            parts = [f"{figure(value)} ns" if pins == 0 else f"{figure(value)} ns to {pins} pins"
+                     for value, pins, _reason in sorted(bounds["set_max_delay"], key=lambda entry: entry[1])]
+            reasons = " ".join(reason if reason.endswith(".") else reason + "."
+                               for _value, _pins, reason in sorted(bounds["set_max_delay"], key=lambda entry: entry[1])
+                               if reason)
+            return f"bound {', '.join(parts)}, no clock", reasons or None
         return "free", None
 
 
