@@ -630,11 +630,31 @@ other side answers, and the sticky bits stay until they are cleared. For
 MBIST_CTRL this requires at least two ``clk`` cycles between TAP updates,
 which holds at the rated clocks because an update takes at least four
 ``tck`` cycles of 50 ns. The filter also needs the bits of one change to
-reach the first stages within less than one receiving period of each other.
-The crossing bound of 7.5 ns does not enforce that. In release 1.4's layout
-every path into these first stages takes at most 0.47 ns at slow (run 41).
+resolve on one receiving edge or on two neighbouring ones. The constraints
+therefore hold every path into the first stages of a group synchronizer to
+1.5 ns, setup included, in every mode in which its clocks are asynchronous.
+With the skew limit of 0.6 ns in the sending and in the receiving tree, the
+bits of one change reach their flops within 2.7 ns of each other, well
+inside the shortest receiving period of 7.518 ns. The project's group check
+measures that spread on the layout, against each flop's own clock arrival,
+in every mode at slow and fast. The two reset synchronizers sample
+``rst_n`` apart and take the same bound from the pin, so their resets
+assert and release at most one ``clk`` edge apart.
 
-A held-data crossing is timed only by the asynchronous clock groups, because
+The bound also limits the latency of a transfer. Over the round trip of a
+request and its acknowledge the two trees' insertion delays cancel, so the
+bound, the skew of both trees and the capture windows leave at most 4.4 ns
+of crossing delay, 2.2 ns each way. The wait of 8 ``hclk`` cycles for a
+target word after a register write holds up to 4.9 ns each way (``make
+directed-figures``). The line-start margin of 5 ``hclk`` cycles counts one
+way, from the ``hclk`` register to the ``clk`` register's clock edge, and
+holds up to 2.2 ns there with the request and the acknowledge each
+resolving one edge late (no line took the old threshold at a gap over
+4.996 cycles, ``make directed-line-margin``). In release 1.4.1 that delay is at
+most 0.88 ns at slow, since the ``clk`` tree's insertion exceeds the
+``hclk`` tree's.
+
+A held-data crossing keeps only the crossing bound of 7.5 ns, because
 its data is loaded before the request toggles and held until the acknowledge
 returns, while the request reaches the other side through the synchronizer
 and its filter. The held registers are the configuration snapshot and the
@@ -818,9 +838,10 @@ low. The flow times ``scan_en`` with five ``clk`` cycles less its input
 delay (17.6 ns) and two ``hclk`` cycles, so that its buffer tree is built
 for the shift budget.
 
-``rst_n`` is timed as an asynchronous input with a bound of 7.5 ns in the
-functional and BIST modes, held at 1 by case analysis in capture, and timed
-with the 20 ns budget in shift.
+``rst_n`` is timed as an asynchronous input in the functional and BIST
+modes, with the group bound of 1.5 ns into both reset synchronizers' first
+stages and 7.5 ns elsewhere, held at 1 by case analysis in capture, and
+timed with the 20 ns budget in shift.
 
 Schedule
 ========
@@ -1738,6 +1759,18 @@ tree is built as in release 1.3. The directed simulations of
 ``tb/directed`` must pass on the sources and fail on release 1.3's, each on
 its own fault (``make directed``, ``make directed-fault``).
 
+Revision 1.4.1
+--------------
+
+Release 1.4.1 is a new layout of release 1.4's RTL. Its constraints hold
+every path into a group synchronizer's first stages, and from ``rst_n`` into
+both reset synchronizers' first stages, to 1.5 ns (see Clocks), and the
+flow's placement and repairs see the bound. The RTL, the bench, the
+IDCODE, the outline, the supply taps and every pin are release 1.4's. The
+own group check must pass on the layout and fail on constraints without the
+bound, and the directed runs with one bit of a group two receiving edges
+late must fail as listed (``make directed-skew``).
+
 Sizes and margins
 =================
 
@@ -2527,6 +2560,26 @@ from these runs. Each is repeated by the command or check named with it.
        checkout of commit fe7278d (run 43)
      - SIGNOFF PASS at the release bars, 31 checks, with run 42's layout
        byte for byte and its figures
+   * - layouts with the group bound in the working build, ``signoff run
+       --only timing``, the own clock and group checks, and the directed
+       figures with crossing delays (run 44)
+     - the layout kept (synthesis without the bound, the reset
+       synchronizers bounded too) has setup +0.591 ns, hold +0.0415 ns,
+       insertion 2.029 ns and skew 0.448 ns at slow with derates, and its
+       widest group resolves within 1.040 ns; the group check fails on
+       constraints without the bound and on a slow first-stage wire;
+       8 ``hclk`` cycles of target-word wait up to 4.9 ns each way, and the
+       line-start margin of 5 cycles with 2.2 ns (4.996 cycles needed with
+       the transfer's bits one edge late)
+   * - record run of release 1.4.1, ``make signoff RECORD=1`` on a clean
+       checkout of commit fe01b43 (run 45)
+     - SIGNOFF PASS, 30 checks, DRC with the kit's extra rules included,
+       and the own checks pass on the same DEF: setup +0.591 ns, hold
+       +0.0415 ns, clock insertion 2.029 ns and skew 0.448 ns at slow with
+       derates, 61.0 mW of standard cells at full load, idle 4.7%, half
+       rate 52.9%, 96.4% of flops gated, IR drop 0.61%, utilization 52.02%,
+       spare reach 139.6 um, chains of 7,484 flops, widest synchronizer
+       group 1.040 ns, 65,160 placed cells with the spares apart
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

@@ -449,3 +449,21 @@ unless stated.
      - 0
      - as run 42
      - 1,081,295 with spares
+   * - 44 layouts with the group bound in the working build, commits c0ac66f to fe01b43
+     - GDS, sign-off with --only timing, own clock and group checks; 44d kept
+     - +0.591 (sign-off, 44d)
+     - 0
+     - +0.0415 (sign-off, 44d, shift)
+     - not recorded
+     - 0 (router)
+     - 65,160 placed and 1,840 spares (44d)
+     - 1,068,070 with spares
+   * - 45 record run of release 1.4.1, commit fe01b43
+     - GDS and whole sign-off with --record (SIGNOFF PASS, 30 checks), own checks
+     - +0.591 (sign-off)
+     - 0
+     - +0.0415 (sign-off, shift)
+     - not recorded
+     - 0
+     - 65,160 placed and 1,840 spares, 56,491 synthesized
+     - 1,068,070 with spares

@@ -1,6 +1,43 @@
 # Change log
 
-## 1.4 (2026-12-25, released)
+## 1.4.1 (2026-12-25, signed off in run 45, no release run yet)
+
+New layout of release 1.4's RTL whose constraints bound every path into a
+group synchronizer's first stages. Layout of commit fe01b43, whose record
+run 45 gives the figures; release 1.4's from run 42 beside them.
+
+| figure | 1.4 | 1.4.1 |
+|---|---|---|
+| paths into the group synchronizers' first stages | crossing bound of 7.5 ns | 1.5 ns, seen by placement and repair |
+| paths from `rst_n` into the reset synchronizers | 7.5 ns | 1.5 ns |
+| widest group at its flops, slow | not checked | 1.040 ns against 7.518 ns (own check) |
+| target-word wait after a register write | 8 `hclk` cycles, 9 for long crossing paths | 8 `hclk` cycles |
+| setup at slow / hold at fast | +0.598 / +0.098 ns | +0.591 / +0.0415 ns |
+| clock insertion / skew with derates at slow | 2.022 / 0.439 ns | 2.029 / 0.448 ns |
+| standard-cell power at full load, typical | 61.0 mW | 61.0 mW |
+| flops behind clock gates | 96.4% (7,276 of 7,546) | 96.4%, 7,276 of 7,546 |
+| utilization / spare reach | 52.02% / 139.6 um | 52.02% / 139.6 um |
+| placed cells, spares apart | 66,377 | 65,160 |
+
+- Constraints: `set_max_delay 1.5 -ignore_clock_latency` from the sending
+  clock to every first stage of `u_regs.u_sync_to_clk`,
+  `u_regs.u_sync_to_hclk` and `u_mbist_sync`, in every mode in which the
+  pair is asynchronous, and from `rst_n` to both reset synchronizers' first
+  stages in func and bist, with its written reason. Synthesis reads the
+  constraints without it, and its netlist is release 1.4's.
+- Own checks: the group check (`make check-groups`) in `make checks`, with
+  its fault runs in `make check-faults`; in CI on the placed layout.
+- Directed simulations: bits two receiving edges late (`+late2`) and a
+  transport delay on every synchronizer input (`+sync_delay`); `make
+  directed-skew` and `make directed-skew-fault`, both in CI.
+- Documents: the interface gives the one wait of 8 `hclk` cycles, the
+  specification states the bound and the latency it allows, design review
+  rows 47 and 48 are closed, and the README states the `rst_n` pulse rule
+  as the integration notes do.
+- Hold at fast misses the bar of +0.045 ns by 3.5 ps on `rst_n` to the
+  first reset synchronizer in shift, and the row is in `tb/pending`.
+
+## 1.4 (2026-12-25, released, replaced by 1.4.1)
 
 Full-mask revision that mends the resets of one domain alone and times the
 scan enable, on release 1.2's outline, supply taps and pins. Released in

@@ -9,22 +9,25 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.4 (commit fe7278d, released in run 43) is the released
-design: a full-mask revision that mends the resets of one clock
+um. Release 1.4.1 (layout of commit fe01b43, signed off in run 45) is the
+current design: a new layout of release 1.4's RTL, whose constraints bound every
+path into a group synchronizer's first stages, so that the bits of one
+change always resolve within one receiving edge of each other. Release 1.4
+(commit fe7278d), a full-mask revision that mends the resets of one clock
 domain alone and times the scan enable, on release 1.2's outline, supply
-taps and pins. Every group of bits that one event changes now crosses the
-clock domains as one group, the core reset asserts at a clock edge, the
+taps and pins, made every group of bits that one event changes cross the
+clock domains as one group, the core reset assert at a clock edge, the
 stream ports act on `rst_n` without untimed changes of their data, shift mode
-times `scan_en`, and the IDCODE rises to version 4. Release 1.3 (commit f6c41e0),
+time `scan_en`, and the IDCODE rise to version 4. Release 1.3 (commit f6c41e0),
 a full-mask revision with release 1.2.1's function and a rebuilt clock
 tree, release 1.2.1 (commit 1f8b7ab), a metal-only ECO of release 1.2's
 layout that fixed two defects at the ports, release 1.2 (commit 181eec0),
 which added 80 clusters of spare cells, release 1.1 (commit b9c3bf2) and
 release 1.0 (commit b379d62) are the releases before it.
 
-![Layout of release 1.4 (runs 41 and 42): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
+![Layout of release 1.4.1 (runs 44 and 45): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
 
-The picture shows the routed layout of release 1.4 (runs 41 and 42, one
+The picture shows the routed layout of release 1.4.1 (runs 44 and 45, one
 final DEF), drawn by `make
 picture` with only the macros, the clock tree's wires and a white cross at
 the centre of each of the 80 spare clusters. The trunk leaves the `clk` pin
@@ -49,36 +52,92 @@ edge.
 
 ## Targets and results
 
-Release 1.4's figures are from run 42, `make signoff RECORD=1` on a clean
-checkout of bf40039, with the project's own checks on the same layout. Run
-43, `signoff run --release` on a clean checkout of the release commit
-fe7278d, built the same layout byte for byte and held every recorded
-figure.
-Release 1.3's are from its release run 37 (commit f6c41e0). The bars of 1.4
-are release 1.3's, with 1.3's own skew target.
+Release 1.4.1's figures are from run 45, `make signoff RECORD=1` on a clean
+checkout of fe01b43, with the project's own checks on the same layout.
+Release 1.4's are from its record run 42 (commit bf40039). The bars of
+1.4.1 are release 1.4's.
 
-| target | specification | release 1.4 bar | release 1.3 (run 37) | release 1.4 (run 42) |
+| target | specification | release 1.4.1 bar | release 1.4 (run 42) | release 1.4.1 (run 45) |
 |---|---|---|---|---|
-| core clock at slow (1.08 V, 125 C) | 7.518 ns | setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.390 ns, hold +0.094 ns | setup +0.598 ns at slow, hold +0.098 ns at fast, over four modes, `scan_en` timed in shift (sign-off) |
-| cycles per pixel, four targets, four lanes | at most 2,048 | as 1.3 | 1,776 | 1,776 (sign-off bench check) |
-| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | at most 3.0 ns | 2.173 ns at slow | 2.022 ns at slow, 1.359 ns at typical, 0.985 ns at fast, with derates (own check) |
-| clock skew over both edges, with derates | at most 0.6 ns | at most 0.45 ns at slow | 0.485 ns at slow | 0.439 ns at slow, 0.315 ns at typical, 0.256 ns at fast (own check) |
-| standard-cell power at full load, typical | at most 63.5 mW | at most 63.5 mW | 62.2 mW | 61.0 mW; SRAMs 13.7 mW, total 74.7 mW (own check) |
-| idle standard-cell power | at most 15% of full load | as the specification | 4.7% | 5.6% (own check) |
-| total power at half rate | at most 60% of full load | as the specification | 52.8% | 53.0% (own check) |
-| flops behind clock gates | at least 90% | at least 90% | 97.0% | 96.4%, 7,276 of 7,546 (own check) |
-| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within the limit | 0.64% VDD, 0.57% VSS | 0.64% on VDD and 0.54% on VSS at full load (sign-off) |
+| core clock at slow (1.08 V, 125 C) | 7.518 ns | setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.598 ns, hold +0.098 ns | setup +0.591 ns at slow, hold +0.0415 ns at fast in shift, over four modes (sign-off): hold bar missed by 3.5 ps, open |
+| bits of one group change at the synchronizer flops | within one receiving period | bound of 1.5 ns on every first-stage path | 0.34 to 0.47 ns paths, no bound | widest group 1.040 ns (the reset synchronizers) against 7.518 ns, every path within the bound (own check) |
+| cycles per pixel, four targets, four lanes | at most 2,048 | as 1.4 | 1,776 | 1,776 (sign-off bench check) |
+| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | at most 3.0 ns | 2.022 ns at slow | 2.029 ns at slow, 1.348 ns at typical, 0.971 ns at fast, with derates (own check) |
+| clock skew over both edges, with derates | at most 0.6 ns | at most 0.45 ns at slow | 0.439 ns at slow | 0.448 ns at slow, 0.307 ns at typical, 0.243 ns at fast (own check) |
+| standard-cell power at full load, typical | at most 63.5 mW | at most 63.5 mW | 61.0 mW | 61.0 mW; SRAMs 13.7 mW, total 74.7 mW (own check) |
+| idle standard-cell power | at most 15% of full load | as the specification | 5.6% | 4.7% (own check) |
+| total power at half rate | at most 60% of full load | as the specification | 53.0% | 52.9% (own check) |
+| flops behind clock gates | at least 90% | at least 90% | 96.4% | 96.4%, 7,276 of 7,546 (own check) |
+| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within the limit | 0.64% VDD, 0.54% VSS | 0.61% on VDD and 0.55% on VSS at full load (sign-off) |
 | die area, pins and supply taps | at most 3,720,000 um2 | release 1.2's outline, taps and pins | the same | the same outline and all 218 pins on the same layer, place and size (`make check-pins`) |
-| utilization of the frozen outline | at most 53.5% | at most 53.5% | 51.96% with the spares | 52.02% with the spares (own check) |
-| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 140.7 um at most | 80 clusters, 139.6 um at most (own check) |
-| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 65,007 with the spares apart | 66,377 with the spares apart: target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS at the release bars, 31 checks (run 37) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 42); SIGNOFF PASS at the release bars, 31 checks (run 43) |
+| utilization of the frozen outline | at most 53.5% | at most 53.5% | 52.02% with the spares | 52.02% with the spares (own check) |
+| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 139.6 um at most | 80 clusters, 139.6 um at most (own check) |
+| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 66,377 with the spares apart | 65,160 with the spares apart: target missed, open |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run 42); at the release bars, 31 checks (run 43) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 45) |
 
-The smallest margins are hold at fast, 98 ps, and the standard-cell power
-at full load, 2.5 mW under its bar. The clock skew meets release 1.3's
-target by 11 ps.
+The smallest margins are hold at fast, 41.5 ps, 3.5 ps under its bar, on
+the path from `rst_n` to the first reset synchronizer in shift, and the
+clock skew, 2 ps under release 1.3's target.
 
-## Release 1.4 (released, commit fe7278d)
+## Release 1.4.1 (layout of commit fe01b43, run 45)
+
+Release 1.4.1 is a new layout of release 1.4's RTL under one added
+constraint. The filter of `ace_sync_bus` passes a group only once two
+receiving edges have sampled it alike, which holds only while the bits of
+one change resolve on one edge or on two neighbouring ones. Release 1.4
+bounded each crossing path to 7.5 ns, which let one bit of a group arrive
+0.2 ns and another 7.3 ns after a change, against a `clk` period of 7.518
+ns. The group could then show a mix of old and new bits at two successive
+edges, and `hresetn` alone could make the core take the last configuration
+again, or an odd target word get OKAY with its pair never written. The
+layout met the need with paths of at most 0.47 ns, but nothing checked it.
+
+| item | release 1.4 | release 1.4.1 |
+|---|---|---|
+| paths into the first stages of `u_regs.u_sync_to_clk`, `u_regs.u_sync_to_hclk` and `u_mbist_sync` | crossing bound of 7.5 ns | 1.5 ns in every mode in which the pair is asynchronous, seen by placement and repair |
+| own check of the spread of each group at its flops | none | `make check-groups`, in `make checks` and in CI on the placed layout, with fault runs |
+| a bit two receiving edges late | not simulated | `make directed-skew`: the failures that the bound rules out, in CI |
+| paths from `rst_n` into the two reset synchronizers | 7.5 ns | 1.5 ns in func and bist, so the two resets assert and release at most one edge apart |
+| target-word wait after a register write | 8 `hclk` cycles, 9 for long crossing paths | 8 `hclk` cycles, which holds up to 4.9 ns of crossing delay each way |
+
+The bound's reason: 1.5 ns, setup included, with the skew limit of 0.6 ns
+in the sending and in the receiving tree, keeps the bits of one change
+within 2.7 ns of each other at their flops, against a receiving period of
+at least 7.518 ns. The group check times the layout in every mode at slow
+and fast and fails where a first stage is bounded by anything but the group
+bound, or where a group's bits resolve further apart, against each flop's
+own clock arrival, than one receiving period less the clock uncertainty.
+The two reset synchronizers sample `rst_n` apart, and design review row 46
+rests on their resets asserting and releasing at most one edge apart, so
+their first stages take the same bound from the pin and form a group of
+the check. On release 1.4.1's layout the widest group, the reset
+synchronizers, resolves within 1.040 ns at slow. The check fails on a copy of the constraints without the bound and on
+parasitics with one first stage's wire made slow (`make
+check-groups-fault`, in `make check-faults`).
+
+Synthesis reads the constraints without the bound, since it has no logic to
+map on those wires: with the bound in its reading it gave a netlist that
+differed throughout, and its layout failed the clock-pin slew limit at one
+register (run 44). The synthesized netlist is release 1.4's byte for byte.
+Placement, the tree's repair and the routing repairs see the bound, so the
+layout and its figures change. Setup at slow (+0.591 ns) and the clock skew
+(0.448 ns) stay close to release 1.4's, but hold at fast is +0.0415 ns, 3.5 ps under the bar of
++0.045 ns. The path is `rst_n` to `u_clk_reset`'s first stage in shift,
+where `rst_n` is a test input with a hold budget of 0. The bound pulled
+that flop to the pin, and the flow's constraints, which are the functional
+mode's, cut the pin's hold, so no repair saw it. The miss stands in
+`tb/pending`. The RTL, the bench and the IDCODE are release 1.4's.
+
+Sign-off: run 45, `make signoff RECORD=1` on a clean checkout of fe01b43,
+gave SIGNOFF PASS with 30 checks (DRC with the kit's extra rules included),
+and its figures are in `runs/signoff.csv`. The nine own checks passed on
+the same final DEF in the working build (layout 44d of run 44, byte for
+byte run 45's), and `make check-faults` failed every one of them on its
+damaged input there. No release run has been made yet. `eco/trial-1.3`,
+`eco/1.2.1` and `eco/trial` stay in the tree and run only at the commits
+named under Release 1.4.
+
+## Release 1.4 (released, commit fe7278d, replaced by 1.4.1)
 
 Release 1.4 is a full-mask revision for four faults of release 1.3 that
 appear when one domain is reset alone, which the interface allows in
@@ -97,8 +156,8 @@ edge, because the held testbench requires both low at every clock edge at
 which `rst_n` is low. They fall two edges before the logic behind them is
 reset, so no transfer is taken by logic in reset, and a record taken at
 the edge nearest the fall is whole. The interface's Resets section states
-the behaviour, and the integration notes what the chip must do (keep `clk`
-`rst_n` low for at least four rising edges of a running `clk`).
+the behaviour, and the integration notes say what the chip must do: `rst_n`
+stays low for at least four rising edges of a running `clk`.
 
 - Directed simulations (`tb/directed`) use a synchronizer model that lets a
   chosen bit resolve one receiving edge late, which plain RTL simulation
@@ -450,6 +509,7 @@ views of 1.1 and 1.0, and every recorded checksum matched.
 
 | release | commit | command | final DEF (SHA-256) | signed off in |
 |---|---|---|---|---|
+| 1.4 | fe7278d (or bf40039) | `make final views` | `a57b348e...` | runs 42 and 43 |
 | 1.3 | f6c41e0 (or 2c7841d) | `make final views` | `b1539c54...`, rebuilt again at 2c7841d for run 40 | runs 36 and 37 |
 | 1.2.1 | 1f8b7ab | `make final views`, then `make eco-release ECO=1.2.1` | `build/eco/1.2.1/final/ace_top.def`, `900d8369...` | run 29 |
 | 1.2 | 181eec0 (or 1f8b7ab) | `make final views` | `092415a1...` | runs 25 and 29 |
@@ -471,13 +531,14 @@ by a patch, `eco/1.2.1/rtl.patch`, for the two defects and review row 32.
 Release 1.3 folds that patch into `rtl/` as released, for design review rows
 29 to 32, and raises the IDCODE to version 3 for the new mask set. Release
 1.4 changes `rtl/` for the faults in its section, each commit giving the
-failing case, and raises the IDCODE to version 4. The layouts of earlier
+failing case, and raises the IDCODE to version 4. Release 1.4.1 changes no
+RTL. The layouts of earlier
 releases are rebuilt from their own commits (see Rebuilding earlier
 releases).
 
-Closed in run 43 for release 1.4, with the figures of its record run 42 on
-a clean checkout of bf40039, as in runs 36 and 37 for release 1.3 and runs 29 and 25 for
-releases 1.2.1 and 1.2, except where an item says otherwise:
+Closed in run 45 for release 1.4.1 on a clean checkout of fe01b43, as in runs 42 and 43 for release 1.4, runs 36
+and 37 for release 1.3 and runs 29 and 25 for releases 1.2.1 and 1.2,
+except where an item says otherwise:
 
 - Function: the testbench's twelve runs compare every record with the
   reference model and pass in both simulators. Coverage and gate-level
@@ -487,7 +548,7 @@ releases 1.2.1 and 1.2, except where an item says otherwise:
   workload run fails if its cycles per pixel move more than 1% from 1,776,
   the basis of the half-rate pace. Every record's cycle is checked against
   the schedule model wherever the sink is ready (run 20).
-- Mutants: met in runs 20, 21, 23, 25, 28, 29, 36, 37 and 42 with the exact record timing checks, 26 of 30
+- Mutants: met in runs 20, 21, 23, 25, 28, 29, 36, 37, 42 and 45 with the exact record timing checks, 26 of 30
   caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
   as in release 1.0. None of the eight survivors changes what the interface
   lets a test see; the specification's Status section gives each reason.
@@ -495,7 +556,7 @@ releases 1.2.1 and 1.2, except where an item says otherwise:
 - Timing in all four modes at slow and fast with 5% OCV, clocks (latency,
   slew, port skew), electrical limits, constraints and exceptions.
 - Layout: placement, macros, grid, routing, antennas, static IR drop, LVS,
-  and DRC with the kit's deck, its extra rules included in runs 23, 36 and 42. 0
+  and DRC with the kit's deck, its extra rules included in runs 23, 36, 42 and 45. 0
   violations; the density rules were not checked, since the block has no
   metal fill.
 - Equivalence of the final netlist with the synthesized one and with the
@@ -511,24 +572,29 @@ releases 1.2.1 and 1.2, except where an item says otherwise:
   strobe held to the shift constraints' rule from 1.4, a four-state simulation with no unknown control output after
   reset, MBIST through the TAP on all 11 SRAMs with two planted faults
   reported and, from 1.3, a queued run, clock insertion and skew at slow,
-  typical and fast, gating, power ratios, utilization and, from 1.2, the
-  spare cells. Each of them fails on a damaged input (`make check-faults`,
-  run on release 1.4's layout in the working build, run 41; the spare
-  check's part, `make check-spares-fault`, and the queued run's fault also
-  run in CI).
+  typical and fast, gating, power ratios, utilization, from 1.2 the
+  spare cells and, from 1.4.1, the spread of each group synchronizer's bits
+  at its flops in every mode. Each of them fails on a damaged input (`make
+  check-faults`, run on release 1.4.1's final DEF in the working build, run
+  44; the spare check's
+  part, the group check's part on the placed layout and the queued run's
+  fault also run in CI).
 - The directed crossing and reset tests pass on the sources and fail on
-  release 1.3's (`make directed`, `make directed-fault`, run 39 and CI).
+  release 1.3's, and the runs with a bit two edges late fail as the group
+  bound's reason says (`make directed`, `make directed-fault`, `make
+  directed-skew`, runs 39 and 44 and CI).
 
-The pending list (`tb/pending`) holds one open item, release 1.1's cell
-target, with release 1.4's figure. Release 1.3's clock skew target of
-0.45 ns is met in release 1.4 (0.439 ns). Design review rows 45 to 47 stay
-open as the review table says.
+The pending list (`tb/pending`) holds two open items: release 1.1's cell
+target, with release 1.4.1's figure, and the hold bar of +0.045 ns, which
+release 1.4.1 misses by 3.5 ps on one shift-mode path. Design review rows
+45 and 46 stay open as the review table says. Rows 47 and 48 are closed by
+release 1.4.1.
 
-The hand-off views of the 1.4 layout are committed in `views/`: the LEF
+The hand-off views of the 1.4.1 layout are committed in `views/`: the LEF
 abstract, Liberty at slow, typical and fast, each from a timer session of
 its own, the SDC of each mode as the timer writes it, the spare table, and
 the checksums of the GDS, netlists and SPEF. Sign-off's rebuilt check held
-each of them equal to the rebuilt one in run 42. The LEF abstract keeps 1.0's outline, pins and
+each of them equal to the rebuilt one in run 45. The LEF abstract keeps 1.0's outline, pins and
 supply straps (`make check-pins`).
 
 Size: the requirements estimated about 31,000 placed cells, and release
@@ -544,7 +610,7 @@ count can no longer move the count towards the estimate, the count is no
 longer an open item for 1.0. Release 1.1 places 66,016 (run 17) against its
 own target of 62,000, which stays open (see Release 1.1), release 1.2
 places 65,476 with its 1,840 spare cells counted apart, release 1.3
-65,007 and release 1.4 66,377.
+65,007, release 1.4 66,377 and release 1.4.1 65,160.
 
 Weaknesses found and not closed:
 
@@ -578,12 +644,16 @@ Weaknesses found and not closed:
   glitch can reset one of the two reset synchronizers and not the other, or
   neither, and a beat can then be taken twice. Nothing in the block enforces
   the pulse, and no test applies one (rows 45 and 46).
-- The filter of `ace_sync_bus` needs the bits of one change to arrive within
-  one receiving period. The 7.5 ns crossing bound does not enforce it; the
-  layout meets it with paths of at most 0.47 ns (row 47).
 - The synchronizer model of the directed tests delays a chosen bit by one
-  edge on every change and runs without cell delays; it does not draw the
-  skew at random for each event.
+  or two edges on every change, and every input by one fixed delay, and
+  runs without cell delays; it does not draw the skew at random for each
+  event.
+- The group check takes the hold time of each first stage as zero, which
+  the kit's negative hold times only make safer, and times the layout on
+  the own extraction at nominal RC, not on sign-off's corner parasitics.
+- Synthesis reads the constraints without the group bound, so only the
+  layout's repairs see it. The bound has no logic to act on, but a change
+  that put logic on those wires would go to synthesis unbounded.
 - The held testbench times every line start at 2,207 cycles, and no run
   times a line start behind a line of one pixel, where the interface gives
   2,215.
@@ -602,10 +672,11 @@ Weaknesses found and not closed:
   rotation unit's second multiplier (67 ps over the 1.1 target, run 17).
   In 1.2 the worst runs inside lane 1, from its issue walker's phase to
   its multiplier's coefficient, 125 ps over the target (run 23).
-- Clock skew with derates at slow is 0.439 ns in 1.4, 11 ps under release
-  1.3's target of 0.45 ns, with 1.3's tree settings on a new placement
-  (0.485 ns in 1.3). Which part of the placement gave the difference was
-  not traced, so a later layout may land above the target again. The kit's
+- Clock skew with derates at slow is 0.448 ns in 1.4.1, 2 ps under release
+  1.3's target of 0.45 ns, with 1.3's tree settings on the placement that
+  the group bound changed (0.439 ns in 1.4, 0.485 ns in 1.3). Two other
+  layouts of the bound read 0.477 and 0.533 ns (run 44), so the target
+  rests on the placement, not on the tree's design. The kit's
   one clock gate still passes the rising edge about 0.04 ns after the
   falling one (run 33).
 - The tree is balanced again by the router's tree repair on the global
@@ -615,8 +686,12 @@ Weaknesses found and not closed:
 - The hold margin that the repair keeps at the SRAM clock pins (0.06 ns more
   than elsewhere) rests on the difference between the repair's estimate and
   sign-off's that runs 22, 23 and 34 measured, not on a model of it.
-- The standard-cell power at full load is 61.0 mW in 1.4, 2.5 mW under its
-  bar (62.2 mW in 1.3).
+- The standard-cell power at full load is 61.0 mW in 1.4.1, 2.5 mW under its
+  bar (61.0 mW in 1.4).
+- Hold at fast is +0.0415 ns in 1.4.1, 3.5 ps under the bar of +0.045 ns,
+  on `rst_n` to `u_clk_reset`'s first stage in shift. The flow times the
+  functional mode alone, where that pin's hold is cut, so no repair sees
+  shift-mode hold on it.
 - The spare check measures the distance from each logic cell's centre to a
   cluster's centre; the cells of a cluster lie within about 23 um of it.
 - Release 1.2.1's ECO joined two spare flops to an `hclk` leaf and stitched
@@ -638,8 +713,10 @@ Weaknesses found and not closed:
 - The wait of a target write after a register write (8 `hclk` cycles) and
   the line-start margin of a configuration change (5 `hclk` cycles) are
   measured by `make directed-figures` and `make directed-line-margin`
-  without cell delays, and no pass or fail test holds them (design review
-  rows 34 and 48).
+  without cell delays, with crossing delays set by hand, and no pass or
+  fail test holds them (design review row 34). The line-start margin holds
+  with 2.2 ns of one-way crossing delay by only 0.07 ns; release 1.4.1's
+  layout has at most 0.88 ns.
 - The netlist patch was written by hand from the synthesized patched RTL.
   Sign-off's equivalence and RTL checks prove it, and the gate simulation
   runs the patched bench on it, but nothing derives it.
@@ -674,11 +751,13 @@ equivalence, their versions and the step each one runs are listed in
   sources, the testbench, its mutants and coverage, the schedule model
   against the committed timing files, the line-start case on the RTL and
   on its mutant, the directed crossing and reset tests on the sources and
-  on release 1.3's, the flow through global
+  on release 1.3's, the directed runs with a bit two edges late and their
+  verdict's fault run, the flow through global
   placement, equivalence of the placed netlist with the RTL, early sign-off,
   the floorplan and scan check and the SRAM tie check, each also on a
   damaged copy, the utilization of the frozen outline, the spare check
-  on the placed DEF and on its damaged copies, the pins of the hand-off LEF
+  on the placed DEF and on its damaged copies, the group synchronizer check
+  on the placed DEF and on constraints without the group bound, the pins of the hand-off LEF
   against release 1.2's and on two damaged copies, release 1.2.1's three
   bench cases failing on a copy of the sources with release 1.2's defects
   and passing on the sources, and the own MBIST check's queued run failing
@@ -702,8 +781,13 @@ equivalence, their versions and the step each one runs are listed in
   edge late, and `make directed-fault` runs them on release 1.3's sources
   (rebuilt by `tests/cases/release_1.3_sources.patch`, which `make
   directed-patch` writes) and passes only where each fails with its
-  expected line. `make directed-figures` and `make directed-line-margin`
-  print the target-word waits, the reset delays and the line-start margin.
+  expected line. `make directed-skew` runs five cases with one bit of a
+  group two edges late (`+late2`), which the group bound rules out, and
+  passes only when each fails with exactly its expected lines, and `make
+  directed-skew-fault` shows that verdict reporting misses on runs that
+  pass. `make directed-figures` and `make directed-line-margin` print the
+  target-word waits, the reset delays and the line-start margin, with
+  every synchronizer input delayed by `DIRECTED_DELAY` ns.
 - `make check-pins` compares the pins and outline of `views/ace_top.lef`
   with release 1.2's abstract, and `make check-pins-fault` shows it
   failing on a copy with a pin moved and one with a pin deleted.
@@ -727,6 +811,11 @@ equivalence, their versions and the step each one runs are listed in
   and fails unless every one of them fails. Its scan part, `make
   check-scan-fault`, runs the scan bench with a strobe in the cycle in
   which `scan_en` changes.
+- `make check-groups` times the paths into every group synchronizer's first
+  stages in each mode at slow and fast, on the final layout or, with
+  `CHECK_SPEF=estimate`, on the placed one, and `make check-groups-fault`
+  shows it failing on constraints without the group bound and on one first
+  stage's wire made slow.
 - `make check-spares` checks the spare cells of the final layout, and `make
   check-spares-fault` shows it failing on a layout without one cluster and
   on one with a spare input off its tie.
