@@ -139,7 +139,7 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="MODE:CORNER")
     arguments = parser.parse_args()
 
-    check = Check("groups", os.path.join(arguments.folder, "groups"))
+    check = Check("groups", arguments.folder)
     expected = design_groups(arguments.rtl)
     if not expected:
         check.fault(f"no ace_sync_bus instance found in {arguments.rtl}")
