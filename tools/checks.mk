@@ -258,14 +258,14 @@ check-groups-fault: check-extract
 	! $(CHECK_MAKE) check-groups CHECK_DIR=$(FAULT_DIR)/unbound CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC_ROOT=$(abspath $(FAULT_DIR)/unbound) \
 	    GROUP_RUNS='$(GROUP_FAULT_RUNS)' > $(FAULT_DIR)/unbound.log 2>&1
 	grep -E '^FAULT func slow: u_regs\.u_sync_to_clk\.u_sync\.meta\S+/D is bounded by 7\.5000 ns, not by the group bound 1\.5 ns' \
-	    $(FAULT_DIR)/unbound/groups/groups/report.txt
+	    $(FAULT_DIR)/unbound/groups/report.txt
 ifneq ($(CHECK_SPEF),estimate)
 	mkdir -p $(FAULT_DIR)/slow_group
 	$(CHECK_PYTHON) $(OWN)/damage.py slow-pin $(CHECK_SPEF) $(FAULT_DIR)/slow_group/ace_top.spef \
 	    --instance '$(GROUP_FAULT_PIN)' --pin D --factor 100000
 	! $(CHECK_MAKE) check-groups CHECK_DIR=$(FAULT_DIR)/slow_group CHECK_SPEF=$(FAULT_DIR)/slow_group/ace_top.spef \
 	    GROUP_RUNS='$(GROUP_FAULT_RUNS)' > $(FAULT_DIR)/slow_group.log 2>&1
-	grep -E '^FAULT func slow: u_regs\.u_sync_to_clk spans [0-9.]+ ns' $(FAULT_DIR)/slow_group/groups/groups/report.txt
+	grep -E '^FAULT func slow: u_regs\.u_sync_to_clk spans [0-9.]+ ns' $(FAULT_DIR)/slow_group/groups/report.txt
 endif
 
 # The queued run on a netlist synthesized with release 1.2's defects, which
