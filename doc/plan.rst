@@ -2578,8 +2578,13 @@ from these runs. Each is repeated by the command or check named with it.
        +0.0415 ns, clock insertion 2.029 ns and skew 0.448 ns at slow with
        derates, 61.0 mW of standard cells at full load, idle 4.7%, half
        rate 52.9%, 96.4% of flops gated, IR drop 0.61%, utilization 52.02%,
-       spare reach 139.6 um, chains of 7,484 flops, widest synchronizer
-       group 1.040 ns, 65,160 placed cells with the spares apart
+       spare reach 139.0 um, chains of 7,484 flops, widest synchronizer
+       group 1.040 ns, 65,160 placed cells with the spares apart (the group
+       check's result read once its folder was mended, commit 00882e6)
+   * - release run of release 1.4.1, ``signoff run --release`` on a clean
+       checkout of commit 24a75bb (run 46)
+     - SIGNOFF PASS at the release bars, 31 checks, with run 45's layout
+       byte for byte and its figures
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

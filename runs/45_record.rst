@@ -55,8 +55,19 @@ fast, from ``rst_n`` to ``u_clk_reset``'s first stage, which the bound
 brought to 0.1 ns from the pin (run 44); it passes sign-off and misses the
 revision's bar of +0.045 ns by 3.5 ps (``tb/pending``).
 
-The own checks on the same final DEF, 9 of 9, in the working build (layout
-44d, byte for byte this one)::
+The own checks ran after the sign-off command on the same layout. Eight
+reported PASS, but the summary read "CHECK groups FAIL no result", so
+``make checks`` and with it ``make signoff`` ended with status 2::
+
+    CHECK spares PASS clusters 80 spares 1840 worst 139.0 um
+    CHECK groups FAIL no result (see build/checks/groups.make.log)
+    8 passed, 1 failed
+
+The group check itself had passed ("CHECK groups PASS widest group rst_n
+1.040 ns of 7.518 ns (func slow)" in its log), but wrote its result one
+folder too deep, where the summary does not look. Commit 00882e6 moves the
+result. ``make check-groups`` with that commit on this run's checks folder
+and DEF, and the summary over the folder, then read::
 
     CHECK scan PASS chains 8 flops 7484 longest 1030
     CHECK xprop PASS unknown_samples 0 outputs 14
@@ -65,12 +76,16 @@ The own checks on the same final DEF, 9 of 9, in the working build (layout
     CHECK gating PASS gated_pct 96.4 (7276 of 7546 flops)
     CHECK power PASS full_mw 74.70 idle_cells_pct 4.7 half_rate_pct 52.9
     CHECK utilization PASS utilization_pct 52.02
-    CHECK spares PASS clusters 80 spares 1840 worst 139.6 um
+    CHECK spares PASS clusters 80 spares 1840 worst 139.0 um
     CHECK groups PASS widest group rst_n 1.040 ns of 7.518 ns (func slow)
+    9 passed, 0 failed
+
+The same DEF gave the same lines in the working build (layout 44d).
 
 ``make check-faults`` on the same DEF in the working build ended with
 "every check failed on its damaged input", the group check's two damaged
-inputs among them. The standard cells take 61.0 mW of the 74.7 mW at full
+inputs among them, and ``make check-groups-fault`` passed again with the
+moved result. The standard cells take 61.0 mW of the 74.7 mW at full
 load. The integration tables were generated from this run's sign-off output
 and those own checks (``make integration-tables RUN_NAME='run 45 (release
 1.4.1)'``). The sign-off command took 68 minutes after a layout of two,

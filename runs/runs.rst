@@ -467,3 +467,12 @@ unless stated.
      - 0
      - 65,160 placed and 1,840 spares, 56,491 synthesized
      - 1,068,070 with spares
+   * - 46 release run of release 1.4.1, commit 24a75bb
+     - GDS and whole sign-off with --release (SIGNOFF PASS, 31 checks)
+     - +0.591 (sign-off)
+     - 0
+     - +0.0415 (sign-off, shift)
+     - not recorded
+     - 0
+     - as run 45
+     - 1,068,070 with spares

@@ -1,10 +1,12 @@
 # Change log
 
-## 1.4.1 (2026-12-25, signed off in run 45, no release run yet)
+## 1.4.1 (2026-12-25, released)
 
 New layout of release 1.4's RTL whose constraints bound every path into a
-group synchronizer's first stages. Layout of commit fe01b43, whose record
-run 45 gives the figures; release 1.4's from run 42 beside them.
+group synchronizer's first stages. Released in run 46 (SIGNOFF PASS at the
+release bars, 31 checks, release commit 24a75bb), with the figures of
+record run 45 (commit fe01b43, the same layout); release 1.4's from run 42
+beside them.
 
 | figure | 1.4 | 1.4.1 |
 |---|---|---|
@@ -16,7 +18,7 @@ run 45 gives the figures; release 1.4's from run 42 beside them.
 | clock insertion / skew with derates at slow | 2.022 / 0.439 ns | 2.029 / 0.448 ns |
 | standard-cell power at full load, typical | 61.0 mW | 61.0 mW |
 | flops behind clock gates | 96.4% (7,276 of 7,546) | 96.4%, 7,276 of 7,546 |
-| utilization / spare reach | 52.02% / 139.6 um | 52.02% / 139.6 um |
+| utilization / spare reach | 52.02% / 139.6 um | 52.02% / 139.0 um |
 | placed cells, spares apart | 66,377 | 65,160 |
 
 - Constraints: `set_max_delay 1.5 -ignore_clock_latency` from the sending

@@ -9,8 +9,8 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.4.1 (layout of commit fe01b43, signed off in run 45) is the
-current design: a new layout of release 1.4's RTL, whose constraints bound every
+um. Release 1.4.1 (commit 24a75bb, released in run 46) is the released
+design: a new layout of release 1.4's RTL, whose constraints bound every
 path into a group synchronizer's first stages, so that the bits of one
 change always resolve within one receiving edge of each other. Release 1.4
 (commit fe7278d), a full-mask revision that mends the resets of one clock
@@ -53,8 +53,10 @@ edge.
 ## Targets and results
 
 Release 1.4.1's figures are from run 45, `make signoff RECORD=1` on a clean
-checkout of fe01b43, with the project's own checks on the same layout.
-Release 1.4's are from its record run 42 (commit bf40039). The bars of
+checkout of fe01b43, with the project's own checks on the same layout. Run
+46, `signoff run --release` on a clean checkout of the release commit
+24a75bb, built the same layout byte for byte and held every recorded
+figure. Release 1.4's are from its record run 42 (commit bf40039). The bars of
 1.4.1 are release 1.4's.
 
 | target | specification | release 1.4.1 bar | release 1.4 (run 42) | release 1.4.1 (run 45) |
@@ -71,15 +73,15 @@ Release 1.4's are from its record run 42 (commit bf40039). The bars of
 | static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within the limit | 0.64% VDD, 0.54% VSS | 0.61% on VDD and 0.55% on VSS at full load (sign-off) |
 | die area, pins and supply taps | at most 3,720,000 um2 | release 1.2's outline, taps and pins | the same | the same outline and all 218 pins on the same layer, place and size (`make check-pins`) |
 | utilization of the frozen outline | at most 53.5% | at most 53.5% | 52.02% with the spares | 52.02% with the spares (own check) |
-| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 139.6 um at most | 80 clusters, 139.6 um at most (own check) |
+| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 139.6 um at most | 80 clusters, 139.0 um at most (own check) |
 | placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 66,377 with the spares apart | 65,160 with the spares apart: target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run 42); at the release bars, 31 checks (run 43) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 45) |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run 42); at the release bars, 31 checks (run 43) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 45); SIGNOFF PASS at the release bars, 31 checks (run 46) |
 
 The smallest margins are hold at fast, 41.5 ps, 3.5 ps under its bar, on
 the path from `rst_n` to the first reset synchronizer in shift, and the
 clock skew, 2 ps under release 1.3's target.
 
-## Release 1.4.1 (layout of commit fe01b43, run 45)
+## Release 1.4.1 (released, commit 24a75bb)
 
 Release 1.4.1 is a new layout of release 1.4's RTL under one added
 constraint. The filter of `ace_sync_bus` passes a group only once two
@@ -130,10 +132,17 @@ mode's, cut the pin's hold, so no repair saw it. The miss stands in
 
 Sign-off: run 45, `make signoff RECORD=1` on a clean checkout of fe01b43,
 gave SIGNOFF PASS with 30 checks (DRC with the kit's extra rules included),
-and its figures are in `runs/signoff.csv`. The nine own checks passed on
-the same final DEF in the working build (layout 44d of run 44, byte for
-byte run 45's), and `make check-faults` failed every one of them on its
-damaged input there. No release run has been made yet. `eco/trial-1.3`,
+and its figures are in `runs/signoff.csv`. Its own checks ended with
+"CHECK groups FAIL no result", since the group check, which had passed,
+wrote its result one folder too deep; with the result moved (commit
+00882e6) the nine own checks read 9 passed on run 45's layout, and `make
+check-faults` failed every one of them on its damaged input on the same DEF
+in the working build. Run 46, `signoff run --release` on a clean checkout
+of the release commit 24a75bb, rebuilt the layout byte for byte and gave
+SIGNOFF PASS at the release bars with 31 checks, the record check among
+them. It ran the command alone, so the own checks were not repeated there.
+The commits after 24a75bb change the group check's result folder, its
+fault runs, documents and records, not the layout. `eco/trial-1.3`,
 `eco/1.2.1` and `eco/trial` stay in the tree and run only at the commits
 named under Release 1.4.
 
@@ -536,7 +545,8 @@ RTL. The layouts of earlier
 releases are rebuilt from their own commits (see Rebuilding earlier
 releases).
 
-Closed in run 45 for release 1.4.1 on a clean checkout of fe01b43, as in runs 42 and 43 for release 1.4, runs 36
+Closed in run 46 for release 1.4.1, with the figures of its record run 45
+on a clean checkout of fe01b43, as in runs 42 and 43 for release 1.4, runs 36
 and 37 for release 1.3 and runs 29 and 25 for releases 1.2.1 and 1.2,
 except where an item says otherwise:
 
