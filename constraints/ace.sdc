@@ -122,6 +122,27 @@ if {![info exists synthesis]} {
     }
 }
 
+# RESETS INTO GROUPS
+# A reset also changes group bits, through the reset pins of the flops that
+# hold them, and timing traces no path beyond a reset pin. So the path from
+# the reset to those pins is held to 4.0 ns after its own start. Behind the
+# reset pins the change takes the flop's clear-to-output arc and the wire that
+# the group bound holds. The bits of one reset change then reach their first
+# stages within 4.0 + 1.5 ns, plus the skew limit of 0.6 ns in the receiving
+# tree, of each other: 6.1 ns, which leaves 1.1 ns of a receiving period of
+# at least 7.518 ns, after the clock uncertainty, for the clear-to-output
+# delays. The reset pins of the block, hresetn and trst_n, take the bound in
+# the flow's constraints: from a pin it counts the pin's budget, so that it
+# would exceed the crossing bound here.
+set reset_group_bound 4.0
+if {![info exists synthesis] && $reset_synchronized} {
+    # The core reset, from the reset synchronizer's clock edge, clears the
+    # core's acknowledges and status, which cross to hclk
+    set_max_delay $reset_group_bound -from [get_clocks clk] -ignore_clock_latency \
+        -to [get_pins {u_regs.core_up*/RESET_B u_regs.config_ack*/RESET_B u_regs.target_ack*/RESET_B u_regs.hclk_down_seen*/RESET_B
+            u_regs.clamp_sticky*/RESET_B u_regs.proto_sticky*/RESET_B u_regs.active_lib_q*/RESET_B u_regs.cfg_valid*/RESET_B}]
+}
+
 # VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

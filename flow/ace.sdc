@@ -28,3 +28,16 @@ set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks hclk]
 set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
 # The same pairing on the fabric side is cut for the same reason
 set_false_path -setup -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# The reset pins of the block take the reset bound of the constraints'
+# RESETS INTO GROUPS on the way to the flops whose bits cross in a group,
+# counted from the pin's budget: hresetn clears the fabric's requests and
+# flags, and trst_n the TAP's memory test controls, which all cross to clk.
+# Synthesis maps no logic on these wires, so it reads the constraints
+# without them.
+if {![info exists synthesis]} {
+    set_max_delay [expr {$ahb_budget + $reset_group_bound}] -from [get_ports hresetn] -ignore_clock_latency \
+        -to [get_pins {u_regs.hclk_up*/RESET_B u_regs.config_req*/RESET_B u_regs.target_req*/RESET_B u_regs.core_down_seen*/RESET_B}]
+    set_max_delay [expr {$test_budget + $reset_group_bound}] -from [get_ports trst_n] -ignore_clock_latency \
+        -to [get_pins u_tap.control*/RESET_B]
+}
