@@ -174,7 +174,7 @@ check-spares:
 # and corner, with the constraints read from CHECK_SDC_ROOT (the working
 # tree by default). CHECK_SPEF=estimate times a placed layout with estimated
 # wires and ideal clocks.
-GROUP_RUNS ?= func:slow func:fast bist:slow bist:fast capture:slow capture:fast shift:slow shift:fast
+GROUP_RUNS ?= func:slow func:fast bist:slow bist:fast capture:slow capture:fast shift:slow shift:fast flow:slow
 CHECK_SDC_ROOT ?=
 group_spef = $(if $(filter estimate,$(CHECK_SPEF)),estimate,$(abspath $(CHECK_SPEF)))
 
@@ -242,15 +242,18 @@ check-faults: check-extract
 	$(if $(filter 1,$(MBIST_QUEUE)),$(CHECK_MAKE) check-mbist-queue-fault FAULT_DIR=$(FAULT_DIR))
 	@echo "every check failed on its damaged input"
 
-# The group check on a copy of the constraints without the group bound, and
-# on parasitics with a slow wire into one first stage. CHECK_SPEF=estimate
-# leaves the second out.
+# The group check on a copy of the constraints without the group bound, on
+# parasitics with a slow wire into one first stage, on a copy of the
+# constraints and the flow's constraints without the reset bound (release
+# 1.4.1's), and on parasitics with a slow reset wire into one flop behind a
+# first stage. CHECK_SPEF=estimate leaves the slow wires out.
 GROUP_FAULT_RUNS ?= func:slow
 GROUP_FAULT_PIN := u_regs.u_sync_to_clk.u_sync.meta[0]
+GROUP_RESET_FAULT_FLOP := u_regs.config_req
 
 .PHONY: check-groups-fault
 check-groups-fault: check-extract
-	rm -rf $(FAULT_DIR)/unbound $(FAULT_DIR)/slow_group
+	rm -rf $(FAULT_DIR)/unbound $(FAULT_DIR)/slow_group $(FAULT_DIR)/reset_unbound $(FAULT_DIR)/slow_reset
 	mkdir -p $(FAULT_DIR)/unbound
 	cp -r constraints $(FAULT_DIR)/unbound/
 	sed -i '/set_max_delay $$group_bound/d' $(FAULT_DIR)/unbound/constraints/ace.sdc
@@ -266,6 +269,28 @@ ifneq ($(CHECK_SPEF),estimate)
 	! $(CHECK_MAKE) check-groups CHECK_DIR=$(FAULT_DIR)/slow_group CHECK_SPEF=$(FAULT_DIR)/slow_group/ace_top.spef \
 	    GROUP_RUNS='$(GROUP_FAULT_RUNS)' > $(FAULT_DIR)/slow_group.log 2>&1
 	grep -E '^FAULT func slow: u_regs\.u_sync_to_clk spans [0-9.]+ ns' $(FAULT_DIR)/slow_group/groups/report.txt
+endif
+	mkdir -p $(FAULT_DIR)/reset_unbound/flow
+	cp -r constraints $(FAULT_DIR)/reset_unbound/
+	cp flow/ace.sdc $(FAULT_DIR)/reset_unbound/flow/
+	sed -i '/^# RESETS INTO GROUPS/,/^# VARIATION/{/^# VARIATION/!d}' $(FAULT_DIR)/reset_unbound/constraints/ace.sdc
+	sed -i '/^# The reset pins of the block take/,$$d' $(FAULT_DIR)/reset_unbound/flow/ace.sdc
+	! grep -q 'reset_group_bound' $(FAULT_DIR)/reset_unbound/constraints/ace.sdc $(FAULT_DIR)/reset_unbound/flow/ace.sdc
+	! $(CHECK_MAKE) check-groups CHECK_DIR=$(FAULT_DIR)/reset_unbound CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC_ROOT=$(abspath $(FAULT_DIR)/reset_unbound) \
+	    GROUP_RUNS='$(GROUP_FAULT_RUNS) flow:slow' > $(FAULT_DIR)/reset_unbound.log 2>&1
+	grep -E '^FAULT func slow: u_regs\.core_up\S*/RESET_B is bounded from u_core_reset\S* by none ns \(check\), not by the reset bound' \
+	    $(FAULT_DIR)/reset_unbound/groups/report.txt
+	grep -E '^FAULT flow slow: u_regs\.config_req\S*/RESET_B is bounded from hresetn by none ns \(check\), not by the reset bound' \
+	    $(FAULT_DIR)/reset_unbound/groups/report.txt
+ifneq ($(CHECK_SPEF),estimate)
+	mkdir -p $(FAULT_DIR)/slow_reset
+	$(CHECK_PYTHON) $(OWN)/damage.py slow-pin $(CHECK_SPEF) $(FAULT_DIR)/slow_reset/ace_top.spef \
+	    --instance '$(GROUP_RESET_FAULT_FLOP)' --pin RESET_B --factor 100000
+	! $(CHECK_MAKE) check-groups CHECK_DIR=$(FAULT_DIR)/slow_reset CHECK_SPEF=$(FAULT_DIR)/slow_reset/ace_top.spef \
+	    GROUP_RUNS='$(GROUP_FAULT_RUNS)' > $(FAULT_DIR)/slow_reset.log 2>&1
+	grep -E '^FAULT func slow: u_regs\.config_req\S*/RESET_B is reached [0-9.]+ ns after hresetn starts, beyond the reset bound 4\.0 ns' \
+	    $(FAULT_DIR)/slow_reset/groups/report.txt
+	grep -E '^FAULT func slow: u_regs\.u_sync_to_clk reset hresetn spans [0-9.]+ ns' $(FAULT_DIR)/slow_reset/groups/report.txt
 endif
 
 # The queued run on a netlist synthesized with release 1.2's defects, which
