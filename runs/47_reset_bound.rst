@@ -86,9 +86,9 @@ layout is the same. Sign-off timing of 47b::
     PASS  sdc          44 of 44 items passed, 360 s
     figures: period_ns=7.518 setup_slack_ns=0.51437 hold_slack_ns=0.051523 timed_endpoints=78994 exceptions=22 excepted_endpoints=8850 max_delays_ns=13 multicycles=3
 
-The worst hold path is ``hresetn``'s removal check at
-``u_regs.clear_wait[1]`` in shift at fast, +0.0515 ns, which meets the
-revision bar of +0.045 ns that release 1.4.1 missed. The own checks on the
+The worst hold path is the one that release 1.4.1 missed the revision bar
+on, ``rst_n`` to ``u_clk_reset``'s first stage in shift at fast, now
++0.0515 ns against the bar of +0.045 ns. The own checks on the
 same layout::
 
     CHECK clock PASS clk_insertion_ns 2.025 clk_skew_ns 0.431 typ_insertion_ns 1.361 typ_skew_ns 0.326 fast_insertion_ns 0.978 fast_skew_ns 0.267
