@@ -476,3 +476,21 @@ unless stated.
      - 0
      - as run 45
      - 1,068,070 with spares
+   * - 47 layouts with the reset bound in the working build, commits 974b82f to 7724be8
+     - GDS, sign-off with --only timing, own clock and group checks; 47b kept
+     - +0.514 (sign-off, 47b)
+     - 0
+     - +0.0515 (sign-off, 47b, shift)
+     - not recorded
+     - 0 (router)
+     - 66,123 placed and 1,840 spares (47b)
+     - 1,080,560 with spares
+   * - 48 record run of release 1.4.2, commit 7724be8
+     - GDS and whole sign-off with --record (SIGNOFF PASS, 30 checks), own checks
+     - +0.514 (sign-off)
+     - 0
+     - +0.0515 (sign-off, shift)
+     - not recorded
+     - 0
+     - 66,123 placed and 1,840 spares, 56,491 synthesized
+     - 1,080,560 with spares

@@ -2,20 +2,20 @@ name,figure,value
 ace,bench_activity_from_ns,1.03975e+06
 ace,bench_activity_to_ns,1.34684e+06
 ace,bench_cycles_per_pixel,1776
-ace,cell_area_um2,1.06807e+06
+ace,cell_area_um2,1.08056e+06
 ace,core_area_um2,3.48345e+06
 ace,die_area_um2,3.7198e+06
-ace,excepted_endpoints,8834
-ace,exceptions,21
-ace,hold_slack_ns,0.041515
-ace,max_delays_ns,9
+ace,excepted_endpoints,8850
+ace,exceptions,22
+ace,hold_slack_ns,0.051523
+ace,max_delays_ns,13
 ace,multicycles,3
 ace,period_ns,7.518
-ace,power_mw,70.4959
-ace,setup_slack_ns,0.591226
+ace,power_mw,70.603
+ace,setup_slack_ns,0.514369
 ace,synth_cells,56491
 ace,timed_endpoints,78994
-ace,wire_length_um,4.38324e+06
+ace,wire_length_um,4.41837e+06
 ace_1.2.1,bench_activity_from_ns,1.03871e+06
 ace_1.2.1,bench_activity_to_ns,1.3458e+06
 ace_1.2.1,bench_cycles_per_pixel,1776
