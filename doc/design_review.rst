@@ -614,7 +614,8 @@ Modes sections and the interface, worked cases through the RTL and
 simulated the register block alone with delays on the crossings. Rows 45 to
 49 are the faults shown. The layout of the record run (run 42) was already
 fixed, so each fix is a rule in the documents or stays open, as the row
-says.
+says. Row 50 was found on release 1.4.1, and its fix is release 1.4.2's
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -686,3 +687,21 @@ says.
        cycles may be skipped, and that every bit whose change must be seen
        is held until it is answered.
      - the directed tests (no harm found)
+   * - 50
+     - ``hresetn`` alone changes ``hclk_up``, ``config_req``, ``target_req``
+       and ``core_down_seen`` through their flops' reset pins, which static
+       timing does not trace, so the group bound of row 47 does not hold
+       that change. Only the recovery check of the release bounds the reset
+       wire to those pins, and it lets one bit change about 10 ns after
+       another, two ``clk`` edges, so that ``config_take`` can fire on a
+       request never made. ``trst_n`` into ``u_mbist_sync`` and the core
+       reset into ``u_regs.u_sync_to_hclk`` take the same way.
+     - minor
+     - Release 1.4.2 holds each reset's path to those reset pins to 4.0 ns
+       from its start, the core reset's in the constraints and
+       ``hresetn``'s and ``trst_n``'s in the flow's constraints, so the bits
+       of one reset change reach their first stages within 6.1 ns of each
+       other with the receiving tree's skew.
+     - the own group check, which traces the arcs through reset pins, on
+       the record layout, with its fault runs (the constraints of release
+       1.4.1, and a slow reset wire)

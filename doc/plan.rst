@@ -631,8 +631,9 @@ MBIST_CTRL this requires at least two ``clk`` cycles between TAP updates,
 which holds at the rated clocks because an update takes at least four
 ``tck`` cycles of 50 ns. The filter also needs the bits of one change to
 resolve on one receiving edge or on two neighbouring ones. The constraints
-therefore hold every path into the first stages of a group synchronizer to
-1.5 ns, setup included, in every mode in which its clocks are asynchronous.
+therefore hold every path that a clock edge launches into the first stages
+of a group synchronizer to 1.5 ns, setup included, in every mode in which
+its clocks are asynchronous.
 With the skew limit of 0.6 ns in the sending and in the receiving tree, the
 bits of one change reach their flops within 2.7 ns of each other, well
 inside the shortest receiving period of 7.518 ns. The project's group check
@@ -640,6 +641,27 @@ measures that spread on the layout, against each flop's own clock arrival,
 in every mode at slow and fast. The two reset synchronizers sample
 ``rst_n`` apart and take the same bound from the pin, so their resets
 assert and release at most one ``clk`` edge apart.
+
+A reset also changes group bits, through the reset pins of the flops that
+hold them: ``hresetn`` clears the requests and the fabric's reset flag, the
+core reset clears the acknowledges, the core reset flag and the status bits,
+and ``trst_n`` clears the MBIST enable, start and clear. Static timing traces
+no path beyond a reset pin, so the constraints hold each of these resets'
+paths to those reset pins to 4.0 ns, recovery time included, from the
+reset's start: the core reset's from the clock edge of its synchronizer, in
+every mode in which the synchronizer is used, and ``hresetn``'s and
+``trst_n``'s from the end of their pin budgets. A bound from a pin counts
+the pin's budget, which would take these two past the crossing bound of
+7.5 ns that sign-off allows, so they stand in the flow's constraints, which
+placement and repair read. Behind the reset pins the change takes the flop's
+clear-to-output arc and the wire that the group bound holds, so the bits of
+one reset change reach their first stages within 4.0 + 1.5 ns of each
+other, 6.1 ns with the skew limit of the receiving tree, which leaves 1.1
+ns of the shortest receiving period for the clear-to-output delays. The
+group check traces the arcs through reset pins on the layout, in every mode
+at slow and fast, and fails where a reset reaches one of these pins later
+than the bound, or where the bits of its change resolve further apart than
+one receiving period less the clock uncertainty.
 
 The bound also limits the latency of a transfer. Over the round trip of a
 request and its acknowledge the two trees' insertion delays cancel, so the
@@ -650,9 +672,12 @@ directed-figures``). The line-start margin of 5 ``hclk`` cycles counts one
 way, from the ``hclk`` register to the ``clk`` register's clock edge, and
 holds up to 2.2 ns there with the request and the acknowledge each
 resolving one edge late (no line took the old threshold at a gap over
-4.996 cycles, ``make directed-line-margin``). In release 1.4.1 that delay is at
-most 0.88 ns at slow, since the ``clk`` tree's insertion exceeds the
-``hclk`` tree's.
+4.996 cycles, ``make directed-line-margin``). In release 1.4.1 that delay was
+at most 0.88 ns at slow, since the ``clk`` tree's insertion exceeds the
+``hclk`` tree's. On release 1.4.2's layout the group check finds every bit
+of ``u_regs.u_sync_to_clk``, setup included, ahead of the ``clk`` edge at
+its first stage at slow, where release 1.4.1's latest bit was 0.004 ns
+after it.
 
 A held-data crossing keeps only the crossing bound of 7.5 ns, because
 its data is loaded before the request toggles and held until the acknowledge
@@ -1771,6 +1796,17 @@ own group check must pass on the layout and fail on constraints without the
 bound, and the directed runs with one bit of a group two receiving edges
 late must fail as listed (``make directed-skew``).
 
+Revision 1.4.2
+--------------
+
+Release 1.4.2 is a new layout of release 1.4's RTL. Its constraints add to
+release 1.4.1's the bound of 4.0 ns on each reset's path to the reset pins
+of the flops whose bits cross in a group (see Clocks), and placement and
+repair see it. The RTL, the bench, the IDCODE, the outline, the supply taps
+and every pin are release 1.4's. The own group check must pass on the
+layout, and fail on the constraints without the reset bound and on a slow
+reset wire into one of those flops.
+
 Sizes and margins
 =================
 
@@ -2585,6 +2621,25 @@ from these runs. Each is repeated by the command or check named with it.
        checkout of commit 24a75bb (run 46)
      - SIGNOFF PASS at the release bars, 31 checks, with run 45's layout
        byte for byte and its figures
+   * - layouts with the reset bound in the working build, ``signoff run
+       --only timing`` and the own clock and group checks, and the extended
+       group check on release 1.4.1's layout (run 47)
+     - the group check fails on release 1.4.1's constraints and on a slow
+       reset wire; with the core reset's bound in the constraints and the
+       block pins' in the flow's constraints sign-off timing passes with
+       setup +0.514 ns and hold +0.0515 ns, insertion 2.025 ns and skew
+       0.431 ns at slow with derates, and the widest reset change resolves
+       within 1.376 ns
+   * - record run of release 1.4.2, ``make signoff RECORD=1`` on a clean
+       checkout of commit 7724be8 (run 48)
+     - SIGNOFF PASS, 30 checks, DRC with the kit's extra rules included,
+       and the own checks pass on the same DEF: setup +0.514 ns, hold
+       +0.0515 ns, clock insertion 2.025 ns and skew 0.431 ns at slow with
+       derates, 61.1 mW of standard cells at full load, idle 5.3%, half
+       rate 52.9%, 96.4% of flops gated, IR drop 0.61%, utilization 52.02%,
+       spare reach 141.6 um, chains of 7,484 flops, widest synchronizer
+       group 1.056 ns, widest reset change 1.376 ns, 66,123 placed cells
+       with the spares apart
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

@@ -1,5 +1,43 @@
 # Change log
 
+## 1.4.2 (2026-12-25, signed off in run 48, no release run yet)
+
+New layout of release 1.4's RTL whose constraints also bound each reset's
+path to the reset pins of the flops whose bits cross in a group. Signed off
+in record run 48 (commit 7724be8); release 1.4.1's figures from run 45 beside
+its own.
+
+| figure | 1.4.1 | 1.4.2 |
+|---|---|---|
+| paths from a reset to the reset pins behind a group synchronizer | recovery check of the release only | 4.0 ns from the reset's start, seen by placement and repair |
+| widest reset change at the first stages, slow | not checked | 1.376 ns against 7.518 ns (`hresetn`) (own check) |
+| widest group at its flops, slow | 1.040 ns against 7.518 ns | 1.056 ns against 7.518 ns (own check) |
+| setup at slow / hold at fast | +0.591 / +0.0415 ns | +0.514 / +0.0515 ns |
+| clock insertion / skew with derates at slow | 2.029 / 0.448 ns | 2.025 / 0.431 ns |
+| standard-cell power at full load, typical | 61.0 mW | 61.1 mW |
+| flops behind clock gates | 96.4%, 7,276 of 7,546 | 96.4%, 7,276 of 7,546 |
+| utilization / spare reach | 52.02% / 139.0 um | 52.02% / 141.6 um |
+| placed cells, spares apart | 65,160 | 66,123 |
+
+- Constraints: `set_max_delay 4.0 -ignore_clock_latency` from `clk` to the
+  reset pins of the eight flops behind `u_regs.u_sync_to_hclk` in func and
+  bist (the core reset from its synchronizer's edge), with its written
+  reason; in the flow's constraints, the same bound after the pin budgets
+  from `hresetn` to the four flops behind `u_regs.u_sync_to_clk` and from
+  `trst_n` to the three behind `u_mbist_sync`, since sign-off's limits allow
+  no maximum delay over 7.5 ns and a bound from a pin counts its budget.
+  Synthesis reads neither, and its netlist is release 1.4's.
+- Own checks: the group check lists the flops behind every first stage,
+  times the paths into their reset pins, and traces each reset's change to
+  the first stages through the arcs of the reset pins; it also times the
+  flow's constraints. Its fault runs add release 1.4.1's constraints and a
+  slow reset wire into `config_req`.
+- Hold at fast meets the bar of +0.045 ns again, and its row leaves
+  `tb/pending`.
+- Documents: the specification states the reset bound and its reason under
+  Clocks, design review row 50 is closed, and the integration notes
+  describe release 1.4.2.
+
 ## 1.4.1 (2026-12-25, released)
 
 New layout of release 1.4's RTL whose constraints bound every path into a
@@ -37,7 +75,8 @@ beside them.
   rows 47 and 48 are closed, and the README states the `rst_n` pulse rule
   as the integration notes do.
 - Hold at fast misses the bar of +0.045 ns by 3.5 ps on `rst_n` to the
-  first reset synchronizer in shift, and the row is in `tb/pending`.
+  first reset synchronizer in shift, and the row was in `tb/pending` until
+  release 1.4.2.
 
 ## 1.4 (2026-12-25, released, replaced by 1.4.1)
 

@@ -9,10 +9,11 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.4.1 (commit 24a75bb, released in run 46) is the released
-design: a new layout of release 1.4's RTL, whose constraints bound every
-path into a group synchronizer's first stages, so that the bits of one
-change always resolve within one receiving edge of each other. Release 1.4
+um. Release 1.4.2 (signed off in run 48, no release run yet) is a new layout of release 1.4's RTL whose constraints also bound each
+reset's path to the flops whose bits cross in a group, so that the bits of a
+change that a reset launches resolve within one receiving edge of each other
+too. Release 1.4.1 (commit 24a75bb, released in run 46) bounded every path
+that a clock edge launches into a group synchronizer's first stages. Release 1.4
 (commit fe7278d), a full-mask revision that mends the resets of one clock
 domain alone and times the scan enable, on release 1.2's outline, supply
 taps and pins, made every group of bits that one event changes cross the
@@ -25,9 +26,9 @@ layout that fixed two defects at the ports, release 1.2 (commit 181eec0),
 which added 80 clusters of spare cells, release 1.1 (commit b9c3bf2) and
 release 1.0 (commit b379d62) are the releases before it.
 
-![Layout of release 1.4.1 (runs 44 and 45): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
+![Layout of release 1.4.2 (runs 47 and 48): the ring banks and target library in the west column, the FIFO at the north of the middle column, the four lane SRAMs in the east column, the clock tree's wires, and a white cross at each spare cluster](doc/layout.png)
 
-The picture shows the routed layout of release 1.4.1 (runs 44 and 45, one
+The picture shows the routed layout of release 1.4.2 (runs 47 and 48, one
 final DEF), drawn by `make
 picture` with only the macros, the clock tree's wires and a white cross at
 the centre of each of the 80 spare clusters. The trunk leaves the `clk` pin
@@ -52,34 +53,99 @@ edge.
 
 ## Targets and results
 
-Release 1.4.1's figures are from run 45, `make signoff RECORD=1` on a clean
-checkout of fe01b43, with the project's own checks on the same layout. Run
-46, `signoff run --release` on a clean checkout of the release commit
-24a75bb, built the same layout byte for byte and held every recorded
-figure. Release 1.4's are from its record run 42 (commit bf40039). The bars of
-1.4.1 are release 1.4's.
+Release 1.4.2's figures are from run 48, `make signoff RECORD=1` on a clean
+checkout of 7724be8, with the project's own checks on the same layout. No
+release run of 1.4.2 has been made yet. Release 1.4.1's are from its record
+run 45 (commit fe01b43), which its release run 46 held. The bars of 1.4.2
+are release 1.4's.
 
-| target | specification | release 1.4.1 bar | release 1.4 (run 42) | release 1.4.1 (run 45) |
+| target | specification | release 1.4.2 bar | release 1.4.1 (run 45) | release 1.4.2 (run 48) |
 |---|---|---|---|---|
-| core clock at slow (1.08 V, 125 C) | 7.518 ns | setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.598 ns, hold +0.098 ns | setup +0.591 ns at slow, hold +0.0415 ns at fast in shift, over four modes (sign-off): hold bar missed by 3.5 ps, open |
-| bits of one group change at the synchronizer flops | within one receiving period | bound of 1.5 ns on every first-stage path | 0.34 to 0.47 ns paths, no bound | widest group 1.040 ns (the reset synchronizers) against 7.518 ns, every path within the bound (own check) |
+| core clock at slow (1.08 V, 125 C) | 7.518 ns | setup at least +0.15 ns, hold no worse than +0.045 ns | setup +0.591 ns, hold +0.0415 ns | setup +0.514 ns at slow, hold +0.0515 ns at fast in shift, over four modes (sign-off) |
+| bits of one group change at the synchronizer flops | within one receiving period | bound of 1.5 ns on every first-stage path that a clock edge launches | widest group 1.040 ns against 7.518 ns | widest group 1.056 ns (the reset synchronizers) against 7.518 ns, every path within the bound (own check) |
+| bits of one reset change at the synchronizer flops | within one receiving period | bound of 4.0 ns on every reset's path to the flops behind a first stage | not checked; `hresetn` bounded by the recovery check alone | widest 1.376 ns (`hresetn`) against 7.518 ns, every reset path within the bound (own check) |
 | cycles per pixel, four targets, four lanes | at most 2,048 | as 1.4 | 1,776 | 1,776 (sign-off bench check) |
-| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | at most 3.0 ns | 2.022 ns at slow | 2.029 ns at slow, 1.348 ns at typical, 0.971 ns at fast, with derates (own check) |
-| clock skew over both edges, with derates | at most 0.6 ns | at most 0.45 ns at slow | 0.439 ns at slow | 0.448 ns at slow, 0.307 ns at typical, 0.243 ns at fast (own check) |
-| standard-cell power at full load, typical | at most 63.5 mW | at most 63.5 mW | 61.0 mW | 61.0 mW; SRAMs 13.7 mW, total 74.7 mW (own check) |
-| idle standard-cell power | at most 15% of full load | as the specification | 5.6% | 4.7% (own check) |
-| total power at half rate | at most 60% of full load | as the specification | 53.0% | 52.9% (own check) |
+| clock insertion delay to every flop and SRAM clock pin | at most 3.0 ns | at most 3.0 ns | 2.029 ns at slow | 2.025 ns at slow, 1.361 ns at typical, 0.978 ns at fast, with derates (own check) |
+| clock skew over both edges, with derates | at most 0.6 ns | at most 0.45 ns at slow | 0.448 ns at slow | 0.431 ns at slow, 0.326 ns at typical, 0.267 ns at fast (own check) |
+| standard-cell power at full load, typical | at most 63.5 mW | at most 63.5 mW | 61.0 mW | 61.1 mW; SRAMs 13.7 mW, total 74.8 mW (own check) |
+| idle standard-cell power | at most 15% of full load | as the specification | 4.7% | 5.3% (own check) |
+| total power at half rate | at most 60% of full load | as the specification | 52.9% | 52.9% (own check) |
 | flops behind clock gates | at least 90% | at least 90% | 96.4% | 96.4%, 7,276 of 7,546 (own check) |
-| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within the limit | 0.64% VDD, 0.54% VSS | 0.61% on VDD and 0.55% on VSS at full load (sign-off) |
+| static IR drop | at most 2% at 1.25 times full load (1.6% at full load) | within the limit | 0.61% VDD, 0.55% VSS | 0.61% on VDD and 0.56% on VSS at full load (sign-off) |
 | die area, pins and supply taps | at most 3,720,000 um2 | release 1.2's outline, taps and pins | the same | the same outline and all 218 pins on the same layer, place and size (`make check-pins`) |
 | utilization of the frozen outline | at most 53.5% | at most 53.5% | 52.02% with the spares | 52.02% with the spares (own check) |
-| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 139.6 um at most | 80 clusters, 139.0 um at most (own check) |
-| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 66,377 with the spares apart | 65,160 with the spares apart: target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run 42); at the release bars, 31 checks (run 43) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 45); SIGNOFF PASS at the release bars, 31 checks (run 46) |
+| spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 139.0 um at most | 80 clusters, 141.6 um at most (own check) |
+| placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 65,160 with the spares apart | 66,123 with the spares apart: target missed, open |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run 45); at the release bars, 31 checks (run 46) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 48) |
 
-The smallest margins are hold at fast, 41.5 ps, 3.5 ps under its bar, on
+The smallest margins are hold at fast, 51.5 ps, 6.5 ps over its bar, on
 the path from `rst_n` to the first reset synchronizer in shift, and the
-clock skew, 2 ps under release 1.3's target.
+clock skew, 19 ps under release 1.3's target.
+
+## Release 1.4.2 (signed off in run 48, no release run yet)
+
+Release 1.4.2 is a new layout of release 1.4's RTL under one more bound. A
+reset changes group bits too, through the reset pins of the flops that hold
+them, and static timing traces no path beyond a reset pin, so release
+1.4.1's group bound held only the changes that a clock edge launches.
+`hresetn` falling alone clears `hclk_up`, `config_req` and `target_req` and
+sets `core_down_seen` through their reset pins, and only the recovery check
+of its release bounded the reset wire to them, which let one of them change
+up to about 10 ns after another: two `clk` edges, so that the core could
+take a configuration that was never requested. Release 1.4.1's layout met
+the need, with the four changes within 0.133 ns of each other at their
+first stages at slow (run 47), but nothing checked it. The core reset into `u_regs.u_sync_to_hclk` and
+`trst_n` into `u_mbist_sync` take the same way.
+
+| item | release 1.4.1 | release 1.4.2 |
+|---|---|---|
+| paths from a reset to the reset pins of the flops behind a group synchronizer | the recovery check of the release only | 4.0 ns from the reset's start, seen by placement and repair |
+| own check of the changes that resets launch | none | the group check traces the arcs through reset pins, in every mode at slow and fast, with fault runs |
+
+The bound's reason: 4.0 ns to the reset pins, then the flop's
+clear-to-output arc and the wire that the group bound of 1.5 ns holds, and
+the skew limit of 0.6 ns in the receiving tree, keep the bits of one reset
+change within 6.1 ns of each other at their flops, which leaves 1.1 ns of a
+receiving period of at least 7.518 ns, after the clock uncertainty, for the
+clear-to-output delays. The core reset's path counts from the clock edge of
+its synchronizer and stands in the constraints of func and bist, the modes
+that use the synchronizer. The paths from `hresetn` and `trst_n` count from
+the end of their pin budgets (9 ns and 20 ns). A bound from a block pin
+counts the pin's budget, which would take these two past the 7.5 ns that
+sign-off's limits allow any maximum delay, so they stand in the flow's
+constraints (`flow/ace.sdc`), which placement and repair read, and
+sign-off does not time them. The group check holds the layout to all three
+in every mode at slow and fast: it fails where a reset reaches one of these
+pins later than 4.0 ns after its start, where the core reset's path is not
+bounded by the reset bound in the constraints or a block pin's in the
+flow's constraints, or where the bits of one reset change resolve further
+apart, against each flop's own clock arrival, than one receiving period
+less the clock uncertainty. It fails on the constraints of release 1.4.1
+and on parasitics with `config_req`'s reset wire made slow (`make
+check-groups-fault`, in `make check-faults`, and without the slow wire in
+CI on the placed layout); on release 1.4.1's own layout the slow wire
+spread the bits of `hresetn`'s change over 217 ns (run 47).
+
+Synthesis reads the constraints without the bound, and its netlist is
+release 1.4's byte for byte. Placement and repair see it, so the layout and
+its figures change: setup at slow is
++0.514 ns (+0.591 ns in 1.4.1), hold at fast +0.0515 ns, which meets the bar
+of +0.045 ns again on the path that 1.4.1 missed it on, and the clock skew
+0.431 ns (0.448 ns). The repairs shortened the bounded paths: `hresetn`
+reaches its four reset pins 0.456 ns after its budget at slow, `trst_n` its
+three within 0.264 ns, and the core reset its eight within 1.94 ns of its
+clock edge (up to 3.55 ns in release 1.4.1), and the widest reset change
+resolves within 1.376 ns of 7.518 ns. The layout places 66,123 cells with
+the spares apart, 963 more than 1.4.1, most of them slew and fanout repair.
+The RTL, the bench and the IDCODE are release 1.4's.
+
+Sign-off: run 48, `make signoff RECORD=1` on a clean checkout of 7724be8,
+gave SIGNOFF PASS with 30 checks (DRC with the kit's extra rules included),
+and its figures are in `runs/signoff.csv`; the nine own checks passed on the
+same DEF, and `make check-faults` failed every one of them on its damaged
+input on that DEF in the working build (run 48's record). No release run has been
+made yet. `eco/trial-1.3`, `eco/1.2.1` and `eco/trial` stay in the tree and
+run only at the commits named under Release 1.4.
 
 ## Release 1.4.1 (released, commit 24a75bb)
 
@@ -127,8 +193,9 @@ layout and its figures change. Setup at slow (+0.591 ns) and the clock skew
 +0.045 ns. The path is `rst_n` to `u_clk_reset`'s first stage in shift,
 where `rst_n` is a test input with a hold budget of 0. The bound pulled
 that flop to the pin, and the flow's constraints, which are the functional
-mode's, cut the pin's hold, so no repair saw it. The miss stands in
-`tb/pending`. The RTL, the bench and the IDCODE are release 1.4's.
+mode's, cut the pin's hold, so no repair saw it. The miss stood in
+`tb/pending` until release 1.4.2's layout met the bar. The RTL, the bench
+and the IDCODE are release 1.4's.
 
 Sign-off: run 45, `make signoff RECORD=1` on a clean checkout of fe01b43,
 gave SIGNOFF PASS with 30 checks (DRC with the kit's extra rules included),
@@ -518,6 +585,7 @@ views of 1.1 and 1.0, and every recorded checksum matched.
 
 | release | commit | command | final DEF (SHA-256) | signed off in |
 |---|---|---|---|---|
+| 1.4.1 | 24a75bb (or fe01b43) | `make final views` | `bbbaf8bd...` | runs 45 and 46 |
 | 1.4 | fe7278d (or bf40039) | `make final views` | `a57b348e...` | runs 42 and 43 |
 | 1.3 | f6c41e0 (or 2c7841d) | `make final views` | `b1539c54...`, rebuilt again at 2c7841d for run 40 | runs 36 and 37 |
 | 1.2.1 | 1f8b7ab | `make final views`, then `make eco-release ECO=1.2.1` | `build/eco/1.2.1/final/ace_top.def`, `900d8369...` | run 29 |
@@ -540,13 +608,13 @@ by a patch, `eco/1.2.1/rtl.patch`, for the two defects and review row 32.
 Release 1.3 folds that patch into `rtl/` as released, for design review rows
 29 to 32, and raises the IDCODE to version 3 for the new mask set. Release
 1.4 changes `rtl/` for the faults in its section, each commit giving the
-failing case, and raises the IDCODE to version 4. Release 1.4.1 changes no
-RTL. The layouts of earlier
+failing case, and raises the IDCODE to version 4. Releases 1.4.1 and 1.4.2
+change no RTL. The layouts of earlier
 releases are rebuilt from their own commits (see Rebuilding earlier
 releases).
 
-Closed in run 46 for release 1.4.1, with the figures of its record run 45
-on a clean checkout of fe01b43, as in runs 42 and 43 for release 1.4, runs 36
+Closed in run 48 for release 1.4.2, its record run on a clean checkout
+of 7724be8, as in runs 45 and 46 for release 1.4.1, runs 42 and 43 for release 1.4, runs 36
 and 37 for release 1.3 and runs 29 and 25 for releases 1.2.1 and 1.2,
 except where an item says otherwise:
 
@@ -558,7 +626,7 @@ except where an item says otherwise:
   workload run fails if its cycles per pixel move more than 1% from 1,776,
   the basis of the half-rate pace. Every record's cycle is checked against
   the schedule model wherever the sink is ready (run 20).
-- Mutants: met in runs 20, 21, 23, 25, 28, 29, 36, 37, 42 and 45 with the exact record timing checks, 26 of 30
+- Mutants: met in runs 20, 21, 23, 25, 28, 29, 36, 37, 42, 45 and 48 with the exact record timing checks, 26 of 30
   caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
   as in release 1.0. None of the eight survivors changes what the interface
   lets a test see; the specification's Status section gives each reason.
@@ -566,7 +634,7 @@ except where an item says otherwise:
 - Timing in all four modes at slow and fast with 5% OCV, clocks (latency,
   slew, port skew), electrical limits, constraints and exceptions.
 - Layout: placement, macros, grid, routing, antennas, static IR drop, LVS,
-  and DRC with the kit's deck, its extra rules included in runs 23, 36, 42 and 45. 0
+  and DRC with the kit's deck, its extra rules included in runs 23, 36, 42, 45 and 48. 0
   violations; the density rules were not checked, since the block has no
   metal fill.
 - Equivalence of the final netlist with the synthesized one and with the
@@ -584,9 +652,10 @@ except where an item says otherwise:
   reported and, from 1.3, a queued run, clock insertion and skew at slow,
   typical and fast, gating, power ratios, utilization, from 1.2 the
   spare cells and, from 1.4.1, the spread of each group synchronizer's bits
-  at its flops in every mode. Each of them fails on a damaged input (`make
-  check-faults`, run on release 1.4.1's final DEF in the working build, run
-  44; the spare check's
+  at its flops in every mode, from 1.4.2 with the changes that resets launch
+  through reset pins. Each of them fails on a damaged input (`make
+  check-faults`, run on release 1.4.2's final DEF in the working build, run
+  47; the spare check's
   part, the group check's part on the placed layout and the queued run's
   fault also run in CI).
 - The directed crossing and reset tests pass on the sources and fail on
@@ -594,17 +663,17 @@ except where an item says otherwise:
   bound's reason says (`make directed`, `make directed-fault`, `make
   directed-skew`, runs 39 and 44 and CI).
 
-The pending list (`tb/pending`) holds two open items: release 1.1's cell
-target, with release 1.4.1's figure, and the hold bar of +0.045 ns, which
-release 1.4.1 misses by 3.5 ps on one shift-mode path. Design review rows
-45 and 46 stay open as the review table says. Rows 47 and 48 are closed by
-release 1.4.1.
+The pending list (`tb/pending`) holds one open item: release 1.1's cell
+target, with release 1.4.2's figure. Release 1.4.2 meets the hold bar of
++0.045 ns that release 1.4.1 missed. Design review rows 45 and 46 stay open
+as the review table says. Rows 47 and 48 are closed by release 1.4.1, and
+row 50 by release 1.4.2.
 
-The hand-off views of the 1.4.1 layout are committed in `views/`: the LEF
+The hand-off views of the 1.4.2 layout are committed in `views/`: the LEF
 abstract, Liberty at slow, typical and fast, each from a timer session of
 its own, the SDC of each mode as the timer writes it, the spare table, and
 the checksums of the GDS, netlists and SPEF. Sign-off's rebuilt check held
-each of them equal to the rebuilt one in run 45. The LEF abstract keeps 1.0's outline, pins and
+each of them equal to the rebuilt one in run 48. The LEF abstract keeps 1.0's outline, pins and
 supply straps (`make check-pins`).
 
 Size: the requirements estimated about 31,000 placed cells, and release
@@ -620,7 +689,7 @@ count can no longer move the count towards the estimate, the count is no
 longer an open item for 1.0. Release 1.1 places 66,016 (run 17) against its
 own target of 62,000, which stays open (see Release 1.1), release 1.2
 places 65,476 with its 1,840 spare cells counted apart, release 1.3
-65,007, release 1.4 66,377 and release 1.4.1 65,160.
+65,007, release 1.4 66,377, release 1.4.1 65,160 and release 1.4.2 66,123.
 
 Weaknesses found and not closed:
 
@@ -661,9 +730,17 @@ Weaknesses found and not closed:
 - The group check takes the hold time of each first stage as zero, which
   the kit's negative hold times only make safer, and times the layout on
   the own extraction at nominal RC, not on sign-off's corner parasitics.
-- Synthesis reads the constraints without the group bound, so only the
-  layout's repairs see it. The bound has no logic to act on, but a change
-  that put logic on those wires would go to synthesis unbounded.
+  For a change that a reset launches it takes the earliest bit at the
+  reset's start, which only widens the span it measures.
+- Sign-off times no change through a reset pin, and the reset bounds from
+  `hresetn` and `trst_n` stand only in the flow's constraints, so only the
+  own group check holds a layout to them. The 1.1 ns that the reset bound's
+  reason leaves for the clear-to-output delays is no bound: the group check
+  measures the whole change, and nothing in the constraints holds that arc.
+- Synthesis reads the constraints without the group bound and the reset
+  bound, so only the layout's repairs see them. They have no logic to act
+  on, but a change that put logic on those wires would go to synthesis
+  unbounded.
 - The held testbench times every line start at 2,207 cycles, and no run
   times a line start behind a line of one pixel, where the interface gives
   2,215.
@@ -682,11 +759,11 @@ Weaknesses found and not closed:
   rotation unit's second multiplier (67 ps over the 1.1 target, run 17).
   In 1.2 the worst runs inside lane 1, from its issue walker's phase to
   its multiplier's coefficient, 125 ps over the target (run 23).
-- Clock skew with derates at slow is 0.448 ns in 1.4.1, 2 ps under release
-  1.3's target of 0.45 ns, with 1.3's tree settings on the placement that
-  the group bound changed (0.439 ns in 1.4, 0.485 ns in 1.3). Two other
-  layouts of the bound read 0.477 and 0.533 ns (run 44), so the target
-  rests on the placement, not on the tree's design. The kit's
+- Clock skew with derates at slow is 0.431 ns in 1.4.2, 19 ps under release
+  1.3's target of 0.45 ns, with 1.3's tree settings (0.448 ns in 1.4.1,
+  0.439 ns in 1.4, 0.485 ns in 1.3). Two other layouts of the group bound
+  read 0.477 and 0.533 ns (run 44), so the target rests on the placement,
+  not on the tree's design. The kit's
   one clock gate still passes the rising edge about 0.04 ns after the
   falling one (run 33).
 - The tree is balanced again by the router's tree repair on the global
@@ -696,12 +773,12 @@ Weaknesses found and not closed:
 - The hold margin that the repair keeps at the SRAM clock pins (0.06 ns more
   than elsewhere) rests on the difference between the repair's estimate and
   sign-off's that runs 22, 23 and 34 measured, not on a model of it.
-- The standard-cell power at full load is 61.0 mW in 1.4.1, 2.5 mW under its
-  bar (61.0 mW in 1.4).
-- Hold at fast is +0.0415 ns in 1.4.1, 3.5 ps under the bar of +0.045 ns,
-  on `rst_n` to `u_clk_reset`'s first stage in shift. The flow times the
-  functional mode alone, where that pin's hold is cut, so no repair sees
-  shift-mode hold on it.
+- The standard-cell power at full load is 61.1 mW in 1.4.2, 2.4 mW under its
+  bar (61.0 mW in 1.4.1).
+- The flow times the functional mode alone, where the hold of `rst_n` is
+  cut, so no repair sees its shift-mode hold on `rst_n` to `u_clk_reset`'s
+  first stage. Release 1.4.1 missed the hold bar there by 3.5 ps; release
+  1.4.2 meets it by 6.5 ps on the same path, which placement alone moved.
 - The spare check measures the distance from each logic cell's centre to a
   cluster's centre; the cells of a cluster lie within about 23 um of it.
 - Release 1.2.1's ECO joined two spare flops to an `hclk` leaf and stitched
@@ -726,7 +803,9 @@ Weaknesses found and not closed:
   without cell delays, with crossing delays set by hand, and no pass or
   fail test holds them (design review row 34). The line-start margin holds
   with 2.2 ns of one-way crossing delay by only 0.07 ns; release 1.4.1's
-  layout has at most 0.88 ns.
+  layout had at most 0.88 ns, and on release 1.4.2's the group check finds
+  every bit of `u_regs.u_sync_to_clk`, setup included, ahead of the `clk`
+  edge at its first stage at slow (0.004 ns after it in release 1.4.1).
 - The netlist patch was written by hand from the synthesized patched RTL.
   Sign-off's equivalence and RTL checks prove it, and the gate simulation
   runs the patched bench on it, but nothing derives it.
@@ -767,7 +846,8 @@ equivalence, their versions and the step each one runs are listed in
   the floorplan and scan check and the SRAM tie check, each also on a
   damaged copy, the utilization of the frozen outline, the spare check
   on the placed DEF and on its damaged copies, the group synchronizer check
-  on the placed DEF and on constraints without the group bound, the pins of the hand-off LEF
+  on the placed DEF and on constraints without the group bound or the
+  reset bound, the pins of the hand-off LEF
   against release 1.2's and on two damaged copies, release 1.2.1's three
   bench cases failing on a copy of the sources with release 1.2's defects
   and passing on the sources, and the own MBIST check's queued run failing
@@ -822,10 +902,13 @@ equivalence, their versions and the step each one runs are listed in
   check-scan-fault`, runs the scan bench with a strobe in the cycle in
   which `scan_en` changes.
 - `make check-groups` times the paths into every group synchronizer's first
-  stages in each mode at slow and fast, on the final layout or, with
-  `CHECK_SPEF=estimate`, on the placed one, and `make check-groups-fault`
-  shows it failing on constraints without the group bound and on one first
-  stage's wire made slow.
+  stages in each mode at slow and fast, and in the flow's constraints, with
+  the paths of each reset into the flops behind them and, with the arcs
+  through reset pins traced, each reset's change to the first stages, on
+  the final layout or, with `CHECK_SPEF=estimate`, on the placed one. `make
+  check-groups-fault` shows it failing on constraints without the group
+  bound, on one first stage's wire made slow, on constraints without the
+  reset bound and on a slow wire into one reset pin.
 - `make check-spares` checks the spare cells of the final layout, and `make
   check-spares-fault` shows it failing on a layout without one cluster and
   on one with a spare input off its tie.
