@@ -2640,6 +2640,10 @@ from these runs. Each is repeated by the command or check named with it.
        spare reach 141.6 um, chains of 7,484 flops, widest synchronizer
        group 1.056 ns, widest reset change 1.376 ns, 66,123 placed cells
        with the spares apart
+   * - release run of release 1.4.2, ``signoff run --release`` on a clean
+       checkout of commit a0cef25 (run 49)
+     - SIGNOFF PASS at the release bars, 31 checks, with run 48's layout
+       byte for byte and its figures
    * - cell breakdown of the final layout
        (``make cells CELLS_EXPECT=73878``)
      - the table under Cells, with units and added cells adding up to the

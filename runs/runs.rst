@@ -494,3 +494,12 @@ unless stated.
      - 0
      - 66,123 placed and 1,840 spares, 56,491 synthesized
      - 1,080,560 with spares
+   * - 49 release run of release 1.4.2, commit a0cef25
+     - GDS and whole sign-off with --release (SIGNOFF PASS, 31 checks)
+     - +0.514 (sign-off)
+     - 0
+     - +0.0515 (sign-off, shift)
+     - not recorded
+     - 0
+     - as run 48
+     - 1,080,560 with spares

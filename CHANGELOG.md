@@ -1,11 +1,12 @@
 # Change log
 
-## 1.4.2 (2026-12-25, signed off in run 48, no release run yet)
+## 1.4.2 (2026-12-25, released)
 
 New layout of release 1.4's RTL whose constraints also bound each reset's
-path to the reset pins of the flops whose bits cross in a group. Signed off
-in record run 48 (commit 7724be8); release 1.4.1's figures from run 45 beside
-its own.
+path to the reset pins of the flops whose bits cross in a group. Released
+in run 49 (SIGNOFF PASS at the release bars, 31 checks, release commit
+a0cef25), with the figures of record run 48 (commit 7724be8, the same
+layout); release 1.4.1's from run 45 beside them.
 
 | figure | 1.4.1 | 1.4.2 |
 |---|---|---|
@@ -38,7 +39,7 @@ its own.
   Clocks, design review row 50 is closed, and the integration notes
   describe release 1.4.2.
 
-## 1.4.1 (2026-12-25, released)
+## 1.4.1 (2026-12-25, released, replaced by 1.4.2)
 
 New layout of release 1.4's RTL whose constraints bound every path into a
 group synchronizer's first stages. Released in run 46 (SIGNOFF PASS at the

@@ -9,11 +9,12 @@ reports each target whose adaptive coherence score reaches a programmable
 threshold. Pixels enter and records leave on AXI4-Stream, configuration is on
 AHB-Lite, and memory BIST runs through an IEEE 1149.1 TAP. The block is one
 flat level, `ace_top`, with 11 SRAM macros on a die of 2,347.13 x 1,584.83
-um. Release 1.4.2 (signed off in run 48, no release run yet) is a new layout of release 1.4's RTL whose constraints also bound each
+um. Release 1.4.2 (commit a0cef25, released in run 49) is the released
+design: a new layout of release 1.4's RTL whose constraints also bound each
 reset's path to the flops whose bits cross in a group, so that the bits of a
 change that a reset launches resolve within one receiving edge of each other
-too. Release 1.4.1 (commit 24a75bb, released in run 46) bounded every path
-that a clock edge launches into a group synchronizer's first stages. Release 1.4
+too. Release 1.4.1 (commit 24a75bb) bounded every path that a clock edge
+launches into a group synchronizer's first stages. Release 1.4
 (commit fe7278d), a full-mask revision that mends the resets of one clock
 domain alone and times the scan enable, on release 1.2's outline, supply
 taps and pins, made every group of bits that one event changes cross the
@@ -54,8 +55,10 @@ edge.
 ## Targets and results
 
 Release 1.4.2's figures are from run 48, `make signoff RECORD=1` on a clean
-checkout of 7724be8, with the project's own checks on the same layout. No
-release run of 1.4.2 has been made yet. Release 1.4.1's are from its record
+checkout of 7724be8, with the project's own checks on the same layout. Run
+49, `signoff run --release` on a clean checkout of the release commit
+a0cef25, built the same layout byte for byte and held every recorded
+figure. Release 1.4.1's are from its record
 run 45 (commit fe01b43), which its release run 46 held. The bars of 1.4.2
 are release 1.4's.
 
@@ -76,13 +79,13 @@ are release 1.4's.
 | utilization of the frozen outline | at most 53.5% | at most 53.5% | 52.02% with the spares | 52.02% with the spares (own check) |
 | spare cells | every logic cell within 150 um of a cluster with the whole mix | 80 clusters within 150 um | 80 clusters, 139.0 um at most | 80 clusters, 141.6 um at most (own check) |
 | placed cells | about 31,000 (estimate); 1.1 target at most 62,000 | | 65,160 with the spares apart | 66,123 with the spares apart: target missed, open |
-| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run 45); at the release bars, 31 checks (run 46) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 48) |
+| sign-off | SIGNOFF PASS at level `ace` | SIGNOFF PASS at the release bars | SIGNOFF PASS, 30 checks (run 45); at the release bars, 31 checks (run 46) | SIGNOFF PASS, 30 checks, DRC with the kit's extra rules (run 48); SIGNOFF PASS at the release bars, 31 checks (run 49) |
 
 The smallest margins are hold at fast, 51.5 ps, 6.5 ps over its bar, on
 the path from `rst_n` to the first reset synchronizer in shift, and the
 clock skew, 19 ps under release 1.3's target.
 
-## Release 1.4.2 (signed off in run 48, no release run yet)
+## Release 1.4.2 (released, commit a0cef25)
 
 Release 1.4.2 is a new layout of release 1.4's RTL under one more bound. A
 reset changes group bits too, through the reset pins of the flops that hold
@@ -143,11 +146,15 @@ Sign-off: run 48, `make signoff RECORD=1` on a clean checkout of 7724be8,
 gave SIGNOFF PASS with 30 checks (DRC with the kit's extra rules included),
 and its figures are in `runs/signoff.csv`; the nine own checks passed on the
 same DEF, and `make check-faults` failed every one of them on its damaged
-input on that DEF in the working build (run 48's record). No release run has been
-made yet. `eco/trial-1.3`, `eco/1.2.1` and `eco/trial` stay in the tree and
+input on that DEF in the working build (run 48's record). Run 49, `signoff
+run --release` on a clean checkout of the release commit a0cef25, rebuilt
+the layout byte for byte and gave SIGNOFF PASS at the release bars with 31
+checks, the record check among them; it ran the command alone, so the own
+checks were not repeated there. The commit after a0cef25 changes the tools
+notes, and those after it the records, not the layout. `eco/trial-1.3`, `eco/1.2.1` and `eco/trial` stay in the tree and
 run only at the commits named under Release 1.4.
 
-## Release 1.4.1 (released, commit 24a75bb)
+## Release 1.4.1 (released, commit 24a75bb, replaced by 1.4.2)
 
 Release 1.4.1 is a new layout of release 1.4's RTL under one added
 constraint. The filter of `ace_sync_bus` passes a group only once two
@@ -585,6 +592,7 @@ views of 1.1 and 1.0, and every recorded checksum matched.
 
 | release | commit | command | final DEF (SHA-256) | signed off in |
 |---|---|---|---|---|
+| 1.4.2 | a0cef25 (or 7724be8) | `make final views` | `5312935a...` | runs 48 and 49 |
 | 1.4.1 | 24a75bb (or fe01b43) | `make final views` | `bbbaf8bd...` | runs 45 and 46 |
 | 1.4 | fe7278d (or bf40039) | `make final views` | `a57b348e...` | runs 42 and 43 |
 | 1.3 | f6c41e0 (or 2c7841d) | `make final views` | `b1539c54...`, rebuilt again at 2c7841d for run 40 | runs 36 and 37 |
@@ -613,8 +621,8 @@ change no RTL. The layouts of earlier
 releases are rebuilt from their own commits (see Rebuilding earlier
 releases).
 
-Closed in run 48 for release 1.4.2, its record run on a clean checkout
-of 7724be8, as in runs 45 and 46 for release 1.4.1, runs 42 and 43 for release 1.4, runs 36
+Closed in run 49 for release 1.4.2, with the figures of its record run 48
+on a clean checkout of 7724be8, as in runs 45 and 46 for release 1.4.1, runs 42 and 43 for release 1.4, runs 36
 and 37 for release 1.3 and runs 29 and 25 for releases 1.2.1 and 1.2,
 except where an item says otherwise:
 
